@@ -8,6 +8,7 @@
     "rtl/deframer.sv",
     "rtl/deinterleaver.sv",
     "rtl/demapper.sv",
+    "rtl/descrambler.sv",
     "rtl/lookup.sv",
     "rtl/oregano_dfr.sv",
     "rtl/ptm_out.sv",
@@ -67,7 +68,8 @@
       "+test=core_reset",
       "+test=ctl_reset",
       "+test=flips",
-      "+test=ring_errors"
+      "+test=ring_errors",
+      "+test=scrambler"
     ]
   },
   "spec": "doc/spec.rst",

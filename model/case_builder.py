@@ -278,6 +278,7 @@ class Case:
         }
         self.error_plans = {}
         self.crc_plans = {}
+        self.overhead_values = {}
         self.segments = []
         self.expected = []
 
@@ -941,7 +942,7 @@ def apply_errors(codeword, errors):
     return word
 
 
-def path_stream(rng, config, need_bits, plan=None, corrupt_frames=()):
+def path_stream(rng, config, need_bits, plan=None, corrupt_frames=(), overhead_value=None):
     n, r, depth, oh_len = config.n, config.r, config.depth, config.oh_len
     k = n - r
     byte_count = (need_bits + 7) // 8
@@ -949,6 +950,7 @@ def path_stream(rng, config, need_bits, plan=None, corrupt_frames=()):
     codewords = []
     frame_data = []
     previous_crc = None
+    scrambler = m.Scrambler()
     for c in range(count):
         index = c % oh_len
         data = [rng.randrange(256) for _ in range(k - 1)]
@@ -959,10 +961,12 @@ def path_stream(rng, config, need_bits, plan=None, corrupt_frames=()):
             frame_data = []
         else:
             overhead = rng.randrange(256)
+            if overhead_value is not None:
+                overhead = overhead_value
         frame_data.extend(data)
         if index == oh_len - 1:
             previous_crc = m.crc8(frame_data)
-        codeword = m.rs_encode([overhead] + data, r)
+        codeword = m.rs_encode(scrambler.scramble([overhead] + data), r)
         if plan is not None:
             for _ in range(50):
                 errors = plan(c, codeword, r, rng)
@@ -987,7 +991,7 @@ def generate_data(case, resolver):
         for path in range(2):
             key = (segment.line, path, segment.number)
             streams.append(path_stream(rng, segment.configs[path], needs[path], case.error_plans.get(key),
-                                       case.crc_plans.get(key, ())))
+                                       case.crc_plans.get(key, ()), case.overhead_values.get(key)))
         offsets = [0, 0]
         for symbol in symbols:
             table = symbol.table

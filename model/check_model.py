@@ -131,6 +131,38 @@ def check_demapper():
     check(m.unpack_bytes([0xA5]) == [1, 0, 1, 0, 0, 1, 0, 1], "unpack is LSB first")
 
 
+def check_scrambler():
+    rng = random.Random(6)
+    for _ in range(40):
+        message = [rng.randrange(256) for _ in range(rng.randrange(1, 60))]
+        bits = m.unpack_bytes(message)
+        line = []
+        for n, bit in enumerate(bits):
+            line.append(bit ^ (line[n - 18] if n >= 18 else 0) ^ (line[n - 23] if n >= 23 else 0))
+        scrambler = m.Scrambler()
+        cut = rng.randrange(len(message) + 1)
+        scrambled = scrambler.scramble(message[:cut]) + scrambler.scramble(message[cut:])
+        check(scrambled == m.pack_bytes(line), "scrambler against x(n) = m(n) + x(n-18) + x(n-23)")
+        descrambler = m.Scrambler()
+        check(descrambler.descramble(scrambled) == message, "descrambler undoes the scrambler")
+
+        # octet-wide form of the descrambler, window bit j is x(n-23+j)
+        history = 0
+        plain = []
+        for byte in scrambled:
+            window = (byte << 23) | history
+            plain.append(((window >> 23) ^ (window >> 5) ^ window) & 0xFF)
+            history = window >> 8
+        check(plain == message, "octet-wide descrambler")
+
+        # a wrong history spoils at most the first 23 bits
+        wrong = m.Scrambler()
+        wrong.history = [rng.randrange(2) for _ in range(23)]
+        out = m.unpack_bytes(wrong.descramble(scrambled))
+        check(out[23:] == bits[23:], "descrambler synchronizes after 23 bits")
+    check(m.Scrambler().scramble([0] * 8) == [0] * 8, "zero history and zero data stay zero")
+
+
 def check_deframer():
     deframer = m.Deframer(5, 3)
     frame = [[0x11, 1, 2, 3, 4], [0x22, 5, 6, 7, 8], [0x33, 9, 10, 11, 12]]
@@ -175,6 +207,7 @@ def main():
     check_rs()
     check_interleaver()
     check_demapper()
+    check_scrambler()
     check_deframer()
     check_registers()
     print("model checks passed")

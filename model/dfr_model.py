@@ -318,6 +318,50 @@ def demap_symbol(table_bits, l0, l1, tone_values):
     return stream[:l0], stream[l0:]
 
 
+# scrambler
+
+SCRAMBLER_TAPS = (18, 23)
+
+
+class Scrambler:
+    """Self-synchronizing scrambler of one path, x(n) = m(n) + x(n-18) + x(n-23).
+
+    Bit 0 of each octet is first in time. The history holds the last 23 scrambled bits and
+    starts at zero when the line goes up.
+    """
+
+    def __init__(self):
+        self.history = [0] * SCRAMBLER_TAPS[1]
+
+    def _step(self, scrambled):
+        self.history = self.history[1:] + [scrambled]
+
+    def _taps(self):
+        return self.history[-SCRAMBLER_TAPS[0]] ^ self.history[-SCRAMBLER_TAPS[1]]
+
+    def scramble(self, data):
+        out = []
+        for byte in data:
+            value = 0
+            for i in range(8):
+                bit = ((byte >> i) & 1) ^ self._taps()
+                self._step(bit)
+                value |= bit << i
+            out.append(value)
+        return out
+
+    def descramble(self, data):
+        out = []
+        for byte in data:
+            value = 0
+            for i in range(8):
+                bit = (byte >> i) & 1
+                value |= (bit ^ self._taps()) << i
+                self._step(bit)
+            out.append(value)
+        return out
+
+
 # deframer
 
 class Deframer:
@@ -383,6 +427,7 @@ class PathModel:
     def __init__(self, config, memory):
         self.config = config
         self.deinterleaver = Deinterleaver(config.n, config.depth, config.base, memory)
+        self.descrambler = Scrambler()
         self.deframer = Deframer(config.n - config.r, config.oh_len)
         self.slot = []
         self.output = []
@@ -408,7 +453,7 @@ class PathModel:
         elif status == "failed":
             self.failed += 1
         k = self.config.n - self.config.r
-        self.output.extend(self.deframer.codeword(decoded[:k]))
+        self.output.extend(self.deframer.codeword(self.descrambler.descramble(decoded[:k])))
 
 
 class PathConfig:

@@ -600,6 +600,66 @@ def ring_errors(seed=7007):
     return case
 
 
+def scrambler(seed=8008):
+    case = Case("scrambler", seed)
+    rng = case.rng
+    case.settings.update(ilv_latency_min=1, ilv_latency_max=6)
+    nt = 32
+    lines = [0, 1]
+    tables = [make_table(rng, nt, 12.0, 2.0, l0_share=share) for share in (0.3, 0.5)]
+    configs = [
+        [m.PathConfig(24, 4, 1, 0x00000, 4), m.PathConfig(16, 0, 3, 0x00000, 16)],
+        [m.PathConfig(29, 6, 2, 0x01000, 3), m.PathConfig(55, 8, 1, 0x00000, 2)],
+    ]
+
+    # overhead octets sent as 00 go on the line scrambled by the data before them
+    for key in ((0, 0, 0), (0, 1, 0), (1, 0, 0), (1, 0, 1)):
+        case.overhead_values[key] = 0x00
+    case.error_plans[(0, 0, 0)] = light_errors(4)
+    case.error_plans[(1, 1, 1)] = light_errors(3)
+
+    for line in lines:
+        case.initial_load(line, tables[line], configs[line], settle=False)
+    case.wait(700)
+    for line in lines:
+        case.line_up(line)
+    lead = 40
+    start = case.cursor + 60 + lead
+    end = case.traffic(start, lines, nt, 20, leads={line: lead for line in lines})
+
+    # line 1 again, where the history must start from zero. The bench cannot drain in the
+    # middle of a run, so the first session of line 1 is only compared as far as it arrives.
+    case.cursor = end + 10
+    case.wait(1500)
+    case.line_down(1)
+    case.wait(100)
+    case.line_up(1)
+    start = case.cursor + 60 + lead
+    end = case.traffic(start, [1], nt, 14, leads={1: lead})
+    case.cursor = end + 10
+    case.drain()
+    case.final_reads(range(4))
+    case.verify = verify_scrambled_overhead
+    return case
+
+
+def verify_scrambled_overhead(case):
+    """Every overhead octet that the final OH_BUF reads expect as 00 must be nonzero on the line."""
+    for segment in case.resolver.segments:
+        for path in range(2):
+            key = (segment.line, path, segment.number)
+            if key not in case.overhead_values:
+                continue
+            model = segment.models[path]
+            oh_len = model.config.oh_len
+            if len(model.decoded) < 2 * oh_len + 1:
+                raise GenerationError(f"scrambler: path {key} has no second overhead frame whose CRC is checked")
+            for octet in range(1, oh_len):
+                last = max(c for c in range(len(model.decoded)) if c % oh_len == octet)
+                if model.decoded[last][0] == case.overhead_values[key]:
+                    raise GenerationError(f"scrambler: overhead octet {octet} of path {key} is on the line unchanged")
+
+
 CASES = {
     "workload": workload,
     "rs_errors": rs_errors,
@@ -608,6 +668,7 @@ CASES = {
     "ctl_reset": ctl_reset,
     "flips": flips,
     "ring_errors": ring_errors,
+    "scrambler": scrambler,
 }
 
 
@@ -619,6 +680,8 @@ def main():
     for name in arguments.cases:
         try:
             case = build(CASES[name]())
+            if hasattr(case, "verify"):
+                case.verify(case)
         except GenerationError as error:
             print(f"gen_cases: {name}: {error}", file=sys.stderr)
             sys.exit(1)

@@ -163,6 +163,14 @@ module oregano_dfr #(
   logic       rs_first;
   logic       rs_last;
 
+  // descrambled message bytes
+  logic       ds_valid;
+  logic       ds_ready;
+  logic [2:0] ds_path;
+  logic [7:0] ds_data;
+  logic       ds_first;
+  logic       ds_last;
+
   // data octets
   logic       df_valid;
   logic       df_ready;
@@ -385,15 +393,33 @@ module oregano_dfr #(
     .rs_failed   (rs_failed)
   );
 
+  descrambler u_descrambler (
+    .clk        (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .cfg_line_up(cfg_line_up),
+    .in_valid   (rs_valid),
+    .in_ready   (rs_ready),
+    .in_path    (rs_path),
+    .in_data    (rs_data),
+    .in_first   (rs_first),
+    .in_last    (rs_last),
+    .out_valid  (ds_valid),
+    .out_ready  (ds_ready),
+    .out_path   (ds_path),
+    .out_data   (ds_data),
+    .out_first  (ds_first),
+    .out_last   (ds_last)
+  );
+
   deframer u_deframer (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
-    .rs_valid   (rs_valid),
-    .rs_ready   (rs_ready),
-    .rs_path    (rs_path),
-    .rs_data    (rs_data),
-    .rs_first   (rs_first),
-    .rs_last    (rs_last),
+    .rs_valid   (ds_valid),
+    .rs_ready   (ds_ready),
+    .rs_path    (ds_path),
+    .rs_data    (ds_data),
+    .rs_first   (ds_first),
+    .rs_last    (ds_last),
     .cfg_line_up(cfg_line_up),
     .cfg_oh_len (cfg_oh_len),
     .crc_error  (crc_error),
