@@ -9,10 +9,11 @@ Checks before placement are the bench runs on the RTL, the Murphi models and the
 floorplan through global route. The others need the whole flow to a routed database.
 
 Both Murphi models of the flip pass, bank_flip with 132,864 states in about 1 s and
-table_pipeline with 787,712 states in about 2 min. All seven bench runs (``workload``,
-``rs_errors``, ``stalls``, ``core_reset``, ``ctl_reset``, ``flips`` and ``ring_errors``)
-pass on the RTL under ``signoff run signoff/oregano_dfr.toml --only bench``, also from
-random start values. The fixes of R1 to R6 and R8 are therefore covered as planned.
+table_pipeline with 787,712 states in about 2 min. All eight bench runs (``workload``,
+``rs_errors``, ``stalls``, ``core_reset``, ``ctl_reset``, ``flips``, ``ring_errors`` and
+``scrambler``) pass on the RTL under ``signoff run signoff/oregano_dfr.toml --only bench``,
+also from random start values. The fixes of R1 to R6, R8 and R12 are therefore covered as
+planned.
 
 The physical work has reached placement of the one-lane netlist (runs 06 and 07 in ``runs/``).
 The clock tree, global and detailed routing and the rules report have not been run, so
@@ -149,3 +150,20 @@ R10 is open, and R7, R9 and R11 are done only up to placement.
        pass of the global route of the placed design leaves an overflow of 38,485, most
        of it in the array's middle channel and its mouth to the east (run 09). The
        floorplan must change before detailed routing.
+   * - R12
+     - No unit undoes the transmitter's scrambler between the decoder and the deframer.
+       An overhead octet sent as 00 arrives as a value set by the 23 scrambled bits before
+       it, the CRC-8 fails on nearly every frame and the PTM-TC receives scrambled data.
+       The PTM-TC cannot repair this, because the overhead octets removed in the block are
+       part of the scrambler's history. Model and stimulus left scrambling out as well, so
+       every run passed.
+     - high
+     - A descrambler between the decoder's output pass and the deframer, with 23 bits of
+       history per path, least significant bit first and the history held at zero while
+       the line is down. The stimulus scrambles before encoding, and the model
+       descrambles.
+     - Run ``scrambler``, overhead octets sent as 00 read back as 00 with no CRC error,
+       and a line taken down and up again. The data octets of every run.
+     - ``scrambler`` and the other runs pass. On the RTL without the descrambler the new
+       stimulus fails at the second data octet of path 0. In a copy of the bench that
+       only counts wrong data octets, the ``OH_BUF`` and ``CRC_ERRORS`` reads fail there.

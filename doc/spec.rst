@@ -6,9 +6,9 @@ oregano_dfr is the upstream receive deframer of a VDSL2 line card. One block ser
 lines, and the chip carries four blocks. Trellis decisions enter on the west edge in tone
 order. Each line's bit stream is split into two latency paths, deinterleaved through the
 chip's shared interleave memory on the north edge, corrected by one shared Reed-Solomon
-decoder and deframed. Data octets tagged by line and path leave on the east edge to the
-PTM-TC. A control ring on its own 20 MHz clock loads the bit and gain tables and the
-configuration, and reads status.
+decoder, descrambled and deframed. Data octets tagged by line and path leave on the east
+edge to the PTM-TC. A control ring on its own 20 MHz clock loads the bit and gain tables
+and the configuration, and reads status.
 
 The block is one flat level with the top module ``oregano_dfr``, built in sky130A with the
 sky130_fd_sc_hd cells and the sky130_sram_macros. The core clock runs at 80 MHz (12.5 ns).
@@ -31,9 +31,10 @@ deinterleaver writes every byte of a path into the path's region of the shared m
 reads back the byte that comes next in codeword order. The deinterleaved bytes fill one
 256-byte codeword slot per path, and a full slot joins the decode queue. The decoder
 computes the syndromes, solves the key equation, finds and evaluates the errors, and
-corrects the message bytes during its output pass. The deframer takes the overhead octet
-of each codeword, checks the CRC-8 of each overhead frame and passes the data octets to
-ptm_out, which merges the eight paths onto the PTM-TC port.
+corrects the message bytes during its output pass. The descrambler removes the
+transmitter's scrambling from each path's message bytes. The deframer takes the overhead
+octet of each codeword, checks the CRC-8 of each overhead frame and passes the data octets
+to ptm_out, which merges the eight paths onto the PTM-TC port.
 
 The lookup port serves b_i and g_i by tone position to the equalizer and the trellis
 neighbour from the same banks, so that both sides change tables on the same symbol.
@@ -76,6 +77,10 @@ neighbour from the same banks, so that both sides change tables on the same symb
      - core_clk
      - Syndrome pass, key equation (reformulated inversionless Berlekamp-Massey), Chien
        search and Forney, correction during the output pass.
+   * - descrambler
+     - core_clk
+     - Self-synchronizing descrambler with 23 bits of history per path, one message byte
+       per cycle.
    * - deframer
      - core_clk
      - Overhead octets into a buffer the ring reads, CRC-8 per overhead frame, data octets
@@ -460,6 +465,32 @@ cycle and takes an extra cycle for every further root in one group of positions.
 values are computed in the log domain in 6 cycles per root. The output pass reads the K
 message bytes at up to one byte per cycle and corrects them on the way out.
 
+Descrambler
+-----------
+
+The transmitter scrambles the message bytes of each path before Reed-Solomon encoding,
+with x(n) = m(n) + x(n-18) + x(n-23) over GF(2), where m is the path's message bit stream
+and x the scrambled one. Every message byte passes the scrambler, the overhead octet of
+each codeword included, in codeword order. Check bytes are not scrambled. The least
+significant bit of each octet is first in time, as in the splitter.
+
+The descrambler computes m(n) = x(n) + x(n-18) + x(n-23) over the corrected message bytes
+of each path, one byte per cycle, and keeps the last 23 received bits of each of the eight
+paths. A path's history is held at zero while its line is down, and every line is down
+after a core reset. The first octet after line up is therefore descrambled as if 23 zero
+bits came before it, and the reference model's stimulus scrambles from a zero history at
+the same point. If the transmitter's history is not zero there, the first 23 bits of the
+session come out wrong. These lie in the first three message bytes of the first codeword,
+which are the overhead octet of frame 0 (not checked) and the first two data octets. From
+bit 23 on the output is correct whatever the history was.
+
+A wrong bit that the decoder leaves in place also inverts the output bits 18 and 23
+positions after it, so an uncorrectable codeword can spoil the first three message bytes
+of the path's next codeword.
+
+The descrambler registers each byte and passes it on one cycle later. Its ready towards
+the decoder is high while its output register is empty or being taken.
+
 Deframer and CRC-8
 ------------------
 
@@ -512,7 +543,7 @@ use that figure.
    * - syndrome and Chien passes
      - ``RS_LANES`` bytes (1 for slots 8 to 11)
      - 0.3125 byte
-   * - output pass, deframer, ``ptm_``
+   * - output pass, descrambler, deframer, ``ptm_``
      - 1 byte
      - at most 0.3125 byte
 
@@ -1114,8 +1145,14 @@ which the reference model generates. Every run asserts the lookup latency of exa
    * - ring_errors
      - Malformed packets, packets that arrive while the node is busy, refused and unmapped
        accesses.
+   * - scrambler
+     - Overhead octets sent as 00 on three paths, one of them with 16 codewords per
+       frame. The generator ensures that the octets left in ``OH_BUF`` went on the line as
+       nonzero values, and the final reads expect 00 there and no CRC error. One line is
+       taken down after its traffic and up again, so that its first data octets show that
+       the history starts at zero.
 
-All seven runs pass on the RTL under ``signoff run signoff/oregano_dfr.toml --only bench``,
+All eight runs pass on the RTL under ``signoff run signoff/oregano_dfr.toml --only bench``,
 also from random start values. ``workload`` prints
 ``FIGURE throughput_bytes_per_kcycle 319.9`` against the goal of 300.
 
@@ -1126,7 +1163,7 @@ was seen to fail on a copy in which the reset of ``ptm_valid`` had been removed.
 Coverage and mutants
 --------------------
 
-``signoff run signoff/oregano_dfr.toml --only coverage`` measures 99.1% of lines and 98.5%
+``signoff run signoff/oregano_dfr.toml --only coverage`` measures 99.1% of lines and 98.7%
 of branches. The mutant check (``--only mutants``) passes, but the mutants below survived
 every run. They are open weaknesses of the bench.
 

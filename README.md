@@ -4,9 +4,9 @@ oregano_dfr is the upstream receive deframer of a 16-port VDSL2 line card. One b
 four lines, and the chip carries four blocks. Trellis decisions enter on the west edge in
 tone order and are split into two latency paths per line. They are deinterleaved through the
 chip's shared interleave memory on the north edge, corrected by one shared Reed-Solomon
-decoder and deframed. Data octets tagged by line and path leave on the east edge to the
-PTM-TC. A control ring on its own 20 MHz clock loads the bit and gain tables and reads
-status. The block is one flat level in sky130hd with ten SRAM macros, at 80 MHz.
+decoder, descrambled and deframed. Data octets tagged by line and path leave on the east
+edge to the PTM-TC. A control ring on its own 20 MHz clock loads the bit and gain tables
+and reads status. The block is one flat level in sky130hd with ten SRAM macros, at 80 MHz.
 
 ![placed block](runs/layout.png)
 
@@ -22,9 +22,9 @@ commit that last changed this table.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| bench, all seven runs (RTL) | pass | pass | `signoff --only bench` in CI |
+| bench, all eight runs (RTL) | pass | pass | `signoff --only bench` in CI |
 | throughput (workload) | at least 300 bytes per 1,000 cycles | 319.9 | bench run workload |
-| line and branch coverage | 90% | 99.1% lines, 98.5% branches | `signoff --only coverage` |
+| line and branch coverage | 90% | 99.1% lines, 98.7% branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 control | pass; 8 survivors listed in the specification, section Verification | `signoff --only mutants` |
 | lookup latency at the pins | 4 cycles | 4 cycles, asserted in every bench run | bench |
 | cells | about 34,000 (estimate) | 45,843 synthesized (RS_LANES = 1), 52,554 after placement repair | run 07 |
