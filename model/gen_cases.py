@@ -653,7 +653,7 @@ def verify_scrambled_overhead(case):
             model = segment.models[path]
             oh_len = model.config.oh_len
             if len(model.decoded) < 2 * oh_len + 1:
-                raise GenerationError(f"scrambler: path {key} has no second overhead frame whose CRC is checked")
+                raise GenerationError(f"scrambler: path {key} carries fewer than two checked CRC octets")
             for octet in range(1, oh_len):
                 last = max(c for c in range(len(model.decoded)) if c % oh_len == octet)
                 if model.decoded[last][0] == case.overhead_values[key]:
