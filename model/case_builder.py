@@ -15,7 +15,7 @@ QUIET_MARGIN = 250
 
 # op kinds
 ACCESS, FORWARD, SILENT, PARTIAL, CUT, STRAY = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
-CORE_RESET, CORE_RESET_IN_ACCESS, CORE_RELEASE = 0x10, 0x11, 0x12
+CORE_RESET, CORE_RESET_IN_ACCESS, CORE_RELEASE, CORE_PULSE_IN_ACCESS = 0x10, 0x11, 0x12, 0x13
 CTL_RESET, CTL_RESET_IN_ACCESS = 0x14, 0x15
 WAIT_DRAIN, WAIT = 0x20, 0x21
 
@@ -550,6 +550,11 @@ class Resolver:
             return
         if kind == CORE_RELEASE:
             self.core_release(start, operation)
+            return
+        if kind == CORE_PULSE_IN_ACCESS:
+            self.ambiguous_access(operation)
+            self.core_reset(start + 40)
+            self.core_in_reset = False
             return
         if kind == WAIT_DRAIN:
             self.last_drain = start

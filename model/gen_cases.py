@@ -6,7 +6,7 @@ import os
 import sys
 
 import dfr_model as m
-from case_builder import (ACCESS, ALT, CORE_RESET_IN_ACCESS, CTL_RESET, CTL_RESET_IN_ACCESS, CUT, ERR_ANY,
+from case_builder import (ACCESS, ALT, CORE_PULSE_IN_ACCESS, CORE_RESET_IN_ACCESS, CTL_RESET, CTL_RESET_IN_ACCESS, CUT, ERR_ANY,
                           FIRST, FORWARD, FULL_MASK, NOWAIT, PARTIAL, PRESENT, SILENT, SLOT_CYCLES, STRAY,
                           Case, GenerationError, bit_swap, build, make_table, miscorrection, random_errors,
                           sra, write_case)
@@ -153,6 +153,14 @@ def reset_in_access(case, kind, address, data, write, offset_ns, hold=0, expect=
     return operation
 
 
+def pulse_in_access(case, address, data, write, offset_ns, cycles, after_request=False, expect=0):
+    """A core reset of a few core cycles placed inside a ring access."""
+    arg = (int(after_request) << 24) | (cycles << 16) | offset_ns
+    operation = explicit(case, CORE_PULSE_IN_ACCESS, address, data, write, flags=ERR_ANY, arg=arg, expect=expect)
+    case.phase += 1
+    return operation
+
+
 def rs_errors(seed=2002):
     case = Case("rs_errors", seed)
     rng = case.rng
@@ -276,6 +284,16 @@ def core_reset(seed=4004):
         case.core_release()
         case.read(address, flags=FIRST)
         case.read(m.line_base(0) + m.TABLE_STATUS)
+
+    # short core resets just after the acknowledge enters the node's synchronizer, and one while
+    # the node waits for the acknowledge
+    rs_n = m.path_base(0, 0) + m.RS_N
+    for cycles, after_request, offset in ((1, False, 10), (2, False, 10), (1, True, 20)):
+        case.write(rs_n, 0x35)
+        pulse_in_access(case, rs_n, 0, False, offset, cycles, after_request, expect=0x35)
+        case.read(rs_n)
+        pulse_in_access(case, rs_n, 0x47, True, offset, cycles, after_request)
+        case.read(rs_n)
 
     # traffic, then a core reset alone with reads outstanding
     for line in lines:

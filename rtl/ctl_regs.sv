@@ -66,8 +66,10 @@ module ctl_regs (
     .q    (req_sync)
   );
 
-  // A request found already up after a core reset met that reset: it is answered with the
-  // error status and not performed. The synchronizer output is trusted two cycles after reset.
+  // A request found already up after a core reset met that reset. It is left alone until it has
+  // been seen low, and the node ends that access with the error status when it sees the reset.
+  // The answer registers are not touched, because the node may still be taking the last answer.
+  // The synchronizer output is trusted two cycles after reset.
   logic [1:0] settle;
   logic       armed;
 
@@ -84,7 +86,6 @@ module ctl_regs (
   end
 
   wire capture = state == ACCESS_IDLE && req_sync && armed;
-  wire stale   = state == ACCESS_IDLE && req_sync && !armed && settle[1];
 
   logic        access_clk;
   logic        access_write;
@@ -250,9 +251,6 @@ module ctl_regs (
         ACCESS_IDLE: begin
           if (capture) begin
             state <= ACCESS_DECODE;
-          end else if (stale) begin
-            access_error <= 1'b1;
-            state        <= ACCESS_LOCAL;
           end
         end
         ACCESS_DECODE: begin

@@ -63,10 +63,22 @@ module ring_node (
     .q    (ack_sync)
   );
 
+  // A core reset shorter than a ctl_clk period sets this flag, which keeps it until the next
+  // edge, so the synchronizer below never misses it and the node ends the access with an error.
+  logic core_reset_flag;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_reset_flag <= 1'b1;
+    end else begin
+      core_reset_flag <= 1'b0;
+    end
+  end
+
   sync_2ff u_core_reset_sync (
     .clk  (clk),
     .rst_n(rst_n),
-    .d    (core_rst_n),
+    .d    (!core_reset_flag),
     .q    (core_running)
   );
 

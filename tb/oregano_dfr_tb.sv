@@ -18,6 +18,7 @@ module oregano_dfr_tb;
   localparam logic [7:0] K_CORE_RESET = 8'h10;
   localparam logic [7:0] K_CORE_RESET_IN_ACCESS = 8'h11;
   localparam logic [7:0] K_CORE_RELEASE = 8'h12;
+  localparam logic [7:0] K_CORE_PULSE_IN_ACCESS = 8'h13;
   localparam logic [7:0] K_CTL_RESET = 8'h14;
   localparam logic [7:0] K_CTL_RESET_IN_ACCESS = 8'h15;
   localparam logic [7:0] K_WAIT_DRAIN = 8'h20;
@@ -603,6 +604,14 @@ module oregano_dfr_tb;
     end
   end
 
+  // The node takes the core's answer while its acknowledge synchronizer holds the acknowledge, so
+  // the answer must not change from the rise of the acknowledge until that synchronizer is empty.
+  always @(dut.hs_rdata or dut.hs_err) begin
+    if (loaded && $realtime > 100.0
+        && (dut.hs_ack === 1'b1 || dut.u_ring_node.u_ack_sync.meta === 1'b1 || dut.u_ring_node.u_ack_sync.q === 1'b1))
+      fail("core answer changed while the node could still take the previous one");
+  end
+
   // ring output monitor
   logic [7:0] out_bytes [0:7];
   int out_count = 0;
@@ -819,7 +828,8 @@ module oregano_dfr_tb;
     op_arg = op[255:224];
     op_send = op[223:160];
     wait_start();
-    mark_started(index, (op_kind <= K_STRAY || op_kind == K_CORE_RESET_IN_ACCESS || op_kind == K_CTL_RESET_IN_ACCESS)
+    mark_started(index, (op_kind <= K_STRAY || op_kind == K_CORE_RESET_IN_ACCESS || op_kind == K_CORE_PULSE_IN_ACCESS
+                         || op_kind == K_CTL_RESET_IN_ACCESS)
                         && !chained);
     chained = 1'b0;
     case (op_kind)
@@ -873,6 +883,21 @@ module oregano_dfr_tb;
         send_bytes(op_send, 8, 1'b1);
         #(real'(op_arg[15:0]) - 1.0);
         assert_core_reset();
+        wait_answers(200);
+      end
+      K_CORE_PULSE_IN_ACCESS: begin
+        expect_packet(1'b0, op[159:96], op[95:32], op[31:0], op_flags, 8, ctl_cycle + 7 + 28);
+        send_bytes(op_send, 8, 1'b1);
+        if (op_arg[24]) begin
+          wait (dut.hs_req === 1'b1);
+        end else begin
+          wait (dut.hs_ack === 1'b1);
+          @(posedge ctl_clk);
+        end
+        #(real'(op_arg[15:0]));
+        assert_core_reset();
+        repeat (int'(op_arg[23:16])) #(period_ns);
+        core_rst_n = 1'b1;
         wait_answers(200);
       end
       K_CORE_RELEASE: begin
