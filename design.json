@@ -69,7 +69,8 @@
       "+test=ctl_reset",
       "+test=flips",
       "+test=ring_errors",
-      "+test=scrambler"
+      "+test=scrambler",
+      "+test=line_down"
     ]
   },
   "spec": "doc/spec.rst",

@@ -12,12 +12,13 @@ ACCESS_EFFECT = (30, 110)
 COPY_CYCLES = 2000
 MARKER_MARGIN = 750
 QUIET_MARGIN = 250
+IDLE_CYCLES = 4096
 
 # op kinds
 ACCESS, FORWARD, SILENT, PARTIAL, CUT, STRAY = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
 CORE_RESET, CORE_RESET_IN_ACCESS, CORE_RELEASE, CORE_PULSE_IN_ACCESS = 0x10, 0x11, 0x12, 0x13
 CTL_RESET, CTL_RESET_IN_ACCESS = 0x14, 0x15
-WAIT_DRAIN, WAIT = 0x20, 0x21
+WAIT_DRAIN, WAIT, WAIT_IDLE = 0x20, 0x21, 0x22
 
 # op flags
 ERR_ANY, ALT, NOWAIT, FIRST, SEG, NOFREEZE, PRESENT, BYPASS = 0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x40, 0x80
@@ -62,6 +63,8 @@ class Op:
             return CTL_CYCLES * self.arg + 10
         if self.kind in (CORE_RESET, CORE_RELEASE, WAIT_DRAIN):
             return 20
+        if self.kind == WAIT_IDLE:
+            return 2 * OP_CYCLES
         if self.kind == CTL_RESET:
             return CTL_CYCLES * ((self.arg & 0xFFFF) + 6)
         if self.kind == CTL_RESET_IN_ACCESS:
@@ -218,6 +221,8 @@ class LineState:
             bank.l1 = 0
         self.up = False
         self.ups = 0
+        self.idle = True
+        self.down_time = None
         self.nt = 1024
         self.lk_bank = 0
         self.dm_bank = 0
@@ -302,6 +307,9 @@ class Case:
 
     def wait(self, ctl_cycles):
         return self.op(WAIT, arg=ctl_cycles)
+
+    def wait_idle(self, line, ctl_cycles=20000):
+        return self.op(WAIT_IDLE, arg=(ctl_cycles << 8) | line)
 
     def drain(self, ctl_cycles=10000):
         last = max([tone.slot for tone in self.tones] + [lookup.slot for lookup in self.lookups] + [0])
@@ -559,6 +567,9 @@ class Resolver:
         if kind == WAIT_DRAIN:
             self.last_drain = start
             return
+        if kind == WAIT_IDLE:
+            self.lines[operation.arg & 3].idle = True
+            return
         if kind == CTL_RESET:
             self.ring_errors = 0
             return
@@ -625,9 +636,12 @@ class Resolver:
     def line_access(self, operation, state, line, offset, write, data, low, high, what):
         if offset == m.LINE_CTRL:
             if not write:
-                return False, int(state.up), DATA_MASK, None
+                if state.idle is None:
+                    return False, int(state.up), DATA_MASK & ~0x2, None
+                return False, int(state.up) | int(state.idle) << 1, DATA_MASK, None
             self.query(line, low, high, ("check",), QUIET_MARGIN, what, operation)
             if data & 1 and not state.up:
+                self.require_idle(state, line, low, what)
                 self.line_up(low, line, operation)
             elif not data & 1 and state.up:
                 self.line_down(low, line, operation)
@@ -678,6 +692,17 @@ class Resolver:
             return False, min(state.dropped, 0xFFFF), DATA_MASK, None
         return True, 0, 0, None
 
+    def require_idle(self, state, line, time, what):
+        """Line up and path writes need an idle line, which the model knows only in some cases."""
+        if state.idle:
+            return
+        quiet = all(not self.case.settings[key] for key in
+                    ("ptm_stall", "ptm_blackout_length", "ilv_blackout_length", "ilv_req_stall", "ilv_rsp_stall"))
+        if quiet and time - state.down_time >= IDLE_CYCLES:
+            state.idle = True
+            return
+        raise GenerationError(f"{what} on line {line} before the line is known to be idle")
+
     def table_status(self, state):
         # the copy flag and, outside a flip, the target are left unchecked
         mask = DATA_MASK & ~0x8
@@ -699,6 +724,7 @@ class Resolver:
                 return False, registers[offset], DATA_MASK, None
             if state.up or not path_value_allowed(offset, data & m.PATH_RW[offset]):
                 return True, 0, 0, None
+            self.require_idle(state, line, operation.time + ACCESS_EFFECT[0], what)
             registers[offset] = data & m.PATH_RW[offset]
             return False, 0, DATA_MASK, None
         if write:
@@ -800,6 +826,7 @@ class Resolver:
             self.segment_number[line] += 1
             operation.flags |= SEG
         state.up = True
+        state.idle = False
         state.ups += 1
         state.dropped = 0
         configs = []
@@ -831,6 +858,8 @@ class Resolver:
     def line_down(self, time, line, operation):
         state = self.lines[line]
         state.up = False
+        state.idle = None
+        state.down_time = time
         self.cut(line)
         if state.checking:
             state.checking = False

@@ -7,7 +7,7 @@ import sys
 
 import dfr_model as m
 from case_builder import (ACCESS, ALT, CORE_PULSE_IN_ACCESS, CORE_RESET_IN_ACCESS, CTL_RESET, CTL_RESET_IN_ACCESS, CUT, ERR_ANY,
-                          FIRST, FORWARD, FULL_MASK, NOWAIT, PARTIAL, PRESENT, SILENT, SLOT_CYCLES, STRAY,
+                          FIRST, FORWARD, FULL_MASK, NOFREEZE, NOWAIT, PARTIAL, PRESENT, SILENT, SLOT_CYCLES, STRAY,
                           Case, GenerationError, bit_swap, build, make_table, miscorrection, random_errors,
                           sra, write_case)
 
@@ -520,6 +520,82 @@ def flips(seed=6006):
     return case
 
 
+def line_down(seed=8008):
+    case = Case("line_down", seed)
+    rng = case.rng
+    case.settings.update(ilv_latency_min=60, ilv_latency_max=100, ptm_stall=10)
+    nt = 48
+    lines = [0, 1, 2, 3]
+    tables = [make_table(rng, nt, 12.0, 2.0, l0_share=0.4) for _ in lines]
+
+    # only line 1 uses the interleave memory, so that its reads fill the request queue while
+    # ilv_req_ready is held low and the line cannot become idle before the stall ends
+    configs = [
+        [m.PathConfig(100, 8, 1, 0x00000, 2), m.PathConfig(80, 4, 1, 0x00000, 3)],
+        [m.PathConfig(240, 16, 1, 0x00000, 3), m.PathConfig(61, 8, 3, 0x02000, 2)],
+        [m.PathConfig(200, 12, 1, 0x00000, 2), m.PathConfig(33, 2, 1, 0x00000, 4)],
+        [m.PathConfig(150, 10, 1, 0x00000, 2), m.PathConfig(64, 6, 1, 0x00000, 3)],
+    ]
+    session = [m.PathConfig(144, 16, 1, 0x00000, 2), m.PathConfig(45, 6, 2, 0x04000, 3)]
+    for line in lines:
+        for path in range(2):
+            for number in range(2):
+                case.error_plans[(line, path, number)] = light_errors(3)
+    for line in lines:
+        case.initial_load(line, tables[line], configs[line], settle=False)
+    case.wait(700)
+    for line in lines:
+        case.line_up(line)
+    lead = 40
+    start = case.cursor + 60 + lead
+    symbols = 24
+    down_symbol, up_symbol = 8, 14
+
+    # line 1 sends nothing in the symbols before the line-down and the line-up, and junk between
+    junk = {(1, s) for s in range(down_symbol, up_symbol - 1)}
+    end = case.traffic(start, lines, nt, symbols, leads={line: lead for line in lines}, junk=junk,
+                       skip={(1, down_symbol - 1), (1, up_symbol - 1)})
+
+    def symbol_slot(symbol):
+        return start + symbol * nt * len(lines)
+
+    # line 1 goes down between two of its symbols, with a partial byte, a filling slot and reads
+    # outstanding, and the line-up and a parameter write are refused until it is idle
+    down = symbol_slot(down_symbol - 1) + 8
+    case.compute_times()
+    case.cursor = down
+    case.spacing = 1
+    operation = case.line_down(1)
+    operation.flags |= NOFREEZE
+    operation.note = "line 1 down"
+    state = explicit(case, ACCESS, m.line_base(1) + m.LINE_CTRL, flags=NOFREEZE, expect=0)
+    state.note = "line 1 down, not idle"
+    for address, value in ((m.path_base(1, 0) + m.RS_N, session[0].n), (m.line_base(1) + m.LINE_CTRL, 1)):
+        refused = case.op(ACCESS, flags=NOFREEZE, send=m.packet(0, m.CMD_WRITE, address, value))
+        refused.explicit = True
+        refused.expect = m.answer(refused.send, True, 0)
+        refused.mask = FULL_MASK
+        refused.note = "refused before idle"
+
+    # ilv_req_ready goes low just before the line goes down, while reads are still in the memory
+    case.compute_times()
+    first = min(tone.time for tone in case.tones)
+    case.settings.update(ilv_blackout_start=operation.time - first + 25, ilv_blackout_length=1300)
+    case.cursor = down + 200
+    case.wait_idle(1)
+    case.read(m.line_base(1) + m.LINE_CTRL).note = "line 1 idle"
+    case.cursor = down + 600
+    for path, config in enumerate(session):
+        case.config_path(1, path, config)
+    case.cursor = symbol_slot(up_symbol) - 60
+    case.line_up(1).note = "line 1 up with new parameters"
+
+    case.cursor = end + 10
+    case.drain()
+    case.final_reads(range(8))
+    return case
+
+
 def ring_errors(seed=7007):
     case = Case("ring_errors", seed)
     rng = case.rng
@@ -651,6 +727,7 @@ def scrambler(seed=8008):
     case.wait(1500)
     case.line_down(1)
     case.wait(100)
+    case.wait_idle(1)
     case.line_up(1)
     start = case.cursor + 60 + lead
     end = case.traffic(start, [1], nt, 14, leads={1: lead})
@@ -687,6 +764,7 @@ CASES = {
     "flips": flips,
     "ring_errors": ring_errors,
     "scrambler": scrambler,
+    "line_down": line_down,
 }
 
 

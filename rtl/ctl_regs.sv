@@ -12,6 +12,7 @@ module ctl_regs (
   output logic              hs_err,
 
   output logic [3:0]        cfg_line_up,
+  input  logic [3:0]        line_busy,
   output logic [3:0][10:0]  cfg_num_tones,
   output logic [7:0][7:0]   cfg_rs_n,
   output logic [7:0][4:0]   cfg_rs_r,
@@ -54,6 +55,17 @@ module ctl_regs (
   localparam logic [2:0] TM_TABLE_STATUS = 3'd3;
   localparam logic [2:0] TM_ACTIVE_L     = 3'd4;
   localparam logic [2:0] TM_SCAN_SUM     = 3'd5;
+
+  // a line is idle once it is down and none of its data is left in the block
+  logic [3:0] line_idle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_idle <= '1;
+    end else begin
+      line_idle <= ~cfg_line_up & ~line_busy;
+    end
+  end
 
   // request from the ring
   logic          req_sync;
@@ -114,6 +126,7 @@ module ctl_regs (
   wire       path_block = line_space && (access_addr[5] ^ access_addr[4]);
   wire       table_word = access_addr[15:11] == 5'b01000;
   wire       line_is_up = cfg_line_up[line];
+  wire       line_fixed = line_is_up || !line_idle[line];
 
   // field ranges; a write outside them is refused
   wire [10:0] tones_value  = access_wdata[10:0];
@@ -146,8 +159,8 @@ module ctl_regs (
     end else if (line_block) begin
       case (index)
         4'h0: begin
-          decode_error = 1'b0;
-          decode_write = access_write;
+          decode_error = access_write && access_wdata[0] && !line_is_up && !line_idle[line];
+          decode_write = access_write && !decode_error;
         end
         4'h1: begin
           decode_error = access_write && (line_is_up || !tones_legal);
@@ -185,8 +198,8 @@ module ctl_regs (
       endcase
     end else if (path_block) begin
       if (index <= 4'h4) begin
-        decode_error = access_write && (line_is_up || !field_legal);
-        decode_write = access_write && !line_is_up && field_legal;
+        decode_error = access_write && (line_fixed || !field_legal);
+        decode_write = access_write && !line_fixed && field_legal;
       end else if (index <= 4'h8 || index >= 4'hc) begin
         decode_error = access_write;
       end
@@ -495,7 +508,7 @@ module ctl_regs (
   logic [7:0][31:0] path_read;
 
   for (genvar l = 0; l < 4; l++) begin : g_line_read
-    assign line_read[l] = {31'd0, control_select[l] & cfg_line_up[l]}
+    assign line_read[l] = {30'd0, control_select[l] & line_idle[l], control_select[l] & cfg_line_up[l]}
                         | {21'd0, {11{tones_select[l]}} & cfg_num_tones[l]}
                         | {16'd0, {16{dropped_select[l]}} & dropped_count[l]};
   end

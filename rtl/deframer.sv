@@ -5,6 +5,9 @@ module deframer (
   input  logic [3:0]      cfg_line_up,
   input  logic [7:0][4:0] cfg_oh_len,
 
+  input  logic [3:0]      join_line,
+  output logic [3:0]      line_busy,
+
   input  logic            rs_valid,
   output logic            rs_ready,
   input  logic [2:0]      rs_path,
@@ -209,6 +212,32 @@ module deframer (
     if (live && !first) begin
       df_path <= path;
       df_data <= data;
+    end
+  end
+
+  // codewords of each line from the decode queue until their last byte has passed
+  logic [3:0][3:0] codewords;
+  logic [3:0]      leave_line;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      leave_line[l] = advance && last && (path[2:1] == 2'(l));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      codewords <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        codewords[l] <= codewords[l] + 4'(join_line[l]) - 4'(leave_line[l]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      line_busy[l] = codewords[l] != 4'd0 || join_line[l] || (df_valid && (df_path[2:1] == 2'(l)));
     end
   end
 

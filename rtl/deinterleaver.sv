@@ -24,7 +24,9 @@ module deinterleaver (
   output logic             fill_valid,
   input  logic             fill_ready,
   output logic [2:0]       fill_path,
-  output logic [7:0]       fill_data
+  output logic [7:0]       fill_data,
+
+  output logic [3:0]       line_busy
 );
 
   localparam int QUEUE_DEPTH = 8;
@@ -207,6 +209,7 @@ module deinterleaver (
   logic [7:0]  last_byte;
 
   // response ring and request queue occupancy
+  logic [RING_DEPTH-1:0] ring_used;
   logic [RING_DEPTH-1:0] ring_live;
   logic [RING_DEPTH-1:0] ring_filled;
   logic [RING_DEPTH-1:0] ring_emit;
@@ -570,6 +573,7 @@ module deinterleaver (
       ring_alloc_ptr <= '0;
       ring_head_ptr  <= '0;
       ring_count     <= '0;
+      ring_used      <= '0;
       ring_live      <= '0;
       ring_filled    <= '0;
       ring_emit      <= '0;
@@ -580,10 +584,14 @@ module deinterleaver (
       ring_count     <= ring_count + 4'(grant_any) - 4'(ring_pop);
       for (int e = 0; e < RING_DEPTH; e++) begin
         if (grant_any && (ring_alloc_ptr == 3'(e))) begin
+          ring_used[e]   <= 1'b1;
           ring_live[e]   <= 1'b1;
           ring_filled[e] <= 1'b0;
           ring_emit[e]   <= 1'b0;
         end else begin
+          if (ring_pop && (ring_head_ptr == 3'(e))) begin
+            ring_used[e] <= 1'b0;
+          end
           // a line that goes down loses its responses
           ring_live[e] <= ring_live[e] && path_up[ring_path[e]];
           if (update_any && (update_ring_entry == 3'(e))) begin
@@ -614,6 +622,16 @@ module deinterleaver (
     if (fill_free) begin
       fill_path <= ring_path[ring_head_ptr];
       fill_data <= ring_data[ring_head_ptr];
+    end
+  end
+
+  // bytes of a line still held here: granted entries, waiting for a read or not, and the fill register
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      line_busy[l] = fill_valid && (fill_path[2:1] == 2'(l));
+      for (int e = 0; e < RING_DEPTH; e++) begin
+        line_busy[l] = line_busy[l] | (ring_used[e] && (ring_path[e][2:1] == 2'(l)));
+      end
     end
   end
 

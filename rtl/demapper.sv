@@ -21,6 +21,7 @@ module demapper (
   input  logic [3:0]       cfg_line_up,
   input  logic [3:0][10:0] cfg_num_tones,
   output logic [3:0]       dropped_tone,
+  output logic [3:0]       line_busy,
 
   output logic [7:0]       db_valid,
   input  logic [7:0]       db_ready,
@@ -473,6 +474,13 @@ module demapper (
     for (int l = 0; l < 4; l++) begin
       issue_line[l]  = issue_keep && (head_line == 2'(l));
       retire_line[l] = s7_valid && (s7_line == 2'(l));
+    end
+  end
+
+  // a line that is down drops its tones at the issue, so only the tones in flight are left
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      line_busy[l] = in_flight[l] != 4'd0;
     end
   end
 

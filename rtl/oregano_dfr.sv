@@ -82,6 +82,12 @@ module oregano_dfr #(
 
   // configuration
   logic [3:0]       cfg_line_up;
+  logic [3:0]       line_busy;
+  logic [3:0]       demap_busy;
+  logic [3:0]       deinterleave_busy;
+  logic [3:0]       decode_busy;
+  logic [3:0]       output_busy;
+  logic [3:0]       join_line;
   logic [3:0][10:0] cfg_num_tones;
   logic [7:0][7:0]  cfg_rs_n;
   logic [7:0][4:0]  cfg_rs_r;
@@ -177,6 +183,8 @@ module oregano_dfr #(
   logic [2:0] df_path;
   logic [7:0] df_data;
 
+  assign line_busy = demap_busy | deinterleave_busy | decode_busy | output_busy;
+
   // control domain
   ring_node u_ring_node (
     .clk           (ctl_clk),
@@ -211,6 +219,7 @@ module oregano_dfr #(
     .hs_rdata     (hs_rdata),
     .hs_err       (hs_err),
     .cfg_line_up  (cfg_line_up),
+    .line_busy    (line_busy),
     .cfg_num_tones(cfg_num_tones),
     .cfg_rs_n     (cfg_rs_n),
     .cfg_rs_r     (cfg_rs_r),
@@ -305,6 +314,7 @@ module oregano_dfr #(
     .cfg_line_up  (cfg_line_up),
     .cfg_num_tones(cfg_num_tones),
     .dropped_tone (dropped_tone),
+    .line_busy    (demap_busy),
     .db_valid     (db_valid),
     .db_ready     (db_ready),
     .db_data      (db_data)
@@ -332,7 +342,8 @@ module oregano_dfr #(
     .fill_valid   (fill_valid),
     .fill_ready   (fill_ready),
     .fill_path    (fill_path),
-    .fill_data    (fill_data)
+    .fill_data    (fill_data),
+    .line_busy    (deinterleave_busy)
   );
 
   slot_buffer u_slot_buffer (
@@ -348,6 +359,7 @@ module oregano_dfr #(
     .cw_ready   (cw_ready),
     .cw_slot    (cw_slot),
     .cw_path    (cw_path),
+    .join_line  (join_line),
     .syn_rd_en  (syn_rd_en),
     .syn_rd_slot(syn_rd_slot),
     .syn_rd_addr(syn_rd_addr),
@@ -422,6 +434,8 @@ module oregano_dfr #(
     .rs_last    (ds_last),
     .cfg_line_up(cfg_line_up),
     .cfg_oh_len (cfg_oh_len),
+    .join_line  (join_line),
+    .line_busy  (decode_busy),
     .crc_error  (crc_error),
     .oh_frame   (oh_frame),
     .oh_wr_valid(oh_wr_valid),
@@ -445,7 +459,8 @@ module oregano_dfr #(
     .ptm_ready(ptm_ready),
     .ptm_data (ptm_data),
     .ptm_line (ptm_line),
-    .ptm_path (ptm_path)
+    .ptm_path (ptm_path),
+    .line_busy(output_busy)
   );
 
 endmodule

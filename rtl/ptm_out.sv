@@ -11,7 +11,9 @@ module ptm_out (
   input  logic       ptm_ready,
   output logic [7:0] ptm_data,
   output logic [1:0] ptm_line,
-  output logic       ptm_path
+  output logic       ptm_path,
+
+  output logic [3:0] line_busy
 );
 
   localparam int DEPTH = 4;
@@ -96,6 +98,26 @@ module ptm_out (
     end else begin
       ptm_valid <= hold_valid;
       pins      <= hold;
+    end
+  end
+
+  // octets of each line between the queue's input and the pins
+  logic [3:0][2:0] octets;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      octets <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        octets[l] <= octets[l] + 3'(push && (df_path[2:1] == 2'(l)))
+                   - 3'(ptm_valid && ptm_ready && (ptm_line == 2'(l)));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      line_busy[l] = octets[l] != 3'd0;
     end
   end
 

@@ -14,6 +14,7 @@ module slot_buffer (
   input  logic            cw_ready,
   output logic [3:0]      cw_slot,
   output logic [2:0]      cw_path,
+  output logic [3:0]      join_line,
 
   input  logic            syn_rd_en,
   input  logic [3:0]      syn_rd_slot,
@@ -30,24 +31,12 @@ module slot_buffer (
   input  logic [3:0]      rel_slot
 );
 
-  // line-up edge
-  logic [3:0] line_up_q;
-  logic [3:0] line_rise;
+  // paths of a line that is down are held clear, and their bytes are taken and lost
   logic [7:0] path_clear;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_up_q <= '0;
-    end else begin
-      line_up_q <= cfg_line_up;
-    end
-  end
-
-  assign line_rise = cfg_line_up & ~line_up_q;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      path_clear[p] = line_rise[p/2];
+      path_clear[p] = !cfg_line_up[p/2];
     end
   end
 
@@ -226,6 +215,12 @@ module slot_buffer (
       stage_valid <= swap;
       stage_slot  <= swap_slot;
       stage_path  <= swap_path;
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      join_line[l] = stage_valid && (stage_path[2:1] == 2'(l));
     end
   end
 

@@ -23,6 +23,7 @@ module oregano_dfr_tb;
   localparam logic [7:0] K_CTL_RESET_IN_ACCESS = 8'h15;
   localparam logic [7:0] K_WAIT_DRAIN = 8'h20;
   localparam logic [7:0] K_WAIT = 8'h21;
+  localparam logic [7:0] K_WAIT_IDLE = 8'h22;
 
   // op flags
   localparam int F_ERR_ANY = 0;
@@ -226,6 +227,7 @@ module oregano_dfr_tb;
   int          rx_deadline [0:15];
   int          rx_head = 0;
   int          rx_count = 0;
+  logic [63:0] last_answer = '0;
 
   int unsigned random_state = 32'h1234_5678;
 
@@ -653,6 +655,7 @@ module oregano_dfr_tb;
                        rx_flags[rx_head][F_ALT] ? $sformatf(" or data %08h", rx_alt[rx_head]) : ""));
       end
     end
+    last_answer = got;
     rx_head = (rx_head + 1) % 16;
     rx_count--;
   endtask
@@ -964,6 +967,23 @@ module oregano_dfr_tb;
       end
       K_WAIT: begin
         wait_ctl(int'(op_arg));
+      end
+      K_WAIT_IDLE: begin
+        // read LINE_CTRL of the line until its idle bit is set
+        int start;
+        logic [15:0] address;
+        start = ctl_cycle;
+        address = 16'h0200 + 16'(op_arg[1:0]) * 16'h0040;
+        forever begin
+          while (!spacing_free && ctl_cycle - last_start < 40) ctl_tick();
+          last_start = ctl_cycle;
+          spacing_free = 1'b0;
+          expect_packet(1'b0, {8'h00, 8'h80, address, 32'h0}, 64'hffff_ffff_0000_0000, '0, '0, 8, ctl_cycle + 7 + 28);
+          send_bytes({8'h00, 8'h00, address, 32'h0}, 8, 1'b1);
+          wait_answers(200);
+          if (last_answer[1] === 1'b1) break;
+          if (ctl_cycle - start > int'(op_arg[31:8])) fail($sformatf("line %0d never became idle", op_arg[1:0]));
+        end
       end
       default: fail($sformatf("unknown ring operation kind %02h", op_kind));
     endcase
