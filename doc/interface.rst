@@ -403,7 +403,8 @@ Addresses below 0x0100 are the node's own registers, answered in the ``ctl_clk``
 Every other address goes to the core over the handshake described in *oregano_dfr
 specification*, section Crossings. While the node sees the core in reset, an access to a
 core address is answered at once with the error flag. A request already raised is then
-withdrawn, and the node raises no other until the core's acknowledge is low.
+withdrawn, and the node raises no other until the core's acknowledge is low. The node sees
+every core reset, also one shorter than a ``ctl_clk`` period.
 
 
 Register map
@@ -464,6 +465,9 @@ Line L (0 to 3) has its registers at B = 0x0200 + 0x40 L, in the ``core_clk`` do
      - Bit 0 is 1 while the line is up. Writing 1 while it is 0 takes the line up, which
        clears the data path state and the counters of the line and its two paths. Writing
        0 while it is 1 takes the line down. Writing the present value has no effect.
+       Bit 1 (read-only) is 1 while the line is idle, which is when it is down and none of
+       its data is left in the block. The write that takes the line up is refused while
+       bit 1 is 0.
    * - B+0x01
      - ``NUM_TONES``
      - RW
@@ -600,9 +604,13 @@ An access that is refused is answered with the error flag and changes nothing.
      - Refused.
    * - Read of ``COMMIT``
      - Returns 0.
-   * - Write of ``NUM_TONES``, ``RS_N``, ``RS_R``, ``ILV_D``, ``ILV_BASE`` or ``OH_LEN``
-       while the line is up
+   * - Write of ``NUM_TONES`` while the line is up
      - Refused. Reads are allowed.
+   * - Write of ``RS_N``, ``RS_R``, ``ILV_D``, ``ILV_BASE`` or ``OH_LEN`` while the line
+       is not idle (``LINE_CTRL`` bit 1 is 0)
+     - Refused. Reads are allowed.
+   * - Write of 1 to ``LINE_CTRL`` while the line is down and not idle
+     - Refused.
    * - Write of a value outside the range given for ``NUM_TONES``, ``RS_N``, ``RS_R``,
        ``ILV_D`` or ``OH_LEN`` (an odd R is outside)
      - Refused.
@@ -690,10 +698,10 @@ during a flip is given in *oregano_dfr specification*, section Flip protocol.
        the write may read either bank.
    * - Data of a line taken down
      - Octets of each path that have not left may still leave, as a prefix of the
-       remaining octets in order, and the block drops the rest while the line is down.
-       Codewords still in the decoder when the line comes up again would leave in the new
-       session, so software must keep a line down until the PTM-TC has taken its last
-       octets. At least 4,096 core cycles with ``ptm_ready`` high are recommended.
+       remaining octets in order, and the block drops the rest. Software reads
+       ``LINE_CTRL`` until bit 1 is 1 before it writes the path parameters and takes the
+       line up again. How long that takes depends on the decoder's backlog, on
+       ``ptm_ready`` and on the latency of the interleave memory.
    * - A read of ``OH_BUF`` while octets arrive
      - Each byte holds the last octet with its index written before the read, so one word
        can mix octets of the current frame and the previous one.

@@ -169,12 +169,18 @@ is pending at the assertion is withdrawn. Data outputs are not specified while t
 is 0 and may be unknown after reset in a four-state simulation.
 
 A ring access that meets a core reset is answered with the error status, and it may or
-may not have been performed. A ring access that meets a control reset is not answered,
-and it is performed completely or not at all. The node sees the core's reset through a
-``sync_2ff`` of ``core_rst_n`` into ``ctl_clk``, which lags the pin by two to three
-``ctl_clk`` cycles, while the core itself leaves reset two ``core_clk`` cycles after the
-pin rises. An access whose last byte arrives three or more ``ctl_clk`` cycles after
-``core_rst_n`` rises is therefore served normally.
+may not have been performed before the reset, but it is never performed after it. The
+exception is an access whose answer the node has already taken when it sees the reset,
+which keeps that answer. A ring access that meets a control reset is not answered, and it
+is performed completely or not at all.
+
+``core_rst_n`` sets a flag in the ``ctl_clk`` domain asynchronously, and the flag clears at
+the first ``ctl_clk`` edge after the pin rises. The node sees the core's reset through a
+``sync_2ff`` of this flag, so it also sees a core reset shorter than a ``ctl_clk``
+period. Its view lags the pin by up to two ``ctl_clk`` cycles at the assertion and by
+three to four at the release, while the core itself leaves reset two ``core_clk`` cycles
+after the pin rises. An access whose last byte arrives four or more ``ctl_clk`` cycles
+after ``core_rst_n`` rises is therefore served normally.
 
 Because bank 0 is active with L0 = L1 = 0 after a core reset, software loads the tables,
 writes ``SHADOW_L`` and commits before it takes a line up.
@@ -197,11 +203,21 @@ The ring handshake and the two resets are the only crossings. A ring access to a
 register raises ``hs_req`` in the ``ctl_clk`` domain after loading the hold registers for
 the write flag, address and write data. The core sees the request through a ``sync_2ff``,
 performs the access, loads its own hold registers for read data and error, and raises
-``hs_ack``, which the node sees through a ``sync_2ff``. Then the request falls, and the
-acknowledge follows it. The hold registers have no reset and load only while request and
-acknowledge are both low, so a reset of one domain cannot change data that the other
-domain is still acting on, and since the handshake works on levels a reset can withdraw a
-request but never make one. The crossings are bounded in the constraints with
+``hs_ack``, which the node sees through a ``sync_2ff``. The node takes the answer when it
+sees the acknowledge. Then the request falls, and the acknowledge follows it.
+
+The hold registers have no reset. The node's registers load only while request and
+acknowledge are both low. The core's registers load only while the request is high and
+the acknowledge low, in the cycle before the acknowledge rises, so they are stable from
+the rise of the acknowledge until the node has taken them. Since the handshake works on
+levels, a reset can withdraw a request but never make one.
+
+A core reset drops the acknowledge while the node's synchronizer may still hold it, so
+the core must not load its answer registers again for the request that met the reset.
+After a core reset the core trusts its request synchronizer two cycles after the release
+and ignores the request until it has seen it low. It answers nothing for a request that
+was already up, and the node ends that access with the error status when it sees the
+reset. The crossings are bounded in the constraints with
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, without clock
 groups.
 
@@ -410,8 +426,9 @@ since the line went up, and the region needs no initialization.
 
 After line up the deinterleaver computes Delta for the line's paths one at a time, in up
 to 16 cycles each. It serves the paths round robin, one byte per cycle and at most one
-byte of a path every 3 cycles, with up to eight reads in flight. Reads of a line that
-went down that are still queued are issued, and their responses are dropped.
+byte of a path every 3 cycles, with up to eight reads in flight. A line that is down is
+not served. Its requests that are still queued are issued, ahead of every request made
+after the line comes up again, and the responses to its reads are dropped.
 
 Codeword slots
 --------------
@@ -427,9 +444,9 @@ After reset path p owns slot p, and slots 8 to 11 are free. A full slot is swapp
 lowest-numbered free slot, which favours the 512x32 and its wider syndrome reads. The swap
 takes place in the cycle of the codeword's last byte if no other path is waiting, and
 waiting paths are served oldest first. The decoder takes N and R of a codeword when it
-accepts the codeword and releases the slots in the same order. Taking a line up resets
-the fill counters of its paths, and a path that is waiting with a full slot loses that
-codeword.
+accepts the codeword and releases the slots in the same order. While a line is down the
+fill counters of its paths are held at 0 and their bytes that still arrive are dropped. A
+path of the line that is waiting with a full slot loses that codeword and keeps its slot.
 
 Port 0 of the slot memories takes fill writes and output-pass reads. A fill write reaches
 the SRAM one cycle after its byte is accepted, so an output-pass read is granted only in
@@ -512,6 +529,47 @@ Output
 Each data octet leaves on the PTM-TC port tagged with its line and path. The octets of one
 path leave in order. The order between paths follows the decode order and is not
 specified.
+
+Line down
+---------
+
+Taking a line down (``LINE_CTRL`` from 1 to 0) stops the line's intake at once and
+removes its data from every unit, while the other lines carry on unaffected. The units
+act as follows while the line is down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - While the line is down
+   * - demapper
+     - Tones of the line are taken and dropped, so ``tone_ready`` behaves as for a line
+       that is up. Partial bytes, bit positions and byte FIFOs of both paths are held
+       clear, and tones already in the pipeline are discarded.
+   * - deinterleaver
+     - No byte of the line is taken. Queued requests are issued and read responses
+       dropped, as in section Deinterleaver. The address state of the paths is set up
+       again at line up.
+   * - slot_buffer
+     - Fill counters held at 0, bytes that arrive dropped, a waiting codeword lost.
+   * - rs_decoder
+     - Codewords of the line already in the decode queue or the decoder are decoded with
+       the N and R they were accepted with.
+   * - deframer
+     - Octets of the line are dropped, overhead octets included, and no counter of its
+       paths counts.
+   * - ptm_out
+     - Octets already handed over leave on the PTM-TC port.
+
+The line is idle once it is down and none of its tones, bits, bytes, interleave reads,
+codewords or octets is left in the block. ``LINE_CTRL`` bit 1 shows it, one cycle after
+the last of them has gone. A write of a path parameter (``RS_N``, ``RS_R``, ``ILV_D``,
+``ILV_BASE``, ``OH_LEN``) or the write that takes the line up is refused while the line is
+not idle. A new session therefore starts with empty units and with the parameters it was
+taken up with, whatever the line carried before. The time to idle has no fixed bound
+because it depends on the decoder's backlog, on ``ptm_ready`` and on the interleave
+memory.
 
 
 Rates

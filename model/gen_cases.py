@@ -153,9 +153,9 @@ def reset_in_access(case, kind, address, data, write, offset_ns, hold=0, expect=
     return operation
 
 
-def pulse_in_access(case, address, data, write, offset_ns, cycles, after_request=False, expect=0):
+def pulse_in_access(case, address, data, write, offset_ns, cycles, expect=0):
     """A core reset of a few core cycles placed inside a ring access."""
-    arg = (int(after_request) << 24) | (cycles << 16) | offset_ns
+    arg = (cycles << 16) | offset_ns
     operation = explicit(case, CORE_PULSE_IN_ACCESS, address, data, write, flags=ERR_ANY, arg=arg, expect=expect)
     case.phase += 1
     return operation
@@ -285,14 +285,15 @@ def core_reset(seed=4004):
         case.read(address, flags=FIRST)
         case.read(m.line_base(0) + m.TABLE_STATUS)
 
-    # short core resets just after the acknowledge enters the node's synchronizer, and one while
-    # the node waits for the acknowledge
+    # short core resets 10 ns after the node's synchronizer has taken the acknowledge (the request
+    # rises 100 ns and that edge comes 200 ns after the edge that samples the last byte), and one
+    # 20 ns after the request rises, while the node waits
     rs_n = m.path_base(0, 0) + m.RS_N
-    for cycles, after_request, offset in ((1, False, 10), (2, False, 10), (1, True, 20)):
+    for cycles, offset in ((1, 210), (2, 210), (1, 120)):
         case.write(rs_n, 0x35)
-        pulse_in_access(case, rs_n, 0, False, offset, cycles, after_request, expect=0x35)
+        pulse_in_access(case, rs_n, 0, False, offset, cycles, expect=0x35)
         case.read(rs_n)
-        pulse_in_access(case, rs_n, 0x47, True, offset, cycles, after_request)
+        pulse_in_access(case, rs_n, 0x47, True, offset, cycles)
         case.read(rs_n)
 
     # traffic, then a core reset alone with reads outstanding
