@@ -9,11 +9,11 @@ Checks before placement are the bench runs on the RTL, the Murphi models and the
 floorplan through global route. The others need the whole flow to a routed database.
 
 Both Murphi models of the flip pass, bank_flip with 132,864 states in about 1 s and
-table_pipeline with 787,712 states in about 2 min. All eight bench runs (``workload``,
-``rs_errors``, ``stalls``, ``core_reset``, ``ctl_reset``, ``flips``, ``ring_errors`` and
-``scrambler``) pass on the RTL under ``signoff run signoff/oregano_dfr.toml --only bench``,
-also from random start values. The fixes of R1 to R6, R8 and R12 are therefore covered as
-planned.
+table_pipeline with 787,712 states in about 2 min. All nine bench runs (``workload``,
+``rs_errors``, ``stalls``, ``core_reset``, ``ctl_reset``, ``flips``, ``ring_errors``,
+``scrambler`` and ``line_down``) pass on the RTL under ``signoff run
+signoff/oregano_dfr.toml --only bench``, also from random start values. The fixes of R1 to
+R6, R8 and R12 to R14 are therefore covered as planned.
 
 The physical work has reached placement of the one-lane netlist (runs 06 and 07 in ``runs/``).
 The clock tree, global and detailed routing and the rules report have not been run, so
@@ -167,3 +167,33 @@ R10 is open, and R7, R9 and R11 are done only up to placement.
      - ``scrambler`` and the other runs pass. On the RTL without the descrambler the new
        stimulus fails at the second data octet of path 0. In a copy of the bench that
        only counts wrong data octets, the ``OH_BUF`` and ``CRC_ERRORS`` reads fail there.
+   * - R13
+     - A line is taken down and up again while codewords of its old session are still in
+       the decoder, with a new N. Their octets leave in the new session and every octet
+       count after them is wrong. The old rule asked software to wait an unstated time
+       with ``ptm_ready`` high, and nothing showed when the line was empty.
+     - high
+     - Every unit drops or drains the data of a line that is down. ``LINE_CTRL`` bit 1
+       shows when nothing of the line is left, and the path parameter writes and the
+       line-up are refused until then.
+     - Run ``line_down``: a line taken down with partial bytes, a part-filled slot and
+       reads outstanding, refused writes, new N and the line up again while the other
+       lines run. It fails on the RTL before the fix at the first write that must be
+       refused.
+     - ``line_down`` passes.
+   * - R14
+     - A core reset of one core cycle, just after the node's synchronizer has taken the
+       acknowledge of a read, drops the acknowledge. After release the core answered the
+       request that was still up with the error status and reloaded its answer registers
+       about 90 ns later, while the node was sampling them. The node could take a mix of
+       old and new bits without the error flag. A reset shorter than a ``ctl_clk`` period
+       could also pass the node's synchronizer unseen.
+     - high
+     - The core does not answer a request that met its reset and ignores it until it is
+       low. ``core_rst_n`` sets a flag in ``ctl_clk`` asynchronously, so the node sees
+       every core reset and ends the access with the error status.
+     - Run ``core_reset`` with resets of one and two core cycles in a ring read and a
+       ring write, and an assertion in the ring node that the answer holds while the node
+       may take it. The assertion fails on the RTL before the fix, and the access hangs
+       when the flag is left out.
+     - ``core_reset`` passes.

@@ -1191,8 +1191,11 @@ which the reference model generates. Every run asserts the lookup latency of exa
    * - core_reset
      - A core reset alone in mid-traffic with interleave reads outstanding and with the
        decoder full, also inside the synchronizer window of a ring write and of a ring
-       read, followed by an access in the first cycle after release. A last phase resets
-       the core with ``test_mode`` at 1, where the pin drives the reset directly.
+       read, followed by an access in the first cycle after release. Core resets of one
+       and two ``core_clk`` cycles meet a ring read and a ring write 10 ns after the node's
+       synchronizer has taken the acknowledge, and 20 ns after the request rises. A last
+       phase resets the core with ``test_mode`` at 1, where the pin drives the reset
+       directly.
    * - ctl_reset
      - A control reset alone in mid-traffic, placed the same way, followed by an access in
        the first cycle after release.
@@ -1209,9 +1212,19 @@ which the reference model generates. Every run asserts the lookup latency of exa
        nonzero values, and the final reads expect 00 there and no CRC error. One line is
        taken down after its traffic and up again, so that its first data octets show that
        the history starts at zero.
+   * - line_down
+     - Line 1 taken down while lines 0 and 2 carry traffic, with a partial byte in the
+       demapper, a part-filled slot (111 of N = 240 bytes) and interleave reads both in
+       the memory and queued behind a stall of ``ilv_req_ready``. A read of ``LINE_CTRL``,
+       a parameter write and the line-up are made before the line is idle and must be
+       refused. After polling the idle bit, N changes on both paths (240 to 144, 61 to 45)
+       and D on one (3 to 2), the line goes up again and every octet of its new session
+       must come out.
 
-All eight runs pass on the RTL under ``signoff run signoff/oregano_dfr.toml --only bench``,
-also from random start values. ``workload`` prints
+The ring node asserts that the core's answer does not change while the node may take it,
+from the rise of the acknowledge at its synchronizer until it has taken the answer. All
+nine runs pass on the RTL under ``signoff run signoff/oregano_dfr.toml --only bench``.
+``workload`` prints
 ``FIGURE throughput_bytes_per_kcycle 319.9`` against the goal of 300.
 
 The four-state reset check simulates the block in Icarus (``make xstate``) and fails when

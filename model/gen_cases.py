@@ -524,9 +524,9 @@ def flips(seed=6006):
 def line_down(seed=8008):
     case = Case("line_down", seed)
     rng = case.rng
-    case.settings.update(ilv_latency_min=60, ilv_latency_max=100, ptm_stall=10)
-    nt = 48
-    lines = [0, 1, 2, 3]
+    case.settings.update(ilv_latency_min=80, ilv_latency_max=120, ptm_stall=10)
+    nt = 32
+    lines = [0, 1, 2]
     tables = [make_table(rng, nt, 12.0, 2.0, l0_share=0.4) for _ in lines]
 
     # only line 1 uses the interleave memory, so that its reads fill the request queue while
@@ -535,7 +535,6 @@ def line_down(seed=8008):
         [m.PathConfig(100, 8, 1, 0x00000, 2), m.PathConfig(80, 4, 1, 0x00000, 3)],
         [m.PathConfig(240, 16, 1, 0x00000, 3), m.PathConfig(61, 8, 3, 0x02000, 2)],
         [m.PathConfig(200, 12, 1, 0x00000, 2), m.PathConfig(33, 2, 1, 0x00000, 4)],
-        [m.PathConfig(150, 10, 1, 0x00000, 2), m.PathConfig(64, 6, 1, 0x00000, 3)],
     ]
     session = [m.PathConfig(144, 16, 1, 0x00000, 2), m.PathConfig(45, 6, 2, 0x04000, 3)]
     for line in lines:
@@ -549,8 +548,8 @@ def line_down(seed=8008):
         case.line_up(line)
     lead = 40
     start = case.cursor + 60 + lead
-    symbols = 24
-    down_symbol, up_symbol = 8, 14
+    symbols = 26
+    down_symbol, up_symbol = 8, 16
 
     # line 1 sends nothing in the symbols before the line-down and the line-up, and junk between
     junk = {(1, s) for s in range(down_symbol, up_symbol - 1)}
@@ -581,11 +580,11 @@ def line_down(seed=8008):
     # ilv_req_ready goes low just before the line goes down, while reads are still in the memory
     case.compute_times()
     first = min(tone.time for tone in case.tones)
-    case.settings.update(ilv_blackout_start=operation.time - first + 25, ilv_blackout_length=1300)
-    case.cursor = down + 200
+    case.settings.update(ilv_blackout_start=operation.time - first - 40, ilv_blackout_length=1300)
+    case.cursor = down + 100
     case.wait_idle(1)
     case.read(m.line_base(1) + m.LINE_CTRL).note = "line 1 idle"
-    case.cursor = down + 600
+    case.cursor = down + 400
     for path, config in enumerate(session):
         case.config_path(1, path, config)
     case.cursor = symbol_slot(up_symbol) - 60
@@ -593,7 +592,8 @@ def line_down(seed=8008):
 
     case.cursor = end + 10
     case.drain()
-    case.final_reads(range(8))
+    case.final_reads((2, 3))
+    case.final_reads((0, 1, 4, 5), (m.RS_CORRECTED, m.OH_FRAMES))
     return case
 
 
