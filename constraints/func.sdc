@@ -80,7 +80,8 @@ set_input_delay {*}$ctl -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ctl -max 20.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ctl -min 0.0 [get_ports {scan_out[7]}]
 
-# The raw resets are asserted asynchronously and, with the bypass off, reach only their synchronizers.
+# The raw resets are asserted asynchronously and, with the bypass off, reach only their synchronizers
+# and, for core_rst_n, the set of the ring node's core reset flag.
 # One core period bounds the release, and hold has no meaning for an asynchronous edge.
 set_input_delay {*}$core 0.0 [get_ports core_rst_n]
 set_input_delay {*}$ctl 0.0 [get_ports ctl_rst_n]

@@ -193,7 +193,7 @@ R10 is open, and R7, R9 and R11 are done only up to placement.
        low. ``core_rst_n`` sets a flag in ``ctl_clk`` asynchronously, so the node sees
        every core reset and ends the access with the error status.
      - Run ``core_reset`` with resets of one and two core cycles in a ring read and a
-       ring write, and an assertion in the ring node that the answer holds while the node
-       may take it. The assertion fails on the RTL before the fix, and the access hangs
+       ring write, and an assertion in ring_node that the answer does not change while
+       the node may be taking it. The assertion fails on the RTL before the fix, and the access hangs
        when the flag is left out.
      - ``core_reset`` passes.

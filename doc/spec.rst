@@ -1221,8 +1221,8 @@ which the reference model generates. Every run asserts the lookup latency of exa
        and D on one (3 to 2), the line goes up again and every octet of its new session
        must come out.
 
-The ring node asserts that the core's answer does not change while the node may take it,
-from the rise of the acknowledge at its synchronizer until it has taken the answer. All
+An assertion in ring_node fails when the core's answer changes while the node waits with
+the acknowledge at the output of its synchronizer, where it may be taking the answer. All
 nine runs pass on the RTL under ``signoff run signoff/oregano_dfr.toml --only bench``.
 ``workload`` prints
 ``FIGURE throughput_bytes_per_kcycle 319.9`` against the goal of 300.

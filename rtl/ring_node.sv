@@ -284,9 +284,10 @@ module ring_node (
     reply_data  <= reply_data_next;
   end
 
-  // the core's answer must hold from the rise of the acknowledge until the node has taken it
-  assert property (@(posedge clk) disable iff (!rst_n)
-    (state == NODE_WAIT && ack_sync && !core_in_reset) |-> ($stable(hs_rdata) && $stable(hs_err)));
+  // the core's answer must not change while the node may be taking it
+  always @(hs_rdata or hs_err) begin
+    assert (!(rst_n && state == NODE_WAIT && ack_sync && !core_in_reset));
+  end
 
   // access sequence
   logic [2:0] answer_index;

@@ -50,6 +50,13 @@ reason = "held handshake data, loaded only while request and acknowledge are bot
 
 [[crossing]]
 scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_ring_node.core_reset_flag"]
+modes = ["func"]
+reason = "core_rst_n sets this ctl_clk flag asynchronously so that the ring node sees a core reset shorter than a ctl_clk period; the flag clears at the next ctl_clk edge and is read only through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
 from = ["core_rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through reset_sync in their own domain"
