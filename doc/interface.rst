@@ -461,7 +461,7 @@ Line L (0 to 3) has its registers at B = 0x0200 + 0x40 L, in the ``core_clk`` do
    * - B+0x00
      - ``LINE_CTRL``
      - RW
-     - 0
+     - 0x2
      - Bit 0 is 1 while the line is up. Writing 1 while it is 0 takes the line up, which
        clears the data path state and the counters of the line and its two paths. Writing
        0 while it is 1 takes the line down. Writing the present value has no effect.

@@ -555,16 +555,21 @@ act as follows while the line is down.
      - Fill counters held at 0, bytes that arrive dropped, a waiting codeword lost.
    * - rs_decoder
      - Codewords of the line already in the decode queue or the decoder are decoded with
-       the N and R they were accepted with.
+       the N and R they were accepted with, and ``RS_CORRECTED`` and ``RS_FAILED`` may
+       still count them.
+   * - descrambler
+     - History of both paths held at zero.
    * - deframer
-     - Octets of the line are dropped, overhead octets included, and no counter of its
-       paths counts.
+     - Octets of the line are dropped, overhead octets included, and its frames are not
+       counted.
    * - ptm_out
      - Octets already handed over leave on the PTM-TC port.
 
 The line is idle once it is down and none of its tones, bits, bytes, interleave reads,
-codewords or octets is left in the block. ``LINE_CTRL`` bit 1 shows it, one cycle after
-the last of them has gone. A write of a path parameter (``RS_N``, ``RS_R``, ``ILV_D``,
+codewords or octets is left in the block. Writes of the line that wait in the interleave
+request queue are not waited for, because they are issued ahead of every request of a new
+session. ``LINE_CTRL`` bit 1 shows the idle state, one cycle after the last of them has
+gone. A write of a path parameter (``RS_N``, ``RS_R``, ``ILV_D``,
 ``ILV_BASE``, ``OH_LEN``) or the write that takes the line up is refused while the line is
 not idle. A new session therefore starts with empty units and with the parameters it was
 taken up with, whatever the line carried before. The time to idle has no fixed bound
@@ -1223,8 +1228,8 @@ which the reference model generates. Every run asserts the lookup latency of exa
 
 An assertion in ring_node fails when the core's answer changes while the node waits with
 the acknowledge at the output of its synchronizer, where it may be taking the answer. All
-nine runs pass on the RTL under ``signoff run signoff/oregano_dfr.toml --only bench``.
-``workload`` prints
+nine runs pass on the RTL under ``signoff run signoff/oregano_dfr.toml --only bench``,
+also from random start values. ``workload`` prints
 ``FIGURE throughput_bytes_per_kcycle 319.9`` against the goal of 300.
 
 The four-state reset check simulates the block in Icarus (``make xstate``) and fails when
@@ -1234,7 +1239,7 @@ was seen to fail on a copy in which the reset of ``ptm_valid`` had been removed.
 Coverage and mutants
 --------------------
 
-``signoff run signoff/oregano_dfr.toml --only coverage`` measures 99.1% of lines and 98.7%
+``signoff run signoff/oregano_dfr.toml --only coverage`` measures 99.3% of lines and 98.8%
 of branches. The mutant check (``--only mutants``) passes, but the mutants below survived
 every run. They are open weaknesses of the bench.
 

@@ -22,9 +22,9 @@ commit that last changed this table.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| bench, all eight runs (RTL) | pass | pass | `signoff --only bench` in CI |
+| bench, all nine runs (RTL) | pass | pass | `signoff --only bench` in CI |
 | throughput (workload) | at least 300 bytes per 1,000 cycles | 319.9 | bench run workload |
-| line and branch coverage | 90% | 99.1% lines, 98.7% branches | `signoff --only coverage` |
+| line and branch coverage | 90% | 99.3% lines, 98.8% branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 control | pass; 8 survivors listed in the specification, section Verification | `signoff --only mutants` |
 | lookup latency at the pins | 4 cycles | 4 cycles, asserted in every bench run | bench |
 | cells | about 34,000 (estimate) | 45,843 synthesized (RS_LANES = 1), 52,554 after placement repair | run 07 |
