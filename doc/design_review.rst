@@ -185,9 +185,10 @@ R10 is open, and R7, R9 and R11 are done only up to placement.
      - A core reset of one core cycle, just after the node's synchronizer has taken the
        acknowledge of a read, drops the acknowledge. After release the core answered the
        request that was still up with the error status and reloaded its answer registers
-       about 90 ns later, while the node was sampling them. The node could take a mix of
-       old and new bits without the error flag. A reset shorter than a ``ctl_clk`` period
-       could also pass the node's synchronizer unseen.
+       about 90 ns after the acknowledge had entered the synchronizer, just before the
+       node sampled them. The node could take a mix of old and new bits without the error
+       flag. A reset shorter than a ``ctl_clk`` period could also pass the node's
+       synchronizer unseen.
      - high
      - The core does not answer a request that met its reset and ignores it until it is
        low. ``core_rst_n`` sets a flag in ``ctl_clk`` asynchronously, so the node sees
