@@ -16,15 +16,21 @@ CHECK_DB ?= $(BUILD_DIR)/3_place.odb
 EARLY_DB ?= $(BUILD_DIR)/3_place.odb
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan gplace place congestion early check-floorplan ci-flow clean ci ci-function model-check picture scan-shift FORCE
+.PHONY: all kit synth floorplan gplace place cts grt route eco finish congestion early check-floorplan ci-flow clean ci \
+	ci-function model-check picture scan-shift clock-report rules-report handoff signoff FORCE
 
-all: place
+all: finish
 
 kit: $(KIT)
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 gplace: $(BUILD_DIR)/3_1_gplace.odb
 place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+grt: $(BUILD_DIR)/5_1_grt.odb
+route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_2_eco.odb
+finish: $(BUILD_DIR)/6_final.gds
 
 # run-time copies of the sram views
 $(KIT): flow/lib/kit.tcl $(SETUP)
@@ -54,6 +60,23 @@ $(STAMPS)/gplace: $(BUILD_DIR)/2_floorplan.odb flow/lib/gplace.tcl FORCE
 $(STAMPS)/place: $(BUILD_DIR)/3_1_gplace.odb flow/lib/place.tcl FORCE
 	$(content_stamp)
 
+$(STAMPS)/cts: $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl FORCE
+	$(content_stamp)
+
+$(STAMPS)/grt: private STAMP_VARS = ROUTE_STEP=global
+$(STAMPS)/grt: $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl FORCE
+	$(content_stamp)
+
+$(STAMPS)/route: private STAMP_VARS = ROUTE_STEP=detailed
+$(STAMPS)/route: $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl FORCE
+	$(content_stamp)
+
+$(STAMPS)/eco: $(BUILD_DIR)/5_route.odb flow/$(DESIGN)/eco.tcl FORCE
+	$(content_stamp)
+
+$(STAMPS)/finish: $(BUILD_DIR)/5_2_eco.odb flow/lib/finish.tcl FORCE
+	$(content_stamp)
+
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth
 	mkdir -p $(LOGS)
 	yosys -c flow/lib/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
@@ -67,6 +90,47 @@ $(BUILD_DIR)/3_1_gplace.odb: $(STAMPS)/gplace
 
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/lib/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
+
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
+	$(OPENROAD) flow/lib/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt
+	ROUTE_STEP=global $(OPENROAD) flow/lib/route.tcl > $(LOGS)/5_1_grt.log 2>&1 || (tail -20 $(LOGS)/5_1_grt.log; exit 1)
+	grep -A9 "Final congestion report" $(LOGS)/5_1_grt.log | tail -10
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/route
+	ROUTE_STEP=detailed $(OPENROAD) flow/lib/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+
+$(BUILD_DIR)/5_2_eco.odb: $(STAMPS)/eco
+	$(OPENROAD) flow/$(DESIGN)/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || (tail -20 $(LOGS)/5_2_eco.log; exit 1)
+
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/finish
+	$(OPENROAD) flow/lib/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; exit 1)
+
+# the project's own clock and manufacturability reports; each fails on a missed target
+CLOCK_DB ?= $(BUILD_DIR)/6_final.odb
+RULES_DB ?= $(BUILD_DIR)/6_final.odb
+
+clock-report:
+	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) flow/lib/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || (tail -20 $(LOGS)/clock_report.log; exit 1)
+	cat $(BUILD_DIR)/reports/clock_$(basename $(notdir $(CLOCK_DB))).txt
+
+rules-report:
+	RULES_DB=$(RULES_DB) $(OPENROAD) flow/lib/rules_report.tcl > $(LOGS)/rules_report.log 2>&1 || (tail -20 $(LOGS)/rules_report.log; exit 1)
+	cat $(BUILD_DIR)/reports/rules_$(basename $(notdir $(RULES_DB))).txt
+
+# Everything from the sources to GDS, the full sign-off and the project's own checks. Every check runs
+# even after one has failed, and the target fails at the end if any did.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+OWN_CHECKS := check-floorplan clock-report rules-report xstate scan-shift model-check
+
+signoff: finish
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check CHECK_DB=$(BUILD_DIR)/3_1_gplace.odb SCAN_DB=$(BUILD_DIR)/6_final.odb || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 # global route of the placed design, for congestion only
 congestion: $(BUILD_DIR)/3_place.odb flow/lib/congestion.tcl

@@ -165,7 +165,8 @@ foreach move $moves {
 estimate_parasitics -placement
 
 # A tap whose registers arrive early (a short wire, a shallow tree) gets a weaker buffer. The aim is the
-# upper quartile of the taps' mean arrivals, so that the few latest taps do not set it.
+# upper quartile of the taps' mean arrivals, so that the few latest taps do not set it. Nothing weaker
+# than clkbuf_8 is used: a clkbuf_2 on a gate's long wire took 1.7 ns at ss and slowed the gate behind it.
 set tap_means {}
 foreach tap [concat $tap_nets $gate_tap_nets] {
   set sinks {}
@@ -203,7 +204,7 @@ foreach item $tap_means {
   set before [latency $root]
   set best [$buffer getMaster]
   set best_error [expr {$aim - $arrival}]
-  foreach size {8 4 2} {
+  foreach size {8} {
     $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
     set error [expr {abs($aim - $arrival - ([latency $root] - $before))}]
     if {$error < $best_error} {

@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 
-read_stage 5_route
+read_stage 5_2_eco
 set block [ord::get_db_block]
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

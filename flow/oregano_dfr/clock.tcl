@@ -109,17 +109,18 @@ set sinks [lmap iterm [$clock_net getITerms] {if {[$iterm isInputSignal]} {set i
 set trunk_buffers {}
 set trunk [add_trunk_buffer clock_trunk $centre_x [expr {[um [$core yMin]] + 5.0}] $clock_net]
 
-# H-tree: west to the column channel and east by the same length, then north and south into the lookup
-# channels. Every node has one buffer for each branch, so that no buffer drives more than one long wire.
+# H-tree: four branch buffers at the centre, each driving one wire west or east to the column channel's
+# line, or the same length east, and then north or south into a lookup channel. At the slow corner every
+# clkbuf_16 stage costs about 0.45 ns whatever its load, so the branches are not split again on the way.
 set buffer_width [um [$trunk_master getWidth]]
 set reach [expr {$centre_x - $column_channel}]
 set nodes {}
 foreach side {west east} sign {-1 1} {
   set x [expr {$centre_x + $sign * $reach}]
-  set branch [add_trunk_buffer clock_$side [expr {$centre_x + $sign * $buffer_width / 2}] $centre_y $trunk]
   foreach level {south north} y $lookup_channels offset {-1 1} {
-    set riser [add_trunk_buffer clock_${side}_$level $x [expr {$centre_y + $offset * 3.0}] $branch]
-    lappend nodes [list ${side}_$level $x $y $riser]
+    set branch [add_trunk_buffer clock_${side}_$level [expr {$centre_x + $sign * $buffer_width / 2}] \
+      [expr {$centre_y + $offset * 3.0}] $trunk]
+    lappend nodes [list ${side}_$level $x $y $branch]
   }
 }
 
@@ -188,13 +189,13 @@ proc split_sinks {items parts} {
   return [concat [split_sinks [lrange $items 0 [expr {$cut - 1}]] $lower] [split_sinks [lrange $items $cut end] [expr {$parts - $lower}]]]
 }
 
-# Each quadrant's registers are cut into compact groups of about 150. A group gets a tap: a buffer at the
-# node that drives one wire to the middle of the group, where the tree builder puts the root of a tree
-# of one leaf level. Clock gates and sram clock pins stay off the taps while the tree builder runs,
+# Each quadrant's registers are cut into compact groups of about 60. A group gets a tap: a buffer at the
+# node that drives one wire to the middle of the group, where the tree builder puts the root of a small
+# tree. Clock gates and sram clock pins stay off the taps while the tree builder runs,
 # because it would give them a tree of their own beside the registers' and delay the registers to
 # match. They are hung on the built trees of their quadrant afterwards (hung_sinks), aiming at the arrival
 # of the group nearest to them.
-set tap_size 150
+set tap_size 60
 set tap_nets {}
 set hung_sinks {}
 foreach node $nodes {

@@ -167,6 +167,25 @@ proc snap_row {y} {
   return [expr {$core_y + round(($y - $core_y) / $row_height) * $row_height}]
 }
 
+# A macro's pins lie along its edges, and the global router counts the tracks of a routing cell that a
+# macro edge cuts as blocked in the part the macro covers. The row is picked, within a few rows of the
+# target, so that the cells holding the top and bottom pins are covered as little as possible.
+proc gcell_row {target height} {
+  global row_height gcell_size
+  set best ""
+  for {set shift -12} {$shift <= 12} {incr shift} {
+    set y [snap_row [expr {$target + $shift * $row_height}]]
+    set bottom [expr {fmod($y, $gcell_size)}]
+    set top [expr {fmod($y + $height, $gcell_size)}]
+    set covered [expr {max(($gcell_size - $bottom) / $gcell_size, $top / $gcell_size) + 0.002 * abs($shift)}]
+    if {$best eq "" || $covered < $best_covered} {
+      set best $y
+      set best_covered $covered
+    }
+  }
+  return $best
+}
+
 proc place_at {inst x y orient} {
   global dbu
   $inst setOrient $orient
@@ -181,9 +200,11 @@ set bank_w [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_h [expr {double([$bank_master getHeight]) / $dbu}]
 set bank_flip_x [expr {[count_pins $bank_pins 1 E] > [count_pins $bank_pins 1 W]}]
 set port1_on_top [expr {[count_pins $bank_pins 1 N] > [count_pins $bank_pins 1 S]}]
+# Every row has port 0 to the south, so that each channel carries the port 0 buses of one row on their
+# way east to the table manager and the demapper. With rows facing in pairs the middle channel carried
+# those of two rows together and overflowed at the first global route.
 for {set line 0} {$line < 4} {incr line} {
-  set faces_north [expr {$line % 2 == 0}]
-  set row_flip_y($line) [expr {$faces_north != $port1_on_top}]
+  set row_flip_y($line) [expr {!$port1_on_top}]
 }
 
 # channel heights shared out by the pins that face each channel, both columns together
@@ -236,7 +257,7 @@ lassign [best_phase $bank_master $bank_pins $bank_flip_x] bank_phase bank_hits
 set y $core_y
 set floorplan_report {}
 for {set line 0} {$line < 4} {incr line} {
-  set y [snap_row [expr {$y + [lindex $heights $line]}]]
+  set y [gcell_row [expr {$y + [lindex $heights $line]}] $bank_h]
   set row_y($line) $y
   set y [expr {$y + $bank_h}]
 }
@@ -255,15 +276,20 @@ set table_east [expr {$x - $column_channel}]
 lappend floorplan_report [format "bank met4 pins on reserved tracks: %d each at phase %.3f" $bank_hits $bank_phase]
 lappend floorplan_report "channel pins south to north: $edge_pins"
 lappend floorplan_report "channel heights: [lmap height $heights {format %.1f $height}]"
+for {set line 0} {$line < 4} {incr line} {
+  lappend floorplan_report [format "row %d routing cell phase: bottom %.2f top %.2f of %.2f" $line \
+    [expr {fmod($row_y($line), $gcell_size)}] [expr {fmod($row_y($line) + $bank_h, $gcell_size)}] $gcell_size]
+}
 
 # slot memories in one column in the middle of the east half, port 0 of both facing the channel between them
 set upper [dict get $slot_memories sky130_sram_2kbyte_1rw1r_32x512_8]
 set lower [dict get $slot_memories sky130_sram_1kbyte_1rw1r_8x1024_8]
 set column_centre [expr {$core_x + 0.75 * $core_w}]
 set stack_height [expr {([[$upper getMaster] getHeight] + [[$lower getMaster] getHeight]) / double($dbu) + $column_channel}]
-set y [snap_row [expr {$core_y + ($core_h - $stack_height) / 2}]]
+set y [expr {$core_y + ($core_h - $stack_height) / 2}]
 foreach inst [list $lower $upper] faces_north {1 0} {
   set master [$inst getMaster]
+  set y [gcell_row $y [expr {double([$master getHeight]) / $dbu}]]
   set pins [macro_pins $master]
   set port0_on_top [expr {[count_pins $pins 0 N] > [count_pins $pins 0 S]}]
   set flip_y [expr {$faces_north != $port0_on_top}]
@@ -271,7 +297,7 @@ foreach inst [list $lower $upper] faces_north {1 0} {
   set x [phased_x [expr {$column_centre - [$master getWidth] / 2.0 / $dbu}] $phase]
   place_at $inst $x $y [orientation 0 $flip_y]
   lappend floorplan_report [format "slot memory %s at %.3f %.3f %s, %d met4 pins on reserved tracks" [$inst getName] $x $y [orientation 0 $flip_y] $hits]
-  set y [snap_row [expr {$y + [$master getHeight] / double($dbu) + $column_channel}]]
+  set y [expr {$y + [$master getHeight] / double($dbu) + $column_channel}]
 }
 
 # pins by edge: lookup mid-west between the two lookup channels, the core clock at the middle of the south edge
@@ -300,3 +326,11 @@ set report [open $reports/floorplan_macros.txt w]
 puts $report [join $floorplan_report \n]
 close $report
 puts [join $floorplan_report \n]
+
+# The channels inside the table array are kept for the banks' buses. Soft blockages keep the global
+# placer out of them, and the logic of the banks gathers at the array's east edge and in the west strip,
+# while buffers from timing repair may still go in.
+for {set line 0} {$line < 3} {incr line} {
+  create_blockage -soft -region [list $column_x(0) [expr {$row_y($line) + $bank_h}] $table_east $row_y([expr {$line + 1}])]
+}
+create_blockage -soft -region [list [expr {$column_x(0) + $bank_w}] $row_y(0) $column_x(1) [expr {$row_y(3) + $bank_h}]]

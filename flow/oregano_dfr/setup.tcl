@@ -41,6 +41,8 @@ set pin_layer(vertical) met2
 # routing
 set signal_layers met1-met4
 set clock_trunk_layers met3-met4
+# global routing cell, 15 met2 pitches from the die's origin, which the router uses by default
+set gcell_size 6.9
 
 # scan
 set scan_chain_clock {core_clk core_clk core_clk core_clk core_clk core_clk core_clk ctl_clk}
@@ -52,7 +54,7 @@ set scan_map {
 }
 
 # placement
-set place_density 0.60
+set place_density 0.45
 
 # power grid
 set rail_width 0.48
