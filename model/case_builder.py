@@ -10,6 +10,7 @@ CTL_CYCLES = 4
 OP_CYCLES = 165
 ACCESS_EFFECT = (30, 110)
 COPY_CYCLES = 2000
+COPY_MIN = 512
 MARKER_MARGIN = 750
 QUIET_MARGIN = 250
 IDLE_CYCLES = 4096
@@ -135,15 +136,24 @@ def sra(rng, table, changes, l0_share):
     return Table(bits, gains, l0, total - l0)
 
 
-class Tone:
-    __slots__ = ("slot", "phase", "line", "index", "sync", "symbol", "bits", "b", "junk", "time", "offered")
+def marker_digit(sync, flip, number):
+    # the sync field holds tone_sync or lkp_sync in bit 0, the flip flag in bit 1
+    # and the sync-symbol number in bits 3:2
+    return int(sync) | int(sync and flip) << 1 | (number << 2 if sync else 0)
 
-    def __init__(self, slot, phase, line, index, sync, symbol, junk=False):
+
+class Tone:
+    __slots__ = ("slot", "phase", "line", "index", "sync", "flip", "number", "symbol", "bits", "b", "junk",
+                 "time", "offered")
+
+    def __init__(self, slot, phase, line, index, sync, symbol, junk=False, flip=False, number=0):
         self.slot = slot
         self.phase = phase
         self.line = line
         self.index = index
         self.sync = sync
+        self.flip = flip
+        self.number = number
         self.symbol = symbol
         self.junk = junk
         self.bits = 0
@@ -152,25 +162,28 @@ class Tone:
         self.offered = True
 
     def record(self):
-        return (f"{self.slot:06x}_{self.phase:01x}_{self.b:01x}_{self.line:01x}_{int(self.sync):01x}_"
-                f"{self.index:03x}_{self.bits:04x}")
+        return (f"{self.slot:06x}_{self.phase:01x}_{self.b:01x}_{self.line:01x}_"
+                f"{marker_digit(self.sync, self.flip, self.number):01x}_{self.index:03x}_{self.bits:04x}")
 
 
 class Lookup:
-    __slots__ = ("slot", "phase", "line", "tone", "sync", "b", "gain", "time")
+    __slots__ = ("slot", "phase", "line", "tone", "sync", "flip", "number", "b", "gain", "time")
 
-    def __init__(self, slot, phase, line, tone, sync):
+    def __init__(self, slot, phase, line, tone, sync, flip=False, number=0):
         self.slot = slot
         self.phase = phase
         self.line = line
         self.tone = tone
         self.sync = sync
+        self.flip = flip
+        self.number = number
         self.b = None
         self.gain = None
         self.time = None
 
     def record(self):
-        return (f"{self.slot:06x}_{self.phase:01x}_{self.line:01x}_{int(self.sync):01x}_"
+        return (f"{self.slot:06x}_{self.phase:01x}_{self.line:01x}_"
+                f"{marker_digit(self.sync, self.flip, self.number):01x}_"
                 f"{self.tone:03x}_{self.b:01x}_{self.gain:03x}")
 
 
@@ -231,9 +244,10 @@ class LineState:
         self.checking = False
         self.copying = False
         self.check_failed = False
-        self.target = None
-        self.lk_count = 0
-        self.dm_count = 0
+        self.cancelled = False
+        self.unarmed_flags = 0
+        self.lk_last = None
+        self.dm_last = None
         self.flips = 0
         self.scan_sum = 0
         self.before_commit = None
@@ -276,6 +290,7 @@ class Case:
         self.cursor = 0
         self.spacing = 1
         self.phase = 0
+        self.sync_numbers = [0] * 4
         self.settings = {
             "ilv_latency_min": 1, "ilv_latency_max": 4, "ilv_req_stall": 0, "ilv_rsp_stall": 0,
             "ptm_stall": 0, "ptm_blackout_start": 0, "ptm_blackout_length": 0,
@@ -391,27 +406,37 @@ class Case:
 
     # traffic
 
-    def traffic(self, start, lines, nt, count, markers=(), leads=None, skip=(), junk=()):
-        """Symbols of the given lines, one tone per slot in turn, from slot start."""
+    def traffic(self, start, lines, nt, count, markers=(), leads=None, skip=(), junk=(), flagged=(),
+                lost=()):
+        """Symbols of the given lines, one tone per slot in turn, from slot start.
+
+        A marker of (line, s) in flagged carries the flip flag. The lookups of (line, s) in lost
+        are left out, as if the equalizer's requests had been lost in a core reset."""
         leads = leads or {}
         width = len(lines)
         for s in range(count):
             for position, line in enumerate(lines):
+                number = self.sync_numbers[line]
+                if s in markers:
+                    self.sync_numbers[line] = (number + 1) % 4
                 if (line, s) in skip:
                     continue
                 symbol = Symbol(line, self.phase, s in markers)
                 symbol.junk = (line, s) in junk
+                flip = (line, s) in flagged
                 for index in range(nt):
                     slot = start + (s * nt + index) * width + position
-                    tone = Tone(slot, self.phase, line, index, s in markers and index == 0, symbol,
-                                junk=symbol.junk)
+                    sync = s in markers and index == 0
+                    tone = Tone(slot, self.phase, line, index, sync, symbol, junk=symbol.junk, flip=flip,
+                                number=number)
                     symbol.tones.append(tone)
                     self.tones.append(tone)
-                    if not symbol.junk:
+                    if not symbol.junk and (line, s) not in lost:
                         lead = leads.get(line, 0)
                         if slot - lead < 0:
                             raise GenerationError("a lookup before slot 0")
-                        self.lookups.append(Lookup(slot - lead, self.phase, line, index, tone.sync))
+                        self.lookups.append(Lookup(slot - lead, self.phase, line, index, sync, flip=flip,
+                                                   number=number))
                 self.symbols.append(symbol)
         return start + count * nt * width
 
@@ -453,16 +478,6 @@ class Case:
         for lookup in self.lookups:
             lookup.time = slot_time(lookup.slot) + 1
         self.slot_time = slot_time
-
-
-def ahead(lookup_count, tone_count):
-    if lookup_count == tone_count:
-        return lookup_count
-    if (lookup_count - tone_count) % 4 == 1:
-        return lookup_count
-    if (tone_count - lookup_count) % 4 == 1:
-        return tone_count
-    raise GenerationError(f"sync counts {lookup_count} and {tone_count} differ by more than one")
 
 
 PATH_RESET = {m.RS_N: 255, m.RS_R: 0, m.ILV_D: 1, m.ILV_BASE: 0, m.OH_LEN: 2}
@@ -704,15 +719,15 @@ class Resolver:
         raise GenerationError(f"{what} on line {line} before the line is known to be idle")
 
     def table_status(self, state):
-        # the copy flag and, outside a flip, the target are left unchecked
+        # the copy flag is left unchecked
         mask = DATA_MASK & ~0x8
         value = int(state.locked) | int(state.armed) << 1 | int(state.check_failed) << 2
-        value |= state.lk_bank << 4 | state.dm_bank << 5
-        value |= state.lk_count << 12 | state.dm_count << 16 | (state.flips & 0xFF) << 24
-        if state.armed:
-            value |= state.target << 8
-        else:
-            mask &= ~0x300
+        value |= state.lk_bank << 4 | state.dm_bank << 5 | int(state.cancelled) << 6
+        if state.lk_last is not None:
+            value |= state.lk_last << 12 | 1 << 14
+        if state.dm_last is not None:
+            value |= state.dm_last << 16 | 1 << 18
+        value |= state.unarmed_flags << 20 | (state.flips & 0xFF) << 24
         return False, value, mask, None
 
     def path_access(self, operation, state, line, path, offset, write, data, what):
@@ -748,6 +763,7 @@ class Resolver:
         total = sum(entry[0] for entry in entries)
         passes = bank.l0 is not None and total == bank.l0 + bank.l1
         state.check_failed = False
+        state.cancelled = False
         state.locked = True
         state.checking = True
         state.before_commit = (state.lk_bank, state.dm_bank)
@@ -772,7 +788,6 @@ class Resolver:
             return
         if state.up:
             state.armed = True
-            state.target = (ahead(state.lk_count, state.dm_count) + 1) % 4
             state.lk_switched = False
             state.dm_switched = False
             return
@@ -784,7 +799,9 @@ class Resolver:
         state = self.lines[line]
         state.armed = False
         state.copying = True
-        self.window(line, time, time + COPY_CYCLES, "copy", owner)
+        # the copy cannot end before it has read 512 words, and the margin of a query applies
+        # only towards its uncertain end
+        self.window(line, time + COPY_MIN + QUIET_MARGIN - 20, time + COPY_CYCLES, "copy", owner)
         self.push(time + COPY_CYCLES, self.copy_done, line, state.generation)
 
     def copy_done(self, time, line, generation):
@@ -800,21 +817,35 @@ class Resolver:
         state.locked = False
         state.flips += 1
 
-    def marker(self, time, line, side):
+    def marker(self, time, line, side, flip, number):
         state = self.lines[line]
         self.window(line, time - 10, time + 40, "marker", None)
         self.query(line, time, time, ("check",), MARKER_MARGIN, f"{side} marker", None)
         self.query(line, time, time, ("disarm",), QUIET_MARGIN, f"{side} marker", None)
-        if side == "lookup":
-            state.lk_count = (state.lk_count + 1) % 4
-            if state.armed and not state.lk_switched and state.lk_count == state.target:
+        lookup = side == "lookup"
+        if flip and side == "tone" and not state.armed:
+            state.unarmed_flags = min(state.unarmed_flags + 1, 15)
+        if flip and state.armed and not (state.lk_switched if lookup else state.dm_switched):
+            # the other side must have seen a marker since the core reset and must not have
+            # passed this sync symbol without switching, or the flip is cancelled
+            other_last = state.dm_last if lookup else state.lk_last
+            other_switched = state.dm_switched if lookup else state.lk_switched
+            if other_last is None or (not other_switched and other_last == number):
+                state.lk_bank, state.dm_bank = state.before_commit
+                state.armed = False
+                state.locked = False
+                state.cancelled = True
+                self.window(line, time - 10, time + 40, "disarm", None)
+            elif lookup:
                 state.lk_bank ^= 1
                 state.lk_switched = True
-        else:
-            state.dm_count = (state.dm_count + 1) % 4
-            if state.armed and not state.dm_switched and state.dm_count == state.target:
+            else:
                 state.dm_bank ^= 1
                 state.dm_switched = True
+        if lookup:
+            state.lk_last = number
+        else:
+            state.dm_last = number
         if state.armed and state.lk_switched and state.dm_switched:
             self.start_copy(time, line, None)
 
@@ -917,7 +948,7 @@ class Resolver:
         symbol = tone.symbol
         if not state.up:
             if tone.sync:
-                self.marker(time, tone.line, "tone")
+                self.marker(time, tone.line, "tone", tone.flip, tone.number)
             if not tone.junk:
                 raise GenerationError(f"a data tone for line {tone.line} at slot {tone.slot} while it is down")
             state.dropped += 1
@@ -926,7 +957,7 @@ class Resolver:
         if tone.junk:
             raise GenerationError("a junk tone on a line that is up")
         if tone.sync:
-            self.marker(time, tone.line, "tone")
+            self.marker(time, tone.line, "tone", tone.flip, tone.number)
         if tone.index == 0:
             symbol.segment = self.current[tone.line]
             symbol.table = state.banks[state.dm_bank].snapshot(state.nt)
@@ -944,7 +975,7 @@ class Resolver:
             return
         state = self.lines[lookup.line]
         if lookup.sync:
-            self.marker(time, lookup.line, "lookup")
+            self.marker(time, lookup.line, "lookup", lookup.flip, lookup.number)
         self.query(lookup.line, time, time, ("check_down", "disarm"), 100, "lookup", None)
         entry = state.banks[state.lk_bank].entry(lookup.tone)
         if entry is None:

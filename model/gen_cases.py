@@ -58,7 +58,9 @@ def workload(seed=1001):
     lead = 512
     start = case.cursor + 60 + lead
     leads = {line: lead for line in lines}
-    end = case.traffic(start, lines, nt, 8, markers={2, 4, 6}, leads=leads)
+    # each line's far end changes its bit loading at the flagged sync symbols
+    flagged = {(0, 2), (1, 4), (2, 4), (3, 4), (3, 6)}
+    end = case.traffic(start, lines, nt, 8, markers={1, 2, 4, 6}, leads=leads, flagged=flagged)
 
     def marker(symbol, line):
         return start + symbol * nt * len(lines) + line
@@ -338,9 +340,20 @@ def core_reset(seed=4004):
     for line in lines:
         case.line_up(line)
     start = case.cursor + 60 + lead
-    end = case.traffic(start, lines, nt, 24, leads={line: lead for line in lines})
+    # line 0's lookups of symbol 0 are lost as in a reset between its lookup and tone markers, so
+    # the demapper side sees one marker more; the far end changes its bit loading at symbol 16
+    end = case.traffic(start, lines, nt, 24, leads={line: lead for line in lines}, markers={0, 8, 16},
+                       flagged={(0, 16)}, lost={(0, 0)})
+    swap = bit_swap(rng, tables[0], 2)
+    swap_ops(case, 0, tables[0], swap, start + 100)
+    case.cursor = start + 700
+    case.commit(0).note = "line 0 commit after a reset"
+    case.cursor = start + 800
+    case.read(m.line_base(0) + m.TABLE_STATUS)
     case.cursor = end + 10
+    case.spacing = 1
     case.drain()
+    case.read(m.line_base(0) + m.TABLE_STATUS)
     case.final_reads(range(4))
 
     # a core reset with test_mode high, where the pin drives the reset directly
@@ -422,11 +435,24 @@ def flips(seed=6006):
     case.wait(700)
     for line in lines:
         case.line_up(line)
-    start = case.cursor + 60 + 400
-    symbols = 22
-    markers = {2, 8, 14, 20}
-    down = {(3, s) for s in range(5, 10)}
-    end = case.traffic(start, lines, nt, symbols, markers=markers, leads=leads, skip=down)
+    # two symbols before symbol 0 carry a marker that is not flagged, so that both sides have seen
+    # a marker before the first flip
+    early = 2
+    start = case.cursor + 60 + 400 + early * nt * len(lines)
+    symbols = 40
+    markers = {-2, 2, 8, 14, 20, 26, 32, 38}
+    # line 1 is down from symbol 33 to 37 and line 3 from 5 to 9
+    down = {(3, s) for s in range(5, 10)} | {(1, s) for s in range(33, 38)}
+    # the far end of each line changes its bit loading at these sync symbols
+    flagged = {(0, 2), (0, 14), (0, 32), (1, 8), (1, 14), (1, 20), (1, 26), (1, 32), (2, 8), (2, 20), (2, 32),
+               (2, 38), (3, 14)}
+
+    def shifted(pairs):
+        return {(line, s + early) for line, s in pairs}
+
+    end = case.traffic(start - early * nt * len(lines), lines, nt, symbols + early,
+                       markers={s + early for s in markers}, leads=leads, skip=shifted(down),
+                       flagged=shifted(flagged))
 
     def at(offset):
         return start + offset
@@ -491,6 +517,33 @@ def flips(seed=6006):
     again = bit_swap(rng, sra3, 2)
     swap(3, at(1500), at(1740), new=again, note="line 3 while down")
     plan.append((at(2313), "write", m.line_base(3) + m.LINE_CTRL, 1, "line 3 up"))
+
+    # line 0: committed well before the far end's change at symbol 32, the flip must not take the
+    # markers of symbol 26
+    swap(0, at(5500), at(5956), note="line 0 early")
+    plan.append((at(6450), "read", m.line_base(0) + m.TABLE_STATUS))
+    plan.append((at(6900), "read", m.line_base(0) + m.TABLE_STATUS))
+
+    # line 1, tones ahead: the change at symbol 26 passes with nothing armed, a commit between its
+    # tone and lookup markers is cancelled at the lookup marker, and a new commit flips at symbol 32
+    swap(1, at(6100), at(6800), note="line 1 between, cancelled")
+    plan.append((at(7200), "read", m.line_base(1) + m.TABLE_STATUS))
+    plan.append((at(7300), "write", m.line_base(1) + m.COMMIT, 0, "line 1 again"))
+
+    # line 1 taken down during the copy after that flip: the flip stands, the shadow stays locked
+    # until the copy ends, and the line comes up again on the new table
+    plan.append((at(8600), "write", m.line_base(1) + m.LINE_CTRL, 0, "line 1 down in the copy"))
+    plan.append((at(8645), "write", m.table_address(1, 3), 0x0BAD0BAD, "line 1 write during the copy"))
+    plan.append((at(9050), "read", m.line_base(1) + m.TABLE_STATUS))
+    plan.append((at(9095), "read", m.line_base(1) + m.ACTIVE_L))
+    plan.append((at(9500), "write", m.line_base(1) + m.LINE_CTRL, 1, "line 1 up"))
+
+    # line 2, lookups ahead: a commit between the markers of the change at symbol 32 is cancelled
+    # at the tone marker, and the same shadow committed again flips at symbol 38
+    swap(2, at(7000), at(7960), note="line 2 between, cancelled")
+    plan.append((at(8300), "read", m.line_base(2) + m.TABLE_STATUS))
+    plan.append((at(8400), "write", m.line_base(2) + m.COMMIT, 0, "line 2 again"))
+    plan.append((at(8700), "read", m.line_base(2) + m.TABLE_STATUS))
 
     plan.sort(key=lambda item: item[0])
     case.spacing = 0

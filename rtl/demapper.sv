@@ -7,13 +7,17 @@ module demapper (
   input  logic [1:0]       tone_line,
   input  logic [9:0]       tone_index,
   input  logic             tone_sync,
+  input  logic             tone_flip,
+  input  logic [1:0]       tone_sync_number,
   input  logic [14:0]      tone_bits,
 
   output logic [7:0]       dm_rd_en,
   output logic [8:0]       dm_rd_addr,
   output logic [3:0]       dm_sync,
+  output logic             dm_flip,
+  output logic [1:0]       dm_number,
   input  logic [3:0]       dm_bank,
-  input  logic [3:0]       dm_flip_next,
+  input  logic [15:0]      dm_allow,
   input  logic [7:0][13:0] bank_l0,
   input  logic [7:0][13:0] bank_l1,
   input  logic [7:0][31:0] bank_dout0,
@@ -38,26 +42,28 @@ module demapper (
   // tone ingress and skid buffer
   logic        head_valid;
   logic        head_ready;
-  logic [27:0] head_data;
+  logic [30:0] head_data;
   logic [1:0]  head_line;
   logic [9:0]  head_index;
   logic        head_sync;
+  logic        head_flip;
+  logic [1:0]  head_number;
   logic [14:0] head_bits;
 
   skid_buffer #(
-    .WIDTH(28)
+    .WIDTH(31)
   ) u_ingress (
     .clk      (clk),
     .rst_n    (rst_n),
     .in_valid (tone_valid),
     .in_ready (tone_ready),
-    .in_data  ({tone_line, tone_index, tone_sync, tone_bits}),
+    .in_data  ({tone_line, tone_index, tone_sync, tone_flip, tone_sync_number, tone_bits}),
     .out_valid(head_valid),
     .out_ready(head_ready),
     .out_data (head_data)
   );
 
-  assign {head_line, head_index, head_sync, head_bits} = head_data;
+  assign {head_line, head_index, head_sync, head_flip, head_number, head_bits} = head_data;
 
   // issue against the byte fifo credit
   logic [3:0] credit_ok;
@@ -87,6 +93,8 @@ module demapper (
   logic [1:0]  s1_line;
   logic [9:0]  s1_index;
   logic        s1_sync;
+  logic        s1_flip;
+  logic [1:0]  s1_number;
   logic [14:0] s1_bits;
   logic        s1_bank_bit;
   logic [2:0]  s1_bank;
@@ -107,14 +115,18 @@ module demapper (
       s1_line  <= head_line;
       s1_index <= head_index;
       s1_sync  <= head_sync;
+      s1_flip  <= head_flip;
+      s1_number <= head_number;
       s1_bits  <= head_bits;
     end
   end
 
-  assign s1_bank_bit  = dm_bank[s1_line] ^ (s1_sync && dm_flip_next[s1_line]);
+  assign s1_bank_bit  = dm_bank[s1_line] ^ (s1_sync && s1_flip && dm_allow[{s1_line, s1_number}]);
   assign s1_bank      = {s1_line, s1_bank_bit};
   assign s1_num_tones = cfg_num_tones[s1_line];
   assign dm_rd_addr   = s1_index[9:1];
+  assign dm_flip      = s1_flip;
+  assign dm_number    = s1_number;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin

@@ -6,6 +6,8 @@ module lookup (
   input  logic [1:0]           lkp_line,
   input  logic [9:0]           lkp_tone,
   input  logic                 lkp_sync,
+  input  logic                 lkp_flip,
+  input  logic [1:0]           lkp_sync_number,
   output logic                 lkp_rsp_valid,
   output logic [3:0]           lkp_rsp_bits,
   output logic [11:0]          lkp_rsp_gain,
@@ -13,8 +15,10 @@ module lookup (
   output logic [7:0]           lk_rd_en,
   output logic [8:0]           lk_rd_addr,
   output logic [3:0]           lk_sync,
+  output logic                 lk_flip,
+  output logic [1:0]           lk_number,
   input  logic [3:0]           lk_bank,
-  input  logic [3:0]           lk_flip_next,
+  input  logic [15:0]          lk_allow,
   input  logic [7:0][31:0]     bank_dout1
 );
 
@@ -23,6 +27,8 @@ module lookup (
   logic [1:0]  req_line;
   logic [9:0]  req_tone;
   logic        req_sync;
+  logic        req_flip;
+  logic [1:0]  req_number;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -36,10 +42,12 @@ module lookup (
     req_line <= lkp_line;
     req_tone <= lkp_tone;
     req_sync <= lkp_sync;
+    req_flip <= lkp_flip;
+    req_number <= lkp_sync_number;
   end
 
   // bank select, port-1 address
-  wire       bank   = lk_bank[req_line] ^ (req_sync & lk_flip_next[req_line]);
+  wire       bank   = lk_bank[req_line] ^ (req_sync & req_flip & lk_allow[{req_line, req_number}]);
   wire [2:0] bank_k = {req_line, bank};
 
   for (genvar k = 0; k < 8; k++) begin : g_enable
@@ -50,6 +58,8 @@ module lookup (
     assign lk_sync[l] = req_valid & req_sync & (req_line == l);
   end
 
+  assign lk_flip    = req_flip;
+  assign lk_number  = req_number;
   assign lk_rd_addr = req_tone[9:1];
 
   logic       read_valid;

@@ -16,12 +16,16 @@ module oregano_dfr #(
   input  logic [1:0]  tone_line,
   input  logic [9:0]  tone_index,
   input  logic        tone_sync,
+  input  logic        tone_flip,
+  input  logic [1:0]  tone_sync_number,
   input  logic [14:0] tone_bits,
 
   input  logic        lkp_valid,
   input  logic [1:0]  lkp_line,
   input  logic [9:0]  lkp_tone,
   input  logic        lkp_sync,
+  input  logic        lkp_flip,
+  input  logic [1:0]  lkp_sync_number,
   output logic        lkp_rsp_valid,
   output logic [3:0]  lkp_rsp_bits,
   output logic [11:0] lkp_rsp_gain,
@@ -121,14 +125,18 @@ module oregano_dfr #(
   logic [7:0]       lk_rd_en;
   logic [8:0]       lk_rd_addr;
   logic [3:0]       lk_sync;
+  logic             lk_flip;
+  logic [1:0]       lk_number;
   logic [3:0]       lk_bank;
-  logic [3:0]       lk_flip_next;
+  logic [15:0]      lk_allow;
   logic [7:0][31:0] bank_dout1;
   logic [7:0]       dm_rd_en;
   logic [8:0]       dm_rd_addr;
   logic [3:0]       dm_sync;
+  logic             dm_flip;
+  logic [1:0]       dm_number;
   logic [3:0]       dm_bank;
-  logic [3:0]       dm_flip_next;
+  logic [15:0]      dm_allow;
   logic [7:0][13:0] bank_l0;
   logic [7:0][13:0] bank_l1;
   logic [7:0][31:0] bank_dout0;
@@ -263,14 +271,18 @@ module oregano_dfr #(
     .lk_rd_en     (lk_rd_en),
     .lk_rd_addr   (lk_rd_addr),
     .lk_sync      (lk_sync),
+    .lk_flip      (lk_flip),
+    .lk_number    (lk_number),
     .lk_bank      (lk_bank),
-    .lk_flip_next (lk_flip_next),
+    .lk_allow     (lk_allow),
     .bank_dout1   (bank_dout1),
     .dm_rd_en     (dm_rd_en),
     .dm_rd_addr   (dm_rd_addr),
     .dm_sync      (dm_sync),
+    .dm_flip      (dm_flip),
+    .dm_number    (dm_number),
     .dm_bank      (dm_bank),
-    .dm_flip_next (dm_flip_next),
+    .dm_allow     (dm_allow),
     .bank_l0      (bank_l0),
     .bank_l1      (bank_l1),
     .bank_dout0   (bank_dout0)
@@ -283,14 +295,18 @@ module oregano_dfr #(
     .lkp_line     (lkp_line),
     .lkp_tone     (lkp_tone),
     .lkp_sync     (lkp_sync),
+    .lkp_flip     (lkp_flip),
+    .lkp_sync_number(lkp_sync_number),
     .lkp_rsp_valid(lkp_rsp_valid),
     .lkp_rsp_bits (lkp_rsp_bits),
     .lkp_rsp_gain (lkp_rsp_gain),
     .lk_rd_en     (lk_rd_en),
     .lk_rd_addr   (lk_rd_addr),
     .lk_sync      (lk_sync),
+    .lk_flip      (lk_flip),
+    .lk_number    (lk_number),
     .lk_bank      (lk_bank),
-    .lk_flip_next (lk_flip_next),
+    .lk_allow     (lk_allow),
     .bank_dout1   (bank_dout1)
   );
 
@@ -302,12 +318,16 @@ module oregano_dfr #(
     .tone_line    (tone_line),
     .tone_index   (tone_index),
     .tone_sync    (tone_sync),
+    .tone_flip    (tone_flip),
+    .tone_sync_number(tone_sync_number),
     .tone_bits    (tone_bits),
     .dm_rd_en     (dm_rd_en),
     .dm_rd_addr   (dm_rd_addr),
     .dm_sync      (dm_sync),
+    .dm_flip      (dm_flip),
+    .dm_number    (dm_number),
     .dm_bank      (dm_bank),
-    .dm_flip_next (dm_flip_next),
+    .dm_allow     (dm_allow),
     .bank_l0      (bank_l0),
     .bank_l1      (bank_l1),
     .bank_dout0   (bank_dout0),

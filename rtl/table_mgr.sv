@@ -18,15 +18,19 @@ module table_mgr (
   input  logic [7:0]           lk_rd_en,
   input  logic [8:0]           lk_rd_addr,
   input  logic [3:0]           lk_sync,
+  input  logic                 lk_flip,
+  input  logic [1:0]           lk_number,
   output logic [3:0]           lk_bank,
-  output logic [3:0]           lk_flip_next,
+  output logic [15:0]          lk_allow,
   output logic [7:0][31:0]     bank_dout1,
 
   input  logic [7:0]           dm_rd_en,
   input  logic [8:0]           dm_rd_addr,
   input  logic [3:0]           dm_sync,
+  input  logic                 dm_flip,
+  input  logic [1:0]           dm_number,
   output logic [3:0]           dm_bank,
-  output logic [3:0]           dm_flip_next,
+  output logic [15:0]          dm_allow,
   output logic [7:0][13:0]     bank_l0,
   output logic [7:0][13:0]     bank_l1,
   output logic [7:0][31:0]     bank_dout0
@@ -96,15 +100,18 @@ module table_mgr (
     logic              shadow;
     logic              lk_bank_q;
     logic              dm_bank_q;
-    logic [1:0]        lk_count;
-    logic [1:0]        dm_count;
-    logic [1:0]        target;
+    logic              lk_seen;
+    logic              dm_seen;
+    logic [1:0]        lk_last;
+    logic [1:0]        dm_last;
     logic              lk_switched;
     logic              dm_switched;
-    logic              lk_flip_q;
-    logic              dm_flip_q;
+    logic [3:0]        lk_allow_q;
+    logic [3:0]        dm_allow_q;
     logic              line_up_q;
     logic              check_failed;
+    logic              cancelled;
+    logic [3:0]        unarmed_flags;
     logic [14:0]       scan_sum;
     logic [7:0]        flips;
     logic [1:0][13:0]  l0;
@@ -142,9 +149,9 @@ module table_mgr (
     logic              shadow_d;
     logic              lk_bank_d;
     logic              dm_bank_d;
-    logic [1:0]        target_d;
     logic              lk_switched_d;
     logic              dm_switched_d;
+    logic              cancel;
 
     wire line_up = cfg_line_up[l];
     wire fall    = line_up_q & ~line_up;
@@ -157,15 +164,21 @@ module table_mgr (
     wire commit      = ring_sel & (req_kind == KIND_COMMIT) & req_write;
     wire [9:0] last_tone = cfg_num_tones[l][9:0] - 10'd1;
 
-    // sync markers
-    wire [1:0] lk_count_next = lk_count + {1'b0, lk_sync[l]};
-    wire [1:0] dm_count_next = dm_count + {1'b0, dm_sync[l]};
-    wire       lk_switch     = lk_sync[l] & lk_flip_q;
-    wire       dm_switch     = dm_sync[l] & dm_flip_q;
+    // sync markers with their sync-symbol numbers
+    wire       lk_flagged = lk_sync[l] & lk_flip;
+    wire       dm_flagged = dm_sync[l] & dm_flip;
+    wire       lk_switch  = lk_flagged & lk_allow_q[lk_number];
+    wire       dm_switch  = dm_flagged & dm_allow_q[dm_number];
+    wire       lk_seen_d  = lk_seen | lk_sync[l];
+    wire       dm_seen_d  = dm_seen | dm_sync[l];
+    wire [1:0] lk_last_d  = lk_sync[l] ? lk_number : lk_last;
+    wire [1:0] dm_last_d  = dm_sync[l] ? dm_number : dm_last;
 
-    // the target counts this cycle's markers, which saw no flip_next
-    wire       tone_ahead = dm_count_next == lk_count_next + 2'd1;
-    wire [1:0] target_new = (tone_ahead ? dm_count_next : lk_count_next) + 2'd1;
+    // a flagged marker that may not switch its side means that the other
+    // side has passed that sync symbol unarmed, or has seen no marker since
+    // reset, so the flip is cancelled to keep both sides on one table
+    wire       lk_refused = lk_flagged & ~lk_switched & ~lk_allow_q[lk_number];
+    wire       dm_refused = dm_flagged & ~dm_switched & ~dm_allow_q[dm_number];
 
     wire check_pass = acc == lsum;
     wire scan_at_last = scan_word == scan_last_word;
@@ -184,9 +197,9 @@ module table_mgr (
       shadow_d      = shadow;
       lk_bank_d     = lk_bank_q;
       dm_bank_d     = dm_bank_q;
-      target_d      = target;
       lk_switched_d = lk_switched;
       dm_switched_d = dm_switched;
+      cancel        = 1'b0;
       case (phase)
         IDLE: begin
           if (commit) begin
@@ -201,7 +214,6 @@ module table_mgr (
               phase_d = IDLE;
             end else if (line_up) begin
               phase_d       = ARMED;
-              target_d      = target_new;
               lk_switched_d = 1'b0;
               dm_switched_d = 1'b0;
             end else begin
@@ -213,10 +225,11 @@ module table_mgr (
           end
         end
         ARMED: begin
-          if (!line_up) begin
+          if (!line_up || lk_refused || dm_refused) begin
             phase_d   = IDLE;
             lk_bank_d = active;
             dm_bank_d = active;
+            cancel    = line_up;
           end else begin
             if (lk_switch) begin
               lk_bank_d     = shadow;
@@ -246,27 +259,32 @@ module table_mgr (
         shadow       <= 1'b1;
         lk_bank_q    <= 1'b0;
         dm_bank_q    <= 1'b0;
-        target       <= 2'd0;
         lk_switched  <= 1'b0;
         dm_switched  <= 1'b0;
-        lk_flip_q    <= 1'b0;
-        dm_flip_q    <= 1'b0;
-        lk_count     <= 2'd0;
-        dm_count     <= 2'd0;
+        lk_allow_q   <= 4'd0;
+        dm_allow_q   <= 4'd0;
+        lk_seen      <= 1'b0;
+        dm_seen      <= 1'b0;
+        lk_last      <= 2'd0;
+        dm_last      <= 2'd0;
         line_up_q    <= 1'b0;
       end else begin
         phase        <= phase_d;
         shadow       <= shadow_d;
         lk_bank_q    <= lk_bank_d;
         dm_bank_q    <= dm_bank_d;
-        target       <= target_d;
         lk_switched  <= lk_switched_d;
         dm_switched  <= dm_switched_d;
-        lk_flip_q    <= (phase_d == ARMED) & ~lk_switched_d & (lk_count_next + 2'd1 == target_d);
-        dm_flip_q    <= (phase_d == ARMED) & ~dm_switched_d & (dm_count_next + 2'd1 == target_d);
-        lk_count     <= lk_count_next;
-        dm_count     <= dm_count_next;
+        lk_seen      <= lk_seen_d;
+        dm_seen      <= dm_seen_d;
+        lk_last      <= lk_last_d;
+        dm_last      <= dm_last_d;
         line_up_q    <= line_up;
+        // sync-symbol numbers at which a flagged marker may switch each side
+        for (int n = 0; n < 4; n++) begin
+          lk_allow_q[n] <= (phase_d == ARMED) & ~lk_switched_d & dm_seen_d & (dm_switched_d | (dm_last_d != 2'(n)));
+          dm_allow_q[n] <= (phase_d == ARMED) & ~dm_switched_d & lk_seen_d & (lk_switched_d | (lk_last_d != 2'(n)));
+        end
       end
     end
 
@@ -290,6 +308,8 @@ module table_mgr (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         check_failed <= 1'b0;
+        cancelled    <= 1'b0;
+        unarmed_flags <= 4'd0;
         scan_sum     <= 15'd0;
         flips        <= 8'd0;
         l0           <= '0;
@@ -298,9 +318,15 @@ module table_mgr (
       end else begin
         if (commit) begin
           check_failed <= 1'b0;
+          cancelled    <= 1'b0;
         end else if (phase == CHECK && !fall && check_end) begin
           check_failed <= ~check_pass;
           scan_sum     <= acc;
+        end else if (cancel) begin
+          cancelled    <= 1'b1;
+        end
+        if (dm_flagged && phase != ARMED && unarmed_flags != 4'hf) begin
+          unarmed_flags <= unarmed_flags + 4'd1;
         end
         if (copy_end) begin
           flips <= flips + 8'd1;
@@ -408,15 +434,15 @@ module table_mgr (
 
     assign lk_bank[l]       = lk_bank_q;
     assign dm_bank[l]       = dm_bank_q;
-    assign lk_flip_next[l]  = lk_flip_q;
-    assign dm_flip_next[l]  = dm_flip_q;
+    assign lk_allow[4*l +: 4] = lk_allow_q;
+    assign dm_allow[4*l +: 4] = dm_allow_q;
     assign bank_l0[2*l]     = l0[0];
     assign bank_l0[2*l+1]   = l0[1];
     assign bank_l1[2*l]     = l1[0];
     assign bank_l1[2*l+1]   = l1[1];
 
-    assign status_word[l] = {flips, 6'd0, dm_count, 2'd0, lk_count, 2'd0, target,
-                             2'd0, dm_bank_q, lk_bank_q, phase == COPY, check_failed,
+    assign status_word[l] = {flips, unarmed_flags, 1'b0, dm_seen, dm_last, 1'b0, lk_seen, lk_last,
+                             5'd0, cancelled, dm_bank_q, lk_bank_q, phase == COPY, check_failed,
                              phase == ARMED, locked};
     assign scan_sum_word[l] = {17'd0, scan_sum};
 

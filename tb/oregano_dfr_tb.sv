@@ -54,11 +54,15 @@ module oregano_dfr_tb;
   logic [1:0]  tone_line = '0;
   logic [9:0]  tone_index = '0;
   logic        tone_sync = 1'b0;
+  logic        tone_flip = 1'b0;
+  logic [1:0]  tone_sync_number = '0;
   logic [14:0] tone_bits = '0;
   logic        lkp_valid = 1'b0;
   logic [1:0]  lkp_line = '0;
   logic [9:0]  lkp_tone = '0;
   logic        lkp_sync = 1'b0;
+  logic        lkp_flip = 1'b0;
+  logic [1:0]  lkp_sync_number = '0;
   logic        lkp_rsp_valid;
   logic [3:0]  lkp_rsp_bits;
   logic [11:0] lkp_rsp_gain;
@@ -97,11 +101,15 @@ module oregano_dfr_tb;
     .tone_line     (tone_line),
     .tone_index    (tone_index),
     .tone_sync     (tone_sync),
+    .tone_flip     (tone_flip),
+    .tone_sync_number(tone_sync_number),
     .tone_bits     (tone_bits),
     .lkp_valid     (lkp_valid),
     .lkp_line      (lkp_line),
     .lkp_tone      (lkp_tone),
     .lkp_sync      (lkp_sync),
+    .lkp_flip      (lkp_flip),
+    .lkp_sync_number(lkp_sync_number),
     .lkp_rsp_valid (lkp_rsp_valid),
     .lkp_rsp_bits  (lkp_rsp_bits),
     .lkp_rsp_gain  (lkp_rsp_gain),
@@ -489,6 +497,8 @@ module oregano_dfr_tb;
         tone_line <= special_line;
         tone_index <= special_index;
         tone_sync <= 1'b0;
+        tone_flip <= special_bits[14];
+        tone_sync_number <= special_bits[13:12];
         tone_bits <= special_bits;
       end else if (!in_reset && slots_running && tone_ptr < n_tones && tone_phase(tone_ptr) == phase_now
                    && tone_slot(tone_ptr) <= slot_now) begin
@@ -496,6 +506,14 @@ module oregano_dfr_tb;
         tone_line <= tone_mem[tone_ptr][33:32];
         tone_index <= tone_mem[tone_ptr][25:16];
         tone_sync <= tone_mem[tone_ptr][28];
+        // without the marker the flag and the number carry bits of the tone, which the block must ignore
+        if (tone_mem[tone_ptr][28]) begin
+          tone_flip <= tone_mem[tone_ptr][29];
+          tone_sync_number <= tone_mem[tone_ptr][31:30];
+        end else begin
+          tone_flip <= tone_mem[tone_ptr][14];
+          tone_sync_number <= tone_mem[tone_ptr][13:12];
+        end
         tone_bits <= tone_mem[tone_ptr][14:0];
         if (first_offer < 0) begin
           first_offer = cycle + 1;
@@ -533,6 +551,13 @@ module oregano_dfr_tb;
         lkp_line <= lookup_mem[lookup_ptr][33:32];
         lkp_tone <= lookup_mem[lookup_ptr][25:16];
         lkp_sync <= lookup_mem[lookup_ptr][28];
+        if (lookup_mem[lookup_ptr][28]) begin
+          lkp_flip <= lookup_mem[lookup_ptr][29];
+          lkp_sync_number <= lookup_mem[lookup_ptr][31:30];
+        end else begin
+          lkp_flip <= lookup_mem[lookup_ptr][4];
+          lkp_sync_number <= lookup_mem[lookup_ptr][3:2];
+        end
         lk_exp_valid[(cycle + 5) % 8] = 1'b1;
         lk_exp_bits[(cycle + 5) % 8] = lookup_mem[lookup_ptr][15:12];
         lk_exp_gain[(cycle + 5) % 8] = lookup_mem[lookup_ptr][11:0];

@@ -35,11 +35,15 @@ module xstate_tb;
   logic [1:0]  tone_line = '0;
   logic [9:0]  tone_index = '0;
   logic        tone_sync = 1'b0;
+  logic        tone_flip = 1'b0;
+  logic [1:0]  tone_sync_number = '0;
   logic [14:0] tone_bits = '0;
   logic        lkp_valid = 1'b0;
   logic [1:0]  lkp_line = '0;
   logic [9:0]  lkp_tone = '0;
   logic        lkp_sync = 1'b0;
+  logic        lkp_flip = 1'b0;
+  logic [1:0]  lkp_sync_number = '0;
   logic        ilv_req_ready = 1'b0;
   logic        ilv_rsp_valid = 1'b0;
   logic [7:0]  ilv_rsp_data = '0;
@@ -87,11 +91,15 @@ module xstate_tb;
     .tone_line     (tone_line),
     .tone_index    (tone_index),
     .tone_sync     (tone_sync),
+    .tone_flip     (tone_flip),
+    .tone_sync_number(tone_sync_number),
     .tone_bits     (tone_bits),
     .lkp_valid     (lkp_valid),
     .lkp_line      (lkp_line),
     .lkp_tone      (lkp_tone),
     .lkp_sync      (lkp_sync),
+    .lkp_flip      (lkp_flip),
+    .lkp_sync_number(lkp_sync_number),
     .lkp_rsp_valid (lkp_rsp_valid),
     .lkp_rsp_bits  (lkp_rsp_bits),
     .lkp_rsp_gain  (lkp_rsp_gain),
