@@ -35,8 +35,8 @@ R10 is open, and R7, R9 and R11 are done only up to placement.
        the check then passes, and ``tone_sync`` of the same symbol switches the demapper
        while the lookup side waits a superframe. Every codeword in between is corrupt.
      - high
-     - Each line counts both markers modulo 4. Arming sets the target one above the count
-       that is ahead, and each side switches when its own count reaches it.
+     - Each marker carries its sync-symbol number, and a side switches only at a flagged
+       marker whose sync symbol the other side has not passed unarmed (R15, R16).
      - Murphi models with arming in all three windows. Run ``flips``, arming before,
        between and after the markers in both orders.
      - Both models and ``flips`` pass.
@@ -198,3 +198,41 @@ R10 is open, and R7, R9 and R11 are done only up to placement.
        the node may be taking it. The assertion fails on the RTL before the fix, and the access hangs
        when the flag is left out.
      - ``core_reset`` passes.
+   * - R15
+     - The block flips at the next sync marker after the check, but the far end changes
+       its bit loading at a sync symbol of its own choosing. With the change at sync
+       symbol n+2, an early commit flips at n+1 and a commit after the change is seen
+       flips at n+3, and 256 data symbols are demapped with the wrong b_i in either case.
+     - high
+     - ``tone_flip`` and ``lkp_flip`` flag the marker of the far end's change. An armed
+       flip waits for the flagged marker. A flip whose flagged marker one side passed
+       unarmed is cancelled (``TABLE_STATUS`` bit 6), and a flagged tone marker with
+       nothing armed is counted in ``TABLE_STATUS``.
+     - Run ``flips``, a commit two sync symbols before the change and two commits between
+       the flagged markers in either order, each seen to fail on a copy of the RTL that
+       flips at the next marker or does not cancel. Both Murphi models.
+     - ``flips`` and both models pass.
+   * - R16
+     - A core reset clears both marker counts while the lookup side has passed marker n
+       and the demapper has not, or a lookup marker is lost in the reset. The counts then
+       stay one apart, and every later flip switches the two sides on different sync
+       symbols.
+     - high
+     - The markers carry the sync symbol's number modulo 4 (``tone_sync_number``,
+       ``lkp_sync_number``), which replaces the counts. A flagged marker switches a side
+       only when both sides have seen an earlier marker since the reset.
+     - Run ``core_reset``, a flip after a reset that lost one lookup marker, seen to fail
+       on the RTL with the counts, and a flip armed before any marker, which is
+       cancelled. The event model with core resets.
+     - ``core_reset`` and both models pass.
+   * - R17
+     - A line is taken down during the copy after both sides have switched. Returning to
+       the bank active before the commit would activate a half-overwritten table, and
+       releasing the lock would leave the shadow half copied for the next bit-swap.
+     - medium
+     - The flip stands, the copy finishes and the lock is held until its last write, so
+       ring writes to the shadow are refused until then. The RTL already did this.
+     - Run ``flips``, a line taken down during the copy with a table write that is
+       refused, seen to fail on a copy of the RTL that ends the copy at the line down.
+       Both models take a line down in any phase.
+     - ``flips`` and both models pass.

@@ -38,6 +38,12 @@ clock at the block's pin plus the insertion delay that the Liberty model states 
 3.5 ns). The lookup budgets of 8.1 ns each way assume that the equalizer launches late
 and that the block's port flops sit next to its pins.
 
+The equalizer and the trellis neighbour mark the first request and the first tone after
+every sync symbol, with the same sync-symbol number and flip flag on both ports (see
+*oregano_dfr specification*, section Sync markers). The flip flag must come from the far
+end's signal of its new bit loading, since the block changes tables only at a flagged
+sync symbol.
+
 Clocks and resets
 =================
 

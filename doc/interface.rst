@@ -101,6 +101,18 @@ arrival at the port registers.
      - core
      - 5.6
      - First tone of the first data symbol after a sync symbol.
+   * - ``tone_flip``
+     - in
+     - 1
+     - core
+     - 5.6
+     - With ``tone_sync``, the far end's new bit loading starts with this data symbol.
+   * - ``tone_sync_number``
+     - in
+     - 2
+     - core
+     - 5.6
+     - With ``tone_sync``, the number of the sync symbol modulo 4.
    * - ``tone_bits``
      - in
      - 15
@@ -131,6 +143,18 @@ arrival at the port registers.
      - core
      - 8.1
      - First request of the first data symbol after a sync symbol.
+   * - ``lkp_flip``
+     - in
+     - 1
+     - core
+     - 8.1
+     - With ``lkp_sync``, the far end's new bit loading starts with this data symbol.
+   * - ``lkp_sync_number``
+     - in
+     - 2
+     - core
+     - 8.1
+     - With ``lkp_sync``, the number of the sync symbol modulo 4.
    * - ``lkp_rsp_valid``
      - out
      - 1
@@ -297,7 +321,8 @@ Tone port
 
 The block takes at most one tone per cycle. For every line the tones of a symbol come in
 index order, 0 to NUM_TONES-1, with the lines interleaved in any order. ``tone_sync`` is
-taken only with a transfer. A tone of a line that is down is taken, dropped and counted in
+taken only with a transfer, and ``tone_flip`` and ``tone_sync_number`` only with
+``tone_sync``. A tone of a line that is down is taken, dropped and counted in
 ``DROPPED_TONES``. ``tone_ready`` falls when the block cannot take more, for example when
 every slot is busy or ``ptm_ready`` is held low, and nothing is dropped because of it.
 
@@ -307,7 +332,7 @@ Lookup port
 A request with ``lkp_valid`` high in cycle c is answered with ``lkp_rsp_valid`` high in
 cycle c+4, carrying b_i and g_i of tone ``lkp_tone`` from the lookup side's active bank of
 line ``lkp_line``. A request is answered whatever the line's state. ``lkp_sync`` is taken
-only with ``lkp_valid``. ``lkp_rsp_bits`` and ``lkp_rsp_gain`` are not specified while
+only with ``lkp_valid``, and ``lkp_flip`` and ``lkp_sync_number`` only with ``lkp_sync``. ``lkp_rsp_bits`` and ``lkp_rsp_gain`` are not specified while
 ``lkp_rsp_valid`` is low. A request made while the core is in reset, or still in flight
 when the core reset is asserted, gets no response.
 
@@ -412,7 +437,7 @@ Register map
 
 Registers are 32 bits wide at word addresses. Bits outside the listed fields read as 0 and
 are ignored on a write. The counters are 16 bits wide, except the flip count in
-``TABLE_STATUS``, which has 8 bits.
+``TABLE_STATUS``, which has 8 bits, and its count of unarmed changes, which has 4.
 
 Node registers
 --------------
@@ -489,10 +514,12 @@ Line L (0 to 3) has its registers at B = 0x0200 + 0x40 L, in the ``core_clk`` do
      - ``TABLE_STATUS``
      - RO
      - 0
-     - Bit 0 locked, bit 1 armed, bit 2 check failed (kept until the next commit), bit 3
-       copy in progress, bit 4 lookup side's bank, bit 5 demapper side's bank, [9:8]
-       target, [13:12] lookup marker count, [17:16] tone marker count, [31:24] flips
-       completed (wraps).
+     - Bit 0 locked, bit 1 armed, bit 2 check failed, bit 3 copy in progress, bit 4
+       lookup side's bank, bit 5 demapper side's bank, bit 6 flip cancelled, [13:12]
+       number of the last lookup marker, bit 14 a lookup marker seen since reset,
+       [17:16] number of the last tone marker, bit 18 a tone marker seen since reset,
+       [23:20] unarmed changes, [31:24] flips completed. Bits 2 and 6 are kept until the
+       next commit.
    * - B+0x05
      - ``ACTIVE_L``
      - RO
@@ -655,12 +682,15 @@ Counters
    * - flips completed in ``TABLE_STATUS``
      - once when the lock is released after a copy
      - core reset
+   * - unarmed changes in ``TABLE_STATUS``
+     - once per tone marker with ``tone_flip`` taken while the line's flip is not armed
+     - core reset
    * - ``RING_ERRORS``
      - once per discarded packet
      - control reset
 
-A saturating counter stays at 0xFFFF. ``OH_FRAMES`` wraps at 16 bits and the flip count
-at 8 bits. An event in the cycle in which its counter is cleared is not counted. A read
+A saturating counter stays at its highest value (0xFFFF, or 15 for the unarmed changes).
+``OH_FRAMES`` wraps at 16 bits and the flip count at 8 bits. An event in the cycle in which its counter is cleared is not counted. A read
 returns the value of one core cycle, and all fields of a status register come from the
 same cycle.
 
@@ -682,9 +712,9 @@ during a flip is given in *oregano_dfr specification*, section Flip protocol.
        so do all later ones. Earlier requests use the old bank, even when their responses
        leave after the switch. The demapper side does the same with the switching tone,
        which also takes the new L0 and L1.
-   * - ``tone_sync`` and ``lkp_sync`` of one line counted in the same cycle
-     - Both counts advance. If both reach the armed target, both sides switch in that
-       cycle.
+   * - ``tone_sync`` and ``lkp_sync`` of one line taken in the same cycle
+     - Both are taken. If both are flagged and may switch, both sides switch in that
+       cycle. If either cancels the flip, neither side switches.
    * - A request on ``ilv_`` around a change of ``ilv_enable``
      - A request may be offered from the first cycle in which ``ilv_enable`` is high.
    * - ``COMMIT`` while the line is down

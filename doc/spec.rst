@@ -147,7 +147,7 @@ A reset of one domain alone has the following effect.
      - Kept. The core keeps running on its last configuration.
    * - Tables
      - SRAM contents are kept. Both sides of every line use bank 0, no shadow is locked,
-       no flip is armed, every bank's L0 and L1 are 0 and the marker counts are 0.
+       no flip is armed, every bank's L0 and L1 are 0 and no marker has been seen.
      - Kept, and a flip in progress continues.
    * - Data in the block
      - Tones, partial bytes, slots, codewords, outstanding ``ilv_`` reads and lookups in
@@ -267,9 +267,10 @@ the same sequence.
    else changes.
 4. The line state in the cycle in which the check ends decides what follows. If the line
    is down, both sides switch to the new bank at once (initial load). If it is up, the
-   flip is armed with a target.
-5. Each side switches on the sync marker that makes its own marker count equal to the
-   target. The marked tone or request already uses the new bank, and the demapper takes
+   flip is armed, or cancelled if one side has already passed the far end's change
+   (section Sync markers).
+5. Each side switches on the first flagged sync marker that it sees while the flip is
+   armed. The marked tone or request already uses the new bank, and the demapper takes
    the new bank's L0 and L1 with it.
 6. When both sides have switched, the copy writes the 512 words of the new active bank
    into the new shadow, and the active bank's L0 and L1 into the shadow's registers. The
@@ -279,22 +280,65 @@ the same sequence.
 After the copy the shadow equals the active table, and a following bit-swap only rewrites
 the entries that change.
 
-Each line counts its accepted tones with ``tone_sync`` and its lookup requests with
-``lkp_sync`` separately, modulo 4. A lookup marker counts in the cycle after ``lkp_sync``
-is at the pins, and a tone marker in the cycle in which its b_i is read. The counts are
-cleared only by a core reset, not at line up, and they also count while the line is
-down, which keeps them within one of each other. When a check passes on a line that is
-up, the target is (c + 1) mod 4. Here c is the common value if the two counts are equal,
-and otherwise the count that is one ahead of the other modulo 4 (0 is ahead of 3). The
-counts are taken after the markers of the cycle in which the check ends, so such a
-marker counts as passed. The target is thus the next sync symbol that neither side has
-passed. Because the lookup side leads the demapper by less than one sync-symbol interval
-the counts never differ by more than one. If the input breaks that rule, the flip is not
-guaranteed to switch both sides on the same symbol.
+Between the two switches the lookup side reads the new bank and the demapper the old one,
+which is why the copy waits for both.
 
-A flip armed between the lookup marker and the tone marker of one sync symbol therefore
-waits for the next sync symbol on both sides. Between the two switches the lookup side
-reads the new bank and the demapper the old one, which is why the copy waits for both.
+Sync markers
+------------
+
+The far-end transmitter starts to use a new bit loading at a sync symbol that it chooses
+and signals on the line. The equalizer and the trellis neighbour mark the first request
+and the first tone of the first data symbol after every sync symbol with ``lkp_sync``
+and ``tone_sync``. With the marker they give the sync symbol's number modulo 4
+(``lkp_sync_number``, ``tone_sync_number``), and they set ``lkp_flip`` and ``tone_flip``
+when the far end's new bit loading starts with that data symbol. Both markers of one sync
+symbol must carry the same number and flag, and the number goes up by one from one sync
+symbol to the next. The lookup side may lead the demapper by less than one sync-symbol
+interval, so that either side is at most one marker ahead of the other.
+
+For each side of each line table_mgr keeps the number and the flag of the last marker,
+and whether the side has seen a marker since the core reset. A lookup marker is taken in
+the cycle after ``lkp_sync`` is at the pins, and a tone marker in the cycle in which its
+b_i is read. Markers are also taken while the line is down. A core reset clears this
+state, and a line up does not.
+
+When a check passes on a line that is up, the markers of the check-end cycle are taken
+first. If both sides have seen a marker since the reset and the side that is one marker
+ahead has passed a flagged marker, the far end has already changed on that side and the
+flip is cancelled. Otherwise it is armed.
+
+While the flip is armed, a flagged marker with number n switches its side if the other
+side has seen a marker since the reset and has either switched already or not yet passed
+sync symbol n. Otherwise the flip is cancelled in that cycle and both sides return to the
+bank that was active before the commit. Markers without the flag do not affect a flip. A
+flagged marker of one side and one of the other side in the same cycle are both taken,
+and if either one cancels the flip, neither side switches.
+
+A cancelled flip sets the cancel bit of ``TABLE_STATUS`` and releases the lock. The
+shadow keeps its entries and its L0 and L1, so software can commit it again. A flagged
+tone marker taken while the line's flip is not armed increments the count of unarmed
+changes in ``TABLE_STATUS``.
+
+.. list-table:: Outcome by the end of the check
+   :header-rows: 1
+   :widths: 45 55
+
+   * - The check ends
+     - Outcome
+   * - before the leading side's flagged marker
+     - Both sides switch on the flagged sync symbol.
+   * - between the two flagged markers of one sync symbol
+     - Cancelled at the end of the check.
+   * - after both flagged markers
+     - Armed until the next flagged marker. The unarmed count shows the missed change.
+   * - before one side has seen a marker since the reset, and that side's flagged marker
+       comes second
+     - Cancelled at the other side's flagged marker.
+
+Software therefore commits a new table before the far end's change, at least
+4 + ceil(NUM_TONES/2) cycles and one ring access before the lookup side's flagged marker.
+A cancelled flip or a missed change leaves the two ends of the line on different tables
+until a later change.
 
 Taking a line down (``LINE_CTRL`` from 1 to 0) affects a flip as follows.
 
@@ -340,8 +384,8 @@ Both models check that:
 - the check sums the table as it stands at its end, and the table that flips is the one
   that was checked,
 - the shadow equals the active table after the copy,
-- no side passes the target without switching, and a flip is armed only while the line is
-  up,
+- both sides switch on the same sync symbol, which is a flagged one, and a flip is armed
+  only while the line is up,
 - the lock is always released again (liveness, with fair markers, scan and copy steps).
 
 The cycle model also checks that the scan and copy pipelines are empty outside their
@@ -349,17 +393,18 @@ phase, that each SRAM port takes one access per cycle and that L0 and L1 do not 
 under a tone in flight.
 
 The models leave out the other three lines, NUM_TONES (the scan always covers both
-words), the 512-word length of the copy, byte masks, ring and status reads, and both
-resets. SRAM timing is reduced to the rule that a read sees the writes of earlier cycles.
+words), the 512-word length of the copy, byte masks, ring and status reads, and the
+control reset. The event model has the core reset, with the far end's sync numbering
+running on through it, and the cycle model leaves it out. SRAM timing is reduced to the rule that a read sees the writes of earlier cycles.
 A demapper that read the active bank in every cycle would stop the copy, and the models
 do not exclude it. The workload reads at most one tone in five cycles.
 
 The rules below were decided while writing the models, and table_mgr follows them. The
 first four are part of the flip protocol above.
 
-- The target is taken from the counts after the markers of the check-end cycle, one above
-  the count that is ahead modulo 4.
-- The sync counts are not cleared at line up.
+- The markers of the check-end cycle count as passed when the check decides between
+  arming and cancelling.
+- The marker numbers, flags and seen bits are not cleared at line up.
 - The line state in the check-end cycle decides between arming and an immediate switch.
 - The lock is released with the last copy write, and L0 and L1 reach the shadow on the
   same edge.
@@ -1198,16 +1243,21 @@ which the reference model generates. Every run asserts the lookup latency of exa
        decoder full, also inside the synchronizer window of a ring write and of a ring
        read, followed by an access in the first cycle after release. Core resets of one
        and two ``core_clk`` cycles meet a ring read and a ring write 10 ns after the node's
-       synchronizer has taken the acknowledge, and 20 ns after the request rises. A last
-       phase resets the core with ``test_mode`` at 1, where the pin drives the reset
-       directly.
+       synchronizer has taken the acknowledge, and 20 ns after the request rises. After a
+       reset one line's lookup marker is lost, so that its demapper side sees one marker
+       more, and a bit-swap flips on the flagged sync symbol. On another line a flip armed
+       before any marker is cancelled at the first flagged one. A last phase resets the
+       core with ``test_mode`` at 1, where the pin drives the reset directly.
    * - ctl_reset
      - A control reset alone in mid-traffic, placed the same way, followed by an access in
        the first cycle after release.
    * - flips
-     - Flips armed before, between and after the two sync markers in either order, a line
-       taken down while armed, a write to a locked shadow, and reads of the shadow's high
-       words after the copy.
+     - Flips armed before, between and after the two sync markers in either order, a flip
+       committed two sync symbols before the far end's change, flips cancelled between
+       the two flagged markers in either order and committed again, a change that passes
+       with nothing armed, a line taken down while armed and one taken down during the
+       copy with a ring write to the locked shadow, and reads of the shadow's high words
+       after the copy.
    * - ring_errors
      - Malformed packets, packets that arrive while the node is busy, refused and unmapped
        accesses.

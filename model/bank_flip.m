@@ -1,5 +1,5 @@
 -- bank ownership of one line: ring writer, commit and check, arming,
--- the two sides' sync markers, line up and down, and the copy
+-- the two sides' sync markers, line up and down, the copy and core reset
 
 const
   WORDS: 2;
@@ -44,18 +44,27 @@ var
   phase: phase_t;
   shadow: bank_t;
   side_bank: array [side_t] of bank_t;
-  count: array [side_t] of count_t;
   switched: array [side_t] of boolean;
-  target: count_t;
   check_failed: boolean;
+  cancelled: boolean;
+
+  -- what table_mgr knows of each side's markers since the core reset: the
+  -- number and flip flag of the last one
+  seen: array [side_t] of boolean;
+  last_flag: array [side_t] of boolean;
 
   scanner: scanner_t;
   scan_result: result_t;
   copier: copier_t;
   copy_done: boolean;
 
-  -- sync symbol each side has reached (mod 4), as the sides see it
+  -- sync symbol each side has reached (mod 4), the number its marker carries
   position: array [side_t] of count_t;
+  -- flip flag of the sync symbol that one side has passed and the other
+  -- has not, valid while the positions differ
+  pending_flag: boolean;
+  -- sync symbol at which each side switched, while armed
+  switch_at: array [side_t] of count_t;
 
   -- the table that passed the check, held until the flip
   checked: table_t;
@@ -112,14 +121,48 @@ begin
   undefine lead_table;
 end;
 
+procedure disarm();
+begin
+  for s: side_t do
+    side_bank[s] := 1 - shadow;
+  end;
+  phase := IDLE;
+  undefine switched;
+  undefine switch_at;
+  undefine checked;
+end;
+
 procedure start_copy();
 begin
   phase := COPY;
-  undefine target;
   undefine switched;
+  undefine switch_at;
   undefine checked;
   copier.busy := true;
   copier.pos := 0;
+end;
+
+-- a flagged marker numbered n may switch side s while both sides have seen
+-- an earlier marker since reset and the other side has not passed n
+-- without switching
+function may_switch(s: side_t; n: count_t): boolean;
+var
+  o: side_t;
+begin
+  o := other(s);
+  return phase = ARMED & !switched[s] & seen[s] & seen[o] & (switched[o] | position[o] != n);
+end;
+
+-- the side that is one marker ahead has passed a flagged marker that the
+-- other side has still to reach
+function missed(): boolean;
+begin
+  for s: side_t do
+    if seen[s] & seen[other(s)] & ahead(position[s], position[other(s)]) & last_flag[s] then
+      return true;
+    endif;
+  end;
+  return false;
 end;
 
 startstate "reset"
@@ -135,12 +178,15 @@ begin
   shadow := 1;
   for s: side_t do
     side_bank[s] := 0;
-    count[s] := 0;
     position[s] := 0;
+    seen[s] := false;
+    last_flag[s] := false;
   end;
+  undefine pending_flag;
   undefine switched;
-  undefine target;
+  undefine switch_at;
   check_failed := false;
+  cancelled := false;
   clear_scanner();
   scan_result.full := false;
   undefine scan_result.sum;
@@ -185,6 +231,7 @@ begin
   if !locked() then
     phase := CHECK;
     check_failed := false;
+    cancelled := false;
     assert !scanner.busy & !scan_result.full "scan engine not idle at commit";
     scanner.busy := true;
     scanner.pos := 0;
@@ -216,7 +263,6 @@ rule "manager takes the scan result"
 ==>
 var
   sum: lsum_t;
-  high: count_t;
 begin
   sum := scan_result.sum;
   scan_result.full := false;
@@ -227,14 +273,11 @@ begin
     if sum != bank[shadow].l then
       check_failed := true;
       phase := IDLE;
+    elsif line_up & missed() then
+      cancelled := true;
+      phase := IDLE;
     elsif line_up then
-      if ahead(count[TONE], count[LOOKUP]) then
-        high := count[TONE];
-      else
-        high := count[LOOKUP];
-      endif;
       phase := ARMED;
-      target := (high + 1) % 4;
       for s: side_t do
         switched[s] := false;
       end;
@@ -252,39 +295,53 @@ begin
   endswitch;
 end;
 
--- sync markers, either side at most one marker ahead of the other
+-- sync markers, either side at most one marker ahead of the other; both
+-- markers of one sync symbol carry the same flip flag
 
-ruleset s: side_t do
+ruleset s: side_t; f: boolean do
   rule "sync marker"
-    !ahead(position[s], position[other(s)])
+    !ahead(position[s], position[other(s)]) &
+    (ahead(position[other(s)], position[s]) -> f = pending_flag)
   ==>
   var
     o: side_t;
+    n: count_t;
   begin
     o := other(s);
-    position[s] := (position[s] + 1) % 4;
-    count[s] := (count[s] + 1) % 4;
+    n := (position[s] + 1) % 4;
 
-    if phase = ARMED & !switched[s] & count[s] = target then
+    if f & may_switch(s, n) then
       assert bank[shadow] = checked "the table that flips is not the checked one";
       side_bank[s] := shadow;
       switched[s] := true;
+      switch_at[s] := n;
       if switched[o] then
+        assert switch_at[o] = n "the sides switch on different sync symbols";
         shadow := 1 - shadow;
         start_copy();
       endif;
+    elsif f & phase = ARMED & !switched[s] then
+      -- the other side has passed this sync symbol or cannot tell
+      cancelled := true;
+      disarm();
     elsif phase = ARMED & switched[s] then
       error "marker after this side already switched";
     endif;
+
+    position[s] := n;
+    seen[s] := true;
+    last_flag[s] := f;
 
     if position[s] = position[o] then
       if lead_valid & line_up then
         assert bank[side_bank[s]] = lead_table "the two sides use different tables for one symbol";
       endif;
       clear_lead();
+      undefine pending_flag;
     else
       lead_valid := line_up;
       lead_table := bank[side_bank[s]];
+      pending_flag := f;
     endif;
   end;
 end;
@@ -306,13 +363,7 @@ begin
   clear_lead();
   switch phase
   case ARMED:
-    for s: side_t do
-      side_bank[s] := 1 - shadow;
-    end;
-    phase := IDLE;
-    undefine target;
-    undefine switched;
-    undefine checked;
+    disarm();
   case CHECK:
     -- the scan in flight and any result it has sent are dropped with it
     clear_scanner();
@@ -321,6 +372,38 @@ begin
     phase := IDLE;
   else
   endswitch;
+end;
+
+-- a core reset keeps the SRAM words and the far end's sync numbering, and
+-- the block forgets which markers it has seen; a marker that meets the
+-- reset is lost, which is the same as one just before it
+rule "core reset"
+  !frozen
+==>
+begin
+  line_up := false;
+  clear_lead();
+  for k: bank_t do
+    bank[k].l := 0;
+  end;
+  phase := IDLE;
+  shadow := 1;
+  for s: side_t do
+    side_bank[s] := 0;
+    seen[s] := false;
+    last_flag[s] := false;
+  end;
+  undefine switched;
+  undefine switch_at;
+  undefine checked;
+  check_failed := false;
+  cancelled := false;
+  clear_scanner();
+  scan_result.full := false;
+  undefine scan_result.sum;
+  copier.busy := false;
+  undefine copier.pos;
+  copy_done := false;
 end;
 
 rule "freeze line events"
@@ -371,17 +454,17 @@ end;
 invariant "both sides on one bank when unlocked"
   phase = IDLE -> (side_bank[LOOKUP] = 1 - shadow & side_bank[TONE] = 1 - shadow);
 
-invariant "counts at most one marker apart"
-  count[LOOKUP] = count[TONE] | ahead(count[LOOKUP], count[TONE]) | ahead(count[TONE], count[LOOKUP]);
+invariant "positions at most one marker apart"
+  position[LOOKUP] = position[TONE] | ahead(position[LOOKUP], position[TONE]) |
+  ahead(position[TONE], position[LOOKUP]);
 
 invariant "armed only while the line is up"
   phase = ARMED -> line_up;
 
-invariant "an armed side has not passed the target"
+invariant "a side switches only at the sync symbol it has reached"
   phase = ARMED ->
     forall s: side_t do
-      (switched[s] -> count[s] = target) &
-      (!switched[s] -> (count[s] + 1) % 4 = target | (count[s] + 2) % 4 = target)
+      switched[s] -> switch_at[s] = position[s]
     end;
 
 invariant "a switched side reads the shadow"

@@ -248,6 +248,8 @@ class LineState:
         self.unarmed_flags = 0
         self.lk_last = None
         self.dm_last = None
+        self.lk_last_flip = False
+        self.dm_last_flip = False
         self.flips = 0
         self.scan_sum = 0
         self.before_commit = None
@@ -786,6 +788,10 @@ class Resolver:
             state.check_failed = True
             state.locked = False
             return
+        if state.up and self.missed(state):
+            state.locked = False
+            state.cancelled = True
+            return
         if state.up:
             state.armed = True
             state.lk_switched = False
@@ -794,6 +800,18 @@ class Resolver:
         state.lk_bank ^= 1
         state.dm_bank ^= 1
         self.start_copy(time, line, operation)
+
+    @staticmethod
+    def missed(state):
+        # the side that is one marker ahead has passed a flagged marker that the other side has
+        # still to reach
+        if state.lk_last is None or state.dm_last is None:
+            return False
+        if state.lk_last == (state.dm_last + 1) % 4:
+            return state.lk_last_flip
+        if state.dm_last == (state.lk_last + 1) % 4:
+            return state.dm_last_flip
+        return False
 
     def start_copy(self, time, line, owner):
         state = self.lines[line]
@@ -826,11 +844,12 @@ class Resolver:
         if flip and side == "tone" and not state.armed:
             state.unarmed_flags = min(state.unarmed_flags + 1, 15)
         if flip and state.armed and not (state.lk_switched if lookup else state.dm_switched):
-            # the other side must have seen a marker since the core reset and must not have
-            # passed this sync symbol without switching, or the flip is cancelled
+            # both sides must have seen an earlier marker since the core reset, and the other
+            # side must not have passed this sync symbol without switching, or the flip is cancelled
+            own_last = state.lk_last if lookup else state.dm_last
             other_last = state.dm_last if lookup else state.lk_last
             other_switched = state.dm_switched if lookup else state.lk_switched
-            if other_last is None or (not other_switched and other_last == number):
+            if own_last is None or other_last is None or (not other_switched and other_last == number):
                 state.lk_bank, state.dm_bank = state.before_commit
                 state.armed = False
                 state.locked = False
@@ -844,8 +863,10 @@ class Resolver:
                 state.dm_switched = True
         if lookup:
             state.lk_last = number
+            state.lk_last_flip = flip
         else:
             state.dm_last = number
+            state.dm_last_flip = flip
         if state.armed and state.lk_switched and state.dm_switched:
             self.start_copy(time, line, None)
 

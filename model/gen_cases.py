@@ -339,13 +339,21 @@ def core_reset(seed=4004):
     case.wait(700)
     for line in lines:
         case.line_up(line)
-    start = case.cursor + 60 + lead
+
+    # line 1 is armed before either side has seen a marker since the reset, so the flagged marker
+    # of symbol 0 cancels the flip
+    swap_ops(case, 1, tables[1], bit_swap(rng, tables[1], 1), case.cursor + 10)
+    case.commit(1).note = "line 1 commit before any marker"
+    start = case.cursor + 250 + lead
+
     # line 0's lookups of symbol 0 are lost as in a reset between its lookup and tone markers, so
     # the demapper side sees one marker more; the far end changes its bit loading at symbol 16
     end = case.traffic(start, lines, nt, 24, leads={line: lead for line in lines}, markers={0, 8, 16},
-                       flagged={(0, 16)}, lost={(0, 0)})
+                       flagged={(0, 16), (1, 0)}, lost={(0, 0)})
     swap = bit_swap(rng, tables[0], 2)
     swap_ops(case, 0, tables[0], swap, start + 100)
+    case.cursor = start + 300
+    case.read(m.line_base(1) + m.TABLE_STATUS)
     case.cursor = start + 700
     case.commit(0).note = "line 0 commit after a reset"
     case.cursor = start + 800
@@ -524,9 +532,10 @@ def flips(seed=6006):
     plan.append((at(6450), "read", m.line_base(0) + m.TABLE_STATUS))
     plan.append((at(6900), "read", m.line_base(0) + m.TABLE_STATUS))
 
-    # line 1, tones ahead: the change at symbol 26 passes with nothing armed, a commit between its
-    # tone and lookup markers is cancelled at the lookup marker, and a new commit flips at symbol 32
+    # line 1, tones ahead: a commit between the tone and lookup markers of the change at symbol 26
+    # is cancelled at the end of its check, and a new commit flips at symbol 32
     swap(1, at(6100), at(6800), note="line 1 between, cancelled")
+    plan.append((at(6945), "read", m.line_base(1) + m.TABLE_STATUS))
     plan.append((at(7200), "read", m.line_base(1) + m.TABLE_STATUS))
     plan.append((at(7300), "write", m.line_base(1) + m.COMMIT, 0, "line 1 again"))
 
@@ -539,8 +548,9 @@ def flips(seed=6006):
     plan.append((at(9500), "write", m.line_base(1) + m.LINE_CTRL, 1, "line 1 up"))
 
     # line 2, lookups ahead: a commit between the markers of the change at symbol 32 is cancelled
-    # at the tone marker, and the same shadow committed again flips at symbol 38
+    # at the end of its check, and the same shadow committed again flips at symbol 38
     swap(2, at(7000), at(7960), note="line 2 between, cancelled")
+    plan.append((at(8100), "read", m.line_base(2) + m.TABLE_STATUS))
     plan.append((at(8300), "read", m.line_base(2) + m.TABLE_STATUS))
     plan.append((at(8400), "write", m.line_base(2) + m.COMMIT, 0, "line 2 again"))
     plan.append((at(8700), "read", m.line_base(2) + m.TABLE_STATUS))

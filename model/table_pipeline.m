@@ -11,7 +11,6 @@ const
 
 type
   bank_t: 0..1;
-  count_t: 0..3;
   word_t: 0..WORDS-1;
   addr_t: 0..WORDS;
   bit_t: 0..1;
@@ -20,8 +19,9 @@ type
   age_t: 0..L_USE;
   side_t: enum { LOOKUP, TONE };
   phase_t: enum { IDLE, CHECK, ARMED, COPY };
-  -- what a side does in one cycle: nothing, a read, or the marked read
-  side_in_t: enum { NONE, READ, MARKED };
+  -- what a side does in one cycle: nothing, a read, the marked read, or the
+  -- marked read with the flip flag
+  side_in_t: enum { NONE, READ, MARKED, FLAGGED };
 
   table_t: record
     word: array [word_t] of bit_t;
@@ -47,10 +47,10 @@ var
   phase: phase_t;
   shadow: bank_t;
   side_bank: array [side_t] of bank_t;
-  count: array [side_t] of count_t;
   switched: array [side_t] of boolean;
-  target: count_t;
   lsum: lsum_t;
+  -- a marker of each side seen since reset
+  seen: array [side_t] of boolean;
 
   scan_issuing: boolean;
   scan_addr: word_t;
@@ -64,7 +64,12 @@ var
   copy2: stage_t;
 
   -- checking state
-  position: array [side_t] of count_t;
+  -- only the order of the two sides matters here, so the sync-symbol
+  -- numbers are kept as whether one side is a marker ahead, and which one
+  apart: boolean;
+  leader: side_t;
+  -- flip flag of the sync symbol one side has passed and the other has not
+  pending_flag: boolean;
   checked: table_t;
   lead_table: table_t;
   lead_valid: boolean;
@@ -77,14 +82,41 @@ begin
   if s = LOOKUP then return TONE; else return LOOKUP; endif;
 end;
 
-function ahead(a: count_t; b: count_t): boolean;
+function is_ahead(s: side_t): boolean;
 begin
-  return a = (b + 1) % 4;
+  return apart & leader = s;
 end;
 
+-- a flagged marker with the next number may switch side s: both sides have
+-- seen an earlier marker and the other side has not passed that sync symbol
+-- without switching
 function flip_next(s: side_t): boolean;
+var
+  o: side_t;
 begin
-  return phase = ARMED & !switched[s] & (count[s] + 1) % 4 = target;
+  o := other(s);
+  return phase = ARMED & !switched[s] & seen[s] & seen[o] & (switched[o] | !is_ahead(o));
+end;
+
+-- the side one marker ahead has passed a flagged marker that the other has
+-- still to reach; the flag of the leading side's last marker is the pending
+-- flag, as the model has no reset
+function missed(): boolean;
+begin
+  return seen[LOOKUP] & seen[TONE] & apart & pending_flag;
+end;
+
+-- both markers of one sync symbol carry the same flag; the far end changes
+-- only while a check or an armed flip is in progress, since a flag in another
+-- phase acts only through the pending flag, and a flag set during the check
+-- gives the same cases
+function flag_ok(s: side_t; input: side_in_t): boolean;
+begin
+  if (input = MARKED | input = FLAGGED) & is_ahead(other(s)) then
+    return (input = FLAGGED) = pending_flag;
+  else
+    return input != FLAGGED | phase = CHECK | phase = ARMED;
+  endif;
 end;
 
 function table_sum(t: table_t): lsum_t;
@@ -129,17 +161,23 @@ begin
   undefine lead_table;
 end;
 
-procedure take_marker(s: side_t; t: table_t);
+procedure take_marker(s: side_t; t: table_t; f: boolean);
 begin
-  position[s] := (position[s] + 1) % 4;
-  if position[s] = position[other(s)] then
+  seen[s] := true;
+  if is_ahead(other(s)) then
+    apart := false;
+    undefine leader;
     if lead_valid & line_in then
       assert t = lead_table "the two sides use different tables for one symbol";
     endif;
     clear_lead();
+    undefine pending_flag;
   else
+    apart := true;
+    leader := s;
     lead_valid := line_in;
     lead_table := t;
+    pending_flag := f;
   endif;
 end;
 
@@ -158,11 +196,12 @@ begin
   shadow := 1;
   for s: side_t do
     side_bank[s] := 0;
-    count[s] := 0;
-    position[s] := 0;
+    seen[s] := false;
   end;
+  apart := false;
+  undefine leader;
+  undefine pending_flag;
   undefine switched;
-  undefine target;
   lsum := 0;
   clear_scan();
   clear_copy();
@@ -174,25 +213,34 @@ begin
   frozen := false;
 end;
 
-ruleset lk: side_in_t; tn: side_in_t; toggle: boolean; ring: 0..3; rw: word_t; rv: lsum_t do
+-- the ring event of a cycle: none, a table word write (1 to 4, word and
+-- value), a commit (5), a SHADOW_L write (6 to 8, value) or a change of
+-- LINE_CTRL (9); one parameter keeps the rule count low for the liveness check
+ruleset lk: side_in_t; tn: side_in_t; event: 0..9 do
   rule "core cycle"
     -- sides stay within one marker of each other
-    (lk = MARKED & tn != MARKED -> !ahead(position[LOOKUP], position[TONE])) &
-    (tn = MARKED & lk != MARKED -> !ahead(position[TONE], position[LOOKUP])) &
+    ((lk = MARKED | lk = FLAGGED) & tn != MARKED & tn != FLAGGED -> !is_ahead(LOOKUP)) &
+    ((tn = MARKED | tn = FLAGGED) & lk != MARKED & lk != FLAGGED -> !is_ahead(TONE)) &
+    -- both markers of a sync symbol carry the same flag
+    flag_ok(LOOKUP, lk) & flag_ok(TONE, tn) &
+    (((lk = MARKED | lk = FLAGGED) & (tn = MARKED | tn = FLAGGED) & !apart) -> lk = tn) &
     -- the lookup side has no port-0 traffic: READ and NONE are one case
     lk != NONE &
     -- ring events are spaced, and one at a time
-    ((toggle | ring != 0) -> ring_wait = 0) &
-    !(toggle & ring != 0) &
-    (toggle -> !frozen) &
-    -- unused choices fixed to one value
-    ((ring = 0 | ring = 2) -> (rw = 0 & rv = 0)) &
-    (ring = 1 -> rv <= 1) &
-    (ring = 3 -> rw = 0)
+    (event != 0 -> ring_wait = 0) &
+    (event = 9 -> !frozen)
   ==>
   var
+    toggle: boolean;
+    ring: 0..3;
+    rw: word_t;
+    rv: lsum_t;
     input: array [side_t] of side_in_t;
     marker: array [side_t] of boolean;
+    flag: array [side_t] of boolean;
+    refused: boolean;
+    was_ahead: array [side_t] of boolean;
+    was_switched: array [side_t] of boolean;
     eff: array [side_t] of bank_t;
     fn: array [side_t] of boolean;
     active: bank_t;
@@ -211,8 +259,6 @@ ruleset lk: side_in_t; tn: side_in_t; toggle: boolean; ring: 0..3; rw: word_t; r
     copy_write: boolean;
     copy_end: boolean;
 
-    next_count: array [side_t] of count_t;
-    high: count_t;
     pass: boolean;
     do_switch: array [side_t] of boolean;
     old: table_t;
@@ -220,23 +266,39 @@ ruleset lk: side_in_t; tn: side_in_t; toggle: boolean; ring: 0..3; rw: word_t; r
   begin
     input[LOOKUP] := lk;
     input[TONE] := tn;
+    toggle := event = 9;
+    rw := 0;
+    rv := 0;
+    if event = 0 | event = 9 then
+      ring := 0;
+    elsif event <= 4 then
+      ring := 1;
+      rw := (event - 1) / 2;
+      rv := (event - 1) % 2;
+    elsif event = 5 then
+      ring := 2;
+    else
+      ring := 3;
+      rv := event - 6;
+    endif;
     locked := phase != IDLE;
     fall := line_up_q & !line_in;
     if shadow = 0 then active := 1; else active := 0; endif;
 
-    -- sides: bank = bank bit ^ (marker & flip_next), same cycle as the marker pulse
+    -- sides: bank = bank bit ^ (flagged marker & flip_next), same cycle as the marker pulse
+    refused := false;
     for s: side_t do
-      marker[s] := input[s] = MARKED;
+      was_ahead[s] := is_ahead(s);
+      marker[s] := input[s] = MARKED | input[s] = FLAGGED;
+      flag[s] := input[s] = FLAGGED;
       fn[s] := flip_next(s);
-      if marker[s] & fn[s] then
+      if marker[s] & flag[s] & fn[s] then
         eff[s] := 1 - side_bank[s];
       else
         eff[s] := side_bank[s];
       endif;
-      if marker[s] then
-        next_count[s] := (count[s] + 1) % 4;
-      else
-        next_count[s] := count[s];
+      if marker[s] & flag[s] & phase = ARMED & !switched[s] & !fn[s] then
+        refused := true;
       endif;
     end;
     tone_read := tn != NONE;
@@ -285,16 +347,16 @@ ruleset lk: side_in_t; tn: side_in_t; toggle: boolean; ring: 0..3; rw: word_t; r
 
     -- same table on both sides for one sync symbol
     -- the side that is behind takes its marker first
-    if ahead(position[LOOKUP], position[TONE]) then
+    if is_ahead(LOOKUP) then
       first := TONE;
     else
       first := LOOKUP;
     endif;
     if marker[first] then
-      take_marker(first, bank[eff[first]]);
+      take_marker(first, bank[eff[first]], flag[first]);
     endif;
     if marker[other(first)] then
-      take_marker(other(first), bank[eff[other(first)]]);
+      take_marker(other(first), bank[eff[other(first)]], flag[other(first)]);
     endif;
     if fall then
       clear_lead();
@@ -347,14 +409,11 @@ ruleset lk: side_in_t; tn: side_in_t; toggle: boolean; ring: 0..3; rw: word_t; r
         clear_scan();
         if !pass then
           phase := IDLE;
+        elsif line_in & missed() then
+          -- this cycle's markers count as passed
+          phase := IDLE;
         elsif line_in then
-          if ahead(next_count[TONE], next_count[LOOKUP]) then
-            high := next_count[TONE];
-          else
-            high := next_count[LOOKUP];
-          endif;
           phase := ARMED;
-          target := (high + 1) % 4;
           for s: side_t do
             switched[s] := false;
           end;
@@ -391,27 +450,36 @@ ruleset lk: side_in_t; tn: side_in_t; toggle: boolean; ring: 0..3; rw: word_t; r
       endif;
 
     case ARMED:
-      if !line_in then
+      if !line_in | refused then
         for s: side_t do
           side_bank[s] := active;
         end;
         phase := IDLE;
-        undefine target;
         undefine switched;
         undefine checked;
       else
         for s: side_t do
-          if marker[s] & fn[s] then
+          was_switched[s] := switched[s];
+          if marker[s] & flag[s] & fn[s] then
             assert old = checked "the table that flips is not the checked one";
             side_bank[s] := shadow;
             switched[s] := true;
           endif;
         end;
         if switched[LOOKUP] & switched[TONE] then
+          -- the side that switches second catches up with the first, and
+          -- sides that switch together were level
+          for s: side_t do
+            if was_switched[s] then
+              assert was_ahead[s] "the sides switch on different sync symbols";
+            endif;
+          end;
+          if !was_switched[LOOKUP] & !was_switched[TONE] then
+            assert !was_ahead[LOOKUP] & !was_ahead[TONE] "the sides switch on different sync symbols";
+          endif;
           shadow := active;
           phase := COPY;
           copy_addr := 0;
-          undefine target;
           undefine switched;
           undefine checked;
         endif;
@@ -436,10 +504,7 @@ ruleset lk: side_in_t; tn: side_in_t; toggle: boolean; ring: 0..3; rw: word_t; r
       endif;
     endswitch;
 
-    -- counts and the registered inputs
-    for s: side_t do
-      count[s] := next_count[s];
-    end;
+    -- registered inputs
     line_up_q := line_in;
     if toggle then
       line_in := !line_in;
@@ -469,11 +534,10 @@ invariant "L0 + L1 register of the shadow up to date"
 invariant "armed only while the line is up"
   phase = ARMED -> line_up_q;
 
-invariant "an armed side has not passed the target"
+invariant "a switched side waits for the other at its sync symbol"
   phase = ARMED ->
     forall s: side_t do
-      (switched[s] -> count[s] = target) &
-      (!switched[s] -> (count[s] + 1) % 4 = target | (count[s] + 2) % 4 = target)
+      switched[s] -> !is_ahead(other(s))
     end;
 
 invariant "scan pipeline empty outside the check"

@@ -104,6 +104,8 @@ module table_mgr (
     logic              dm_seen;
     logic [1:0]        lk_last;
     logic [1:0]        dm_last;
+    logic              lk_last_flag;
+    logic              dm_last_flag;
     logic              lk_switched;
     logic              dm_switched;
     logic [3:0]        lk_allow_q;
@@ -173,10 +175,19 @@ module table_mgr (
     wire       dm_seen_d  = dm_seen | dm_sync[l];
     wire [1:0] lk_last_d  = lk_sync[l] ? lk_number : lk_last;
     wire [1:0] dm_last_d  = dm_sync[l] ? dm_number : dm_last;
+    wire       lk_last_flag_d = lk_sync[l] ? lk_flip : lk_last_flag;
+    wire       dm_last_flag_d = dm_sync[l] ? dm_flip : dm_last_flag;
+
+    // at the end of the check, one side may already have passed the far
+    // end's change that the other side has still to reach
+    wire       missed = lk_seen_d & dm_seen_d
+                      & ((lk_last_flag_d & (lk_last_d == dm_last_d + 2'd1))
+                       | (dm_last_flag_d & (dm_last_d == lk_last_d + 2'd1)));
 
     // a flagged marker that may not switch its side means that the other
-    // side has passed that sync symbol unarmed, or has seen no marker since
-    // reset, so the flip is cancelled to keep both sides on one table
+    // side has passed that sync symbol unarmed, or that a side has seen no
+    // earlier marker since reset, so the flip is cancelled to keep both sides
+    // on one table
     wire       lk_refused = lk_flagged & ~lk_switched & ~lk_allow_q[lk_number];
     wire       dm_refused = dm_flagged & ~dm_switched & ~dm_allow_q[dm_number];
 
@@ -212,6 +223,9 @@ module table_mgr (
           end else if (check_end) begin
             if (!check_pass) begin
               phase_d = IDLE;
+            end else if (line_up && missed) begin
+              phase_d = IDLE;
+              cancel  = 1'b1;
             end else if (line_up) begin
               phase_d       = ARMED;
               lk_switched_d = 1'b0;
@@ -267,6 +281,8 @@ module table_mgr (
         dm_seen      <= 1'b0;
         lk_last      <= 2'd0;
         dm_last      <= 2'd0;
+        lk_last_flag <= 1'b0;
+        dm_last_flag <= 1'b0;
         line_up_q    <= 1'b0;
       end else begin
         phase        <= phase_d;
@@ -279,11 +295,13 @@ module table_mgr (
         dm_seen      <= dm_seen_d;
         lk_last      <= lk_last_d;
         dm_last      <= dm_last_d;
+        lk_last_flag <= lk_last_flag_d;
+        dm_last_flag <= dm_last_flag_d;
         line_up_q    <= line_up;
         // sync-symbol numbers at which a flagged marker may switch each side
         for (int n = 0; n < 4; n++) begin
-          lk_allow_q[n] <= (phase_d == ARMED) & ~lk_switched_d & dm_seen_d & (dm_switched_d | (dm_last_d != 2'(n)));
-          dm_allow_q[n] <= (phase_d == ARMED) & ~dm_switched_d & lk_seen_d & (lk_switched_d | (lk_last_d != 2'(n)));
+          lk_allow_q[n] <= (phase_d == ARMED) & ~lk_switched_d & lk_seen_d & dm_seen_d & (dm_switched_d | (dm_last_d != 2'(n)));
+          dm_allow_q[n] <= (phase_d == ARMED) & ~dm_switched_d & lk_seen_d & dm_seen_d & (lk_switched_d | (lk_last_d != 2'(n)));
         end
       end
     end
@@ -319,11 +337,14 @@ module table_mgr (
         if (commit) begin
           check_failed <= 1'b0;
           cancelled    <= 1'b0;
-        end else if (phase == CHECK && !fall && check_end) begin
-          check_failed <= ~check_pass;
-          scan_sum     <= acc;
-        end else if (cancel) begin
-          cancelled    <= 1'b1;
+        end else begin
+          if (phase == CHECK && !fall && check_end) begin
+            check_failed <= ~check_pass;
+            scan_sum     <= acc;
+          end
+          if (cancel) begin
+            cancelled <= 1'b1;
+          end
         end
         if (dm_flagged && phase != ARMED && unarmed_flags != 4'hf) begin
           unarmed_flags <= unarmed_flags + 4'd1;
