@@ -8,12 +8,12 @@ specification*, and the last columns name the checks that cover it and their sta
 Checks before placement are the bench runs on the RTL, the Murphi models and the
 floorplan through global route. The others need the whole flow to a routed database.
 
-Both Murphi models of the flip pass, bank_flip with 132,864 states in about 1 s and
-table_pipeline with 787,712 states in about 2 min. All nine bench runs (``workload``,
+Both Murphi models of the flip pass, bank_flip with 1,487,264 states in about 20 s and
+table_pipeline with 732,608 states in about 2 min. All nine bench runs (``workload``,
 ``rs_errors``, ``stalls``, ``core_reset``, ``ctl_reset``, ``flips``, ``ring_errors``,
 ``scrambler`` and ``line_down``) pass on the RTL under ``signoff run
 signoff/oregano_dfr.toml --only bench``, also from random start values. The fixes of R1 to
-R6, R8 and R12 to R14 are therefore covered as planned.
+R6, R8 and R12 to R17 are therefore covered as planned.
 
 The physical work has reached placement of the one-lane netlist (runs 06 and 07 in ``runs/``).
 The clock tree, global and detailed routing and the rules report have not been run, so

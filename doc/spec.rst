@@ -415,9 +415,10 @@ first four are part of the flip protocol above.
   required, because such a tone can take L0 and L1 that a later ``SHADOW_L`` write has
   changed.
 
-The notes list twelve alternatives that the models rejected, each with its counterexample
-and the bench case that would expose it. They do not record which of these cases the
-``flips`` run contains, so the bench coverage of the twelve counterexamples is open.
+The notes list ten alternatives that the models rejected, each with its counterexample
+and the bench case that would expose it. The first two, on the flip flag, are in the
+``flips`` and ``core_reset`` runs. The notes do not record which of the other eight the
+``flips`` run contains, so their bench coverage is open.
 
 
 Data path formats
