@@ -307,9 +307,9 @@ first. If both sides have seen a marker since the reset and the side that is one
 ahead has passed a flagged marker, the far end has already changed on that side and the
 flip is cancelled. Otherwise it is armed.
 
-While the flip is armed, a flagged marker with number n switches its side if the other
-side has seen a marker since the reset and has either switched already or not yet passed
-sync symbol n. Otherwise the flip is cancelled in that cycle and both sides return to the
+While the flip is armed, a flagged marker with number n switches its side if both sides
+have seen an earlier marker since the reset and the other side has either switched
+already or not yet passed sync symbol n. Otherwise the flip is cancelled in that cycle and both sides return to the
 bank that was active before the commit. Markers without the flag do not affect a flip. A
 flagged marker of one side and one of the other side in the same cycle are both taken,
 and if either one cancels the flip, neither side switches.
@@ -331,9 +331,9 @@ changes in ``TABLE_STATUS``.
      - Cancelled at the end of the check.
    * - after both flagged markers
      - Armed until the next flagged marker. The unarmed count shows the missed change.
-   * - before one side has seen a marker since the reset, and that side's flagged marker
-       comes second
-     - Cancelled at the other side's flagged marker.
+   * - before both sides have seen a marker since the reset
+     - Cancelled at the first flagged marker that either side sees without an earlier
+       marker of both sides.
 
 Software therefore commits a new table before the far end's change, at least
 4 + ceil(NUM_TONES/2) cycles and one ring access before the lookup side's flagged marker.
