@@ -332,8 +332,8 @@ changes in ``TABLE_STATUS``.
    * - after both flagged markers
      - Armed until the next flagged marker. The unarmed count shows the missed change.
    * - before both sides have seen a marker since the reset
-     - Cancelled at the first flagged marker that either side sees without an earlier
-       marker of both sides.
+     - Cancelled at a flagged marker that comes before both sides have seen an earlier
+       marker, otherwise as above.
 
 Software therefore commits a new table before the far end's change, at least
 4 + ceil(NUM_TONES/2) cycles and one ring access before the lookup side's flagged marker.
