@@ -830,13 +830,13 @@ Arrangement
 
                          north: ilv_ pins over the deinterleaver
    +-------+---------+--+---------+-------------------------------------------+
-   |       | T3a FS  |  | T3b S   |  deinterleaver                            |
-   |       |=== lookup channel ===|                                           |
-   | west  | T2a N   |  | T2b FN  |         [slot 512x32 FS]                  | east:
-   | strip |=== port 0 channel ===|         [slot 1024x8 N]   rs_decoder      | ptm_
-   |       | T1a FS  |  | T1b S   |                           deframer,       | pins
-   |       |=== lookup channel ===|                           ptm_out         |
-   |       | T0a N   |  | T0b FN  |  demapper, table_mgr, ctl_regs            |
+   |       | T3a FN  |  | T3b FN  |  deinterleaver                            |
+   |       |======================|                                           |
+   | west  | T2a FN  |  | T2b FN  |         [slot 512x32 N]                   | east:
+   | strip |======================|         [slot 1024x8 FS]  rs_decoder      | ptm_
+   |       | T1a FN  |  | T1b FN  |                           deframer,       | pins
+   |       |======================|                           ptm_out         |
+   |       | T0a FN  |  | T0b FN  |  demapper, table_mgr, ctl_regs            |
    +-------+---------+--+---------+------------ ring_node --------------------+
     west: tone_ and lkp_ pins        south: ring_, clock, reset and scan pins
 
@@ -846,9 +846,8 @@ column (TLb). A strip of 150 um along the west edge holds the port registers, th
 request and response registers, the last stage of the bank mux and the demapper's
 ingress. The slot memories sit in one column in the middle of the east half, the 512x32
 above the 1024x8, between the deinterleaver to the north and the decoder to the east. The
-slot 512x32 is placed FS so that its port 0 faces the deinterleaver, and its port 1 data
-edge and that of the 1024x8 (in N) face each other across the channel between them, where
-the syndrome reads are registered. table_mgr, ctl_regs and the demapper lie in the south
+512x32 is placed N and the 1024x8 FS, so that the port 0 edges of both face the channel
+between them, where the fill writes and the output-pass reads are registered. table_mgr, ctl_regs and the demapper lie in the south
 centre next to the table array, and ring_node next to the ring pins.
 
 Macro pin sides
@@ -889,103 +888,75 @@ Both macros have their supplies as met4 segments along the left and right edges 
 segments along the top and bottom, inside the outline. The 512x32 obstructs met4 over
 278,164 of its 284,538 um2 and has 107 met4 signal pins, and the 1024x8 has 31.
 
-Orientations are chosen per column and row from these sides. Only N, S, FN and FS are
-allowed.
+Orientations are chosen from these sides. Only N, S, FN and FS are allowed. All eight table
+banks are placed FN. Port 1's data edge faces north and its control pins face west, port
+0's data edge faces south and its control pins face east. In the west column the port 1
+control pins therefore face the west strip, where the lookup request registers are, and in
+the east column they face the central channel between the columns, which also takes the
+port 0 control pins of the west column.
 
-.. list-table:: Table bank orientations
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Row (line)
-     - West column, bank 0
-     - East column, bank 1
-   * - 3
-     - FS
-     - S
-   * - 2
-     - N
-     - FN
-   * - 1
-     - FS
-     - S
-   * - 0
-     - N
-     - FN
-
-With these orientations the port 1 control pins of all eight banks face the central
-channel between the columns, where the lookup address and the L scan address run north and
-south. The port 1 data edges of rows 0 and 1 face each other across the lower lookup
-channel, and those of rows 2 and 3 across the upper one. Each lookup channel therefore
-holds the read registers of four banks. The port 0 data edges of rows 1 and 2 share the
-middle channel, and those of rows 0 and 3 face the south and north margins. Port 0's
-control pins face the west strip in the west column and the logic to the east in the east
-column.
+An earlier floorplan turned every other row over (N and FS in pairs), so that the port 0
+data edges of rows 1 and 2 shared the middle channel. The first global route pass then
+overflowed by 38,485 (run 09), most of it in that channel and its mouth, because the port
+0 buses of four banks ran east through it together. With all rows in FN every channel
+between rows carries the port 0 buses of one row and the port 1 data of the row below it.
 
 Channels
 --------
 
-The four rows take 4 x 416.54 = 1,666.2 um of the 2,080 um core height, which leaves
-413.8 um for the three channels between rows and the two margins. The widths are derived
-from the pins and wires of each channel, and the assumptions behind them are estimates.
-Horizontal wires run on met3 (0.68 um pitch) and on half of met1 (0.34 um pitch), about
-2.9 tracks per um. Half of these can be used for a route without overflow, about 1.5
-wires per um, and every macro edge keeps a 10 um halo.
+The four rows take 4 x 416.54 = 1,666.2 um of the core height, and the rest is shared out
+between the south margin, the three channels between rows and the north margin in
+proportion to the macro pins that face each of them, with at least 60 um each. The
+floorplan script counts the pins from the LEF.
 
-.. list-table:: Horizontal channels of the table array (estimates)
+.. list-table:: Horizontal channels of the table array (3,373.18 x 2,108.00 um core)
    :header-rows: 1
-   :widths: 20 26 10 14 14 16
+   :widths: 30 40 12 18
 
    * - Channel
-     - Edges served
+     - Edges served, both columns
      - Pins
-     - Wires across
-     - Width needed (um)
-     - Starting width (um)
+     - Height (um)
    * - north margin
-     - row 3 port 0, 2 banks
-     - 144
-     - 80
-     - 63
+     - row 3 port 1 data
      - 70
-   * - upper lookup
-     - rows 2 and 3 port 1, 4 banks
-     - 140
-     - 60
-     - 60
-     - 68
-   * - middle
-     - rows 1 and 2 port 0, 4 banks
-     - 288
-     - 160
-     - 127
-     - 137
-   * - lower lookup
-     - rows 0 and 1 port 1, 4 banks
-     - 140
-     - 60
-     - 60
-     - 68
+     - 60.0
+   * - between rows 2 and 3
+     - row 2 port 1 data, row 3 port 0
+     - 214
+     - 104.0
+   * - between rows 1 and 2
+     - row 1 port 1 data, row 2 port 0
+     - 214
+     - 104.0
+   * - between rows 0 and 1
+     - row 0 port 1 data, row 1 port 0
+     - 214
+     - 104.0
    * - south margin
-     - row 0 port 0, 2 banks
+     - row 0 port 0
      - 144
-     - 80
-     - 63
-     - 70
+     - 70.0
 
-The wires across a port 0 channel are the write and read data of the west column's banks,
-which pass over the east column to table_mgr, and the b_i bits to the demapper. Those
-across a lookup channel are the b_i bits of the L scan going east and the 17-bit lookup
-return going west. The needs add up to 373 um, and the 40 um left over is spread as
-above.
+Each row is then moved by up to a few placement rows so that its bottom and top edges lie
+about 1.2 um inside the global router's 6.9 um routing cells. The router counts the tracks
+of a cell that a macro edge cuts as blocked in the part the macro covers, and the pins on
+the macro's edges are reached through those cells.
 
-The central channel between the columns carries about 30 vertical wires (lookup address,
-bank selects, L scan address, clock) on met2 and on the three met4 tracks of every four
-that are not reserved, about 50 um with the halos. It starts at 85 um because width is not
-scarce across the array and the channel also holds the port 1 address muxes and the table
-array's clock buffers. The table array then spans 150 + 683.1 + 85 + 683.1 = 1,601 um
-from the west edge, and about 1,730 um remain east of it for the slot memories and the
-logic. Global route of the first floorplan confirms these widths, with no overflow in the
-table array's channels, and they are adjusted there.
+The central channel between the columns is 85 um wide. It carries the lookup address, the
+bank selects, the L scan address and the west column's port 0 control on met2 and on the
+three met4 tracks of every four that are not reserved. The table array spans
+150 + 683.1 + 85 + 683.1 = 1,601 um from the west edge, and about 1,770 um remain east of it
+for the slot memories and the logic.
+
+The channels between rows and the central channel are covered by soft placement
+blockages. The global placer leaves them empty, and the banks' logic (read registers, bank
+muxes, table_mgr) gathers in the west strip and along the array's east edge, while timing
+repair may still put buffers into them. Without the blockages the placer filled the
+channels with logic and the first global route pass overflowed in them. The placement
+density target is 0.45, so that the logic spreads over the east half rather than packing
+at the macro edges. Both changes were judged by the first global route pass on untimed
+placements (run 11).
 
 Reserved met4 tracks
 --------------------

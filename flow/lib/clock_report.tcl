@@ -84,6 +84,13 @@ foreach clock {core_clk ctl_clk} {
       append line [format "  srams %.3f to %.3f" [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
     }
     puts $report $line
+
+    # sinks by latency, 0.1 ns a bin
+    set bins [dict create]
+    foreach item $times {
+      dict incr bins [expr {int(floor(10.0 * [lindex $item 0]))}]
+    }
+    puts $report [join [lmap bin [lsort -integer [dict keys $bins]] {format "  %.1f: %d" [expr {$bin / 10.0}] [dict get $bins $bin]}] ""]
     if {$clock eq "core_clk" && ($latest > $insertion_limit || $skew > $skew_limit)} {
       lappend failures [format "%s at %s: insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f)" \
         $clock $corner $latest $insertion_limit $skew $skew_limit]

@@ -213,6 +213,22 @@ foreach item $tap_means {
     }
   }
   $buffer swapMaster $best
+
+  # Still early by more than a small buffer's delay: a clkbuf_2 goes ahead of the tap buffer, beside it,
+  # where it drives only the tap's input and so keeps a sharp edge.
+  if {$aim - $arrival - ([latency $root] - $before) > 0.2} {
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set delay [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] [$buffer getName]_delay]
+    set delayed [odb::dbNet_create [ord::get_db_block] [$buffer getName]_delay_clk]
+    $delayed setSigType CLOCK
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    $input disconnect
+    $input connect $delayed
+    [$delay findITerm A] connect $feed
+    [$delay findITerm X] connect $delayed
+  }
 }
 estimate_parasitics -placement
 report_stage 4_cts_tree

@@ -30,7 +30,19 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment met2 0.1
   set_global_routing_layer_adjustment met3 0.05
   set_global_routing_layer_adjustment met4 0.05
-  global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+  # The route is kept even with overflow left, so that its markers can be read, but the stage then fails
+  # and detailed routing does not start.
+  sta::redirect_string_begin
+  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+  set text [sta::redirect_string_end]
+  puts $text
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ /\s+\d+ /\s+(\d+)} $text -> overflow]} {
+    error "no overflow total in the global route's report"
+  }
+  if {$overflow > 0} {
+    save_stage 5_1_grt_overflow
+    error "global route left $overflow of overflow"
+  }
 
   # Timing on global route parasitics. Each repair runs outside the incremental router, which would
   # otherwise reroute every net the repair touches as it goes; only the legalization runs inside it.

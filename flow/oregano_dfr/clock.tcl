@@ -109,19 +109,44 @@ set sinks [lmap iterm [$clock_net getITerms] {if {[$iterm isInputSignal]} {set i
 set trunk_buffers {}
 set trunk [add_trunk_buffer clock_trunk $centre_x [expr {[um [$core yMin]] + 5.0}] $clock_net]
 
-# H-tree: four branch buffers at the centre, each driving one wire west or east to the column channel's
-# line, or the same length east, and then north or south into a lookup channel. At the slow corner every
-# clkbuf_16 stage costs about 0.45 ns whatever its load, so the branches are not split again on the way.
+# H-tree: branch buffers at the centre, each driving one wire west to the column channel's line, or the
+# same length east, and then north or south into a lookup channel, where its taps sit. At the slow corner a
+# clkbuf_16 stage costs about 0.45 ns whatever its load, so the wires are not buffered again on the way.
+# A branch drives at most ten taps, so that the quadrants with the most registers get more branches
+# rather than slower ones.
 set buffer_width [um [$trunk_master getWidth]]
 set reach [expr {$centre_x - $column_channel}]
+set taps_per_branch 10
 set nodes {}
 foreach side {west east} sign {-1 1} {
   set x [expr {$centre_x + $sign * $reach}]
   foreach level {south north} y $lookup_channels offset {-1 1} {
-    set branch [add_trunk_buffer clock_${side}_$level [expr {$centre_x + $sign * $buffer_width / 2}] \
-      [expr {$centre_y + $offset * 3.0}] $trunk]
-    lappend nodes [list ${side}_$level $x $y $branch]
+    lappend nodes [list ${side}_$level $x $y $sign $offset]
   }
+}
+set branches [dict create]
+
+proc branch_net {name} {
+  global nodes branches trunk centre_x centre_y buffer_width taps_per_branch
+  if {[dict exists $branches $name]} {
+    lassign [dict get $branches $name] net count index
+    if {$count < $taps_per_branch} {
+      dict set branches $name [list $net [expr {$count + 1}] $index]
+      return $net
+    }
+  } else {
+    set index 0
+  }
+  foreach node $nodes {
+    if {[lindex $node 0] eq $name} {
+      lassign $node name x y sign offset
+    }
+  }
+  incr index
+  set net [add_trunk_buffer clock_${name}_branch_$index [expr {$centre_x + $sign * $buffer_width * ($index - 0.5)}] \
+    [expr {$centre_y + $offset * 3.0}] $trunk]
+  dict set branches $name [list $net 1 $index]
+  return $net
 }
 
 proc pin_centre {iterm} {
@@ -133,7 +158,7 @@ proc nearest_node {x y} {
   global nodes
   set best ""
   foreach node $nodes {
-    lassign $node name node_x node_y riser
+    lassign $node name node_x node_y
     set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $node
@@ -145,7 +170,9 @@ proc nearest_node {x y} {
 
 # A gate with more than 12 registers gets a tap of its own at the node nearest its registers, since hung on
 # another tap's tree it would come a level below that tap's registers. It drives up to 24 registers
-# itself, like a leaf buffer; above that the tree builder grows its registers' tree.
+# itself, like a leaf buffer. Above that the tree builder grows its registers' tree, and the gate then
+# hangs on the branch itself, with no tap buffer: the gate takes the tap's place, which keeps its
+# registers as many stages from the pin as those of a register tap.
 set gated_nets {}
 set gate_tap_nets {}
 foreach iterm $sinks {
@@ -156,13 +183,15 @@ foreach iterm $sinks {
   if {[llength $registers] <= 12} continue
   set xs [lmap pin $registers {lindex [pin_centre $pin] 0}]
   set ys [lmap pin $registers {lindex [pin_centre $pin] 1}]
-  lassign [nearest_node [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] name x y riser
-  set tap_net [add_trunk_buffer clock_${name}_gate_[expr {[llength $gate_tap_nets] + 1}] $x $y $riser]
+  lassign [nearest_node [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] name x y
   $iterm disconnect
-  $iterm connect $tap_net
-  lappend gate_tap_nets $tap_net
   if {[llength $registers] > 24} {
+    $iterm connect [branch_net $name]
     lappend gated_nets [$gated getNet]
+  } else {
+    set tap_net [add_trunk_buffer clock_${name}_gate_[expr {[llength $gate_tap_nets] + 1}] $x $y [branch_net $name]]
+    $iterm connect $tap_net
+    lappend gate_tap_nets $tap_net
   }
 }
 set sinks [lmap iterm $sinks {if {[$iterm getNet] eq $clock_net} {set iterm} else continue}]
@@ -199,7 +228,7 @@ set tap_size 60
 set tap_nets {}
 set hung_sinks {}
 foreach node $nodes {
-  lassign $node name x y riser
+  lassign $node name x y
   set registers {}
   set others {}
   foreach item [dict get $quadrants $name] {
@@ -214,7 +243,7 @@ foreach node $nodes {
   set centres {}
   set index 0
   foreach group $groups {
-    set tap_net [add_trunk_buffer clock_${name}_[incr index] $x $y $riser]
+    set tap_net [add_trunk_buffer clock_${name}_[incr index] $x $y [branch_net $name]]
     lappend tap_nets $tap_net
     foreach item $group {
       [lindex $item 0] connect $tap_net
