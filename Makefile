@@ -17,7 +17,7 @@ EARLY_DB ?= $(BUILD_DIR)/3_place.odb
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan gplace place cts grt route eco finish congestion early check-floorplan ci-flow clean ci \
-	ci-function model-check picture scan-shift clock-report rules-report handoff signoff FORCE
+	ci-function model-check picture scan-shift clock-report rules-report power-sources handoff signoff FORCE
 
 all: finish
 
@@ -119,10 +119,23 @@ rules-report:
 	RULES_DB=$(RULES_DB) $(OPENROAD) flow/lib/rules_report.tcl > $(LOGS)/rules_report.log 2>&1 || (tail -20 $(LOGS)/rules_report.log; exit 1)
 	cat $(BUILD_DIR)/reports/rules_$(basename $(notdir $(RULES_DB))).txt
 
+# The sign-off configuration carries the feed points of the power grid, copied from the floorplan's report;
+# a floorplan that moves them makes this fail until they are copied again.
+POWER_SOURCES ?= $(BUILD_DIR)/reports/power_sources.toml
+
+power-sources:
+	test -f $(POWER_SOURCES) || { echo "POWER SOURCES FAIL: $(POWER_SOURCES) not found"; exit 1; }
+	for rail in VPWR VGND; do \
+	  grep "^sources.$$rail = " $(POWER_SOURCES) > $(BUILD_DIR)/power_sources_$$rail.txt || { echo "POWER SOURCES FAIL: no $$rail in $(POWER_SOURCES)"; exit 1; }; \
+	  grep "^sources.$$rail = " signoff/$(DESIGN).toml | cmp -s - $(BUILD_DIR)/power_sources_$$rail.txt \
+	    || { echo "POWER SOURCES FAIL: $$rail feed points in signoff/$(DESIGN).toml differ from $(POWER_SOURCES)"; exit 1; }; \
+	done
+	@echo "POWER SOURCES PASS"
+
 # Everything from the sources to GDS, the full sign-off and the project's own checks. Every check runs
 # even after one has failed, and the target fails at the end if any did.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-OWN_CHECKS := check-floorplan clock-report rules-report xstate scan-shift model-check
+OWN_CHECKS := power-sources check-floorplan clock-report rules-report xstate scan-shift model-check
 
 signoff: finish
 	status=0; \
@@ -150,6 +163,7 @@ ci-flow:
 	$(MAKE) gplace GPL_TIMING=off
 	$(MAKE) early EARLY_DB=$(BUILD_DIR)/3_1_gplace.odb
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/3_1_gplace.odb
+	$(MAKE) power-sources
 
 clean:
 	rm -rf $(BUILD_DIR) build/kit

@@ -69,5 +69,5 @@ reason = "test_mode bypasses the reset synchronizers, and the resets stay inacti
 
 # feed points at both ends of every met5 strap, copied from the floorplan's reports/power_sources.toml
 [power]
-sources.VPWR = [["met5", 1.00, 2091.68], ["met5", 3383.68, 2091.68], ["met5", 1.00, 2037.28], ["met5", 3383.68, 2037.28], ["met5", 1.00, 1982.88], ["met5", 3383.68, 1982.88], ["met5", 1.00, 1928.48], ["met5", 3383.68, 1928.48], ["met5", 1.00, 1874.08], ["met5", 3383.68, 1874.08], ["met5", 1.00, 1819.68], ["met5", 3383.68, 1819.68], ["met5", 1.00, 1765.28], ["met5", 3383.68, 1765.28], ["met5", 1.00, 1710.88], ["met5", 3383.68, 1710.88], ["met5", 1.00, 1656.48], ["met5", 3383.68, 1656.48], ["met5", 1.00, 1602.08], ["met5", 3383.68, 1602.08], ["met5", 1.00, 1547.68], ["met5", 3383.68, 1547.68], ["met5", 1.00, 1493.28], ["met5", 3383.68, 1493.28], ["met5", 1.00, 1438.88], ["met5", 3383.68, 1438.88], ["met5", 1.00, 1384.48], ["met5", 3383.68, 1384.48], ["met5", 1.00, 1330.08], ["met5", 3383.68, 1330.08], ["met5", 1.00, 1275.68], ["met5", 3383.68, 1275.68], ["met5", 1.00, 1221.28], ["met5", 3383.68, 1221.28], ["met5", 1.00, 1166.88], ["met5", 3383.68, 1166.88], ["met5", 1.00, 1112.48], ["met5", 3383.68, 1112.48], ["met5", 1.00, 1058.08], ["met5", 3383.68, 1058.08], ["met5", 1.00, 1003.68], ["met5", 3383.68, 1003.68], ["met5", 1.00, 949.28], ["met5", 3383.68, 949.28], ["met5", 1.00, 894.88], ["met5", 3383.68, 894.88], ["met5", 1.00, 840.48], ["met5", 3383.68, 840.48], ["met5", 1.00, 786.08], ["met5", 3383.68, 786.08], ["met5", 1.00, 731.68], ["met5", 3383.68, 731.68], ["met5", 1.00, 677.28], ["met5", 3383.68, 677.28], ["met5", 1.00, 622.88], ["met5", 3383.68, 622.88], ["met5", 1.00, 568.48], ["met5", 3383.68, 568.48], ["met5", 1.00, 514.08], ["met5", 3383.68, 514.08], ["met5", 1.00, 459.68], ["met5", 3383.68, 459.68], ["met5", 1.00, 405.28], ["met5", 3383.68, 405.28], ["met5", 1.00, 350.88], ["met5", 3383.68, 350.88], ["met5", 1.00, 296.48], ["met5", 3383.68, 296.48], ["met5", 1.00, 242.08], ["met5", 3383.68, 242.08], ["met5", 1.00, 187.68], ["met5", 3383.68, 187.68], ["met5", 1.00, 133.28], ["met5", 3383.68, 133.28], ["met5", 1.00, 78.88], ["met5", 3383.68, 78.88], ["met5", 1.00, 24.48], ["met5", 3383.68, 24.48]]
-sources.VGND = [["met5", 1.00, 2064.48], ["met5", 3383.68, 2064.48], ["met5", 1.00, 2010.08], ["met5", 3383.68, 2010.08], ["met5", 1.00, 1955.68], ["met5", 3383.68, 1955.68], ["met5", 1.00, 1901.28], ["met5", 3383.68, 1901.28], ["met5", 1.00, 1846.88], ["met5", 3383.68, 1846.88], ["met5", 1.00, 1792.48], ["met5", 3383.68, 1792.48], ["met5", 1.00, 1738.08], ["met5", 3383.68, 1738.08], ["met5", 1.00, 1683.68], ["met5", 3383.68, 1683.68], ["met5", 1.00, 1629.28], ["met5", 3383.68, 1629.28], ["met5", 1.00, 1574.88], ["met5", 3383.68, 1574.88], ["met5", 1.00, 1520.48], ["met5", 3383.68, 1520.48], ["met5", 1.00, 1466.08], ["met5", 3383.68, 1466.08], ["met5", 1.00, 1411.68], ["met5", 3383.68, 1411.68], ["met5", 1.00, 1357.28], ["met5", 3383.68, 1357.28], ["met5", 1.00, 1302.88], ["met5", 3383.68, 1302.88], ["met5", 1.00, 1248.48], ["met5", 3383.68, 1248.48], ["met5", 1.00, 1194.08], ["met5", 3383.68, 1194.08], ["met5", 1.00, 1139.68], ["met5", 3383.68, 1139.68], ["met5", 1.00, 1085.28], ["met5", 3383.68, 1085.28], ["met5", 1.00, 1030.88], ["met5", 3383.68, 1030.88], ["met5", 1.00, 976.48], ["met5", 3383.68, 976.48], ["met5", 1.00, 922.08], ["met5", 3383.68, 922.08], ["met5", 1.00, 867.68], ["met5", 3383.68, 867.68], ["met5", 1.00, 813.28], ["met5", 3383.68, 813.28], ["met5", 1.00, 758.88], ["met5", 3383.68, 758.88], ["met5", 1.00, 704.48], ["met5", 3383.68, 704.48], ["met5", 1.00, 650.08], ["met5", 3383.68, 650.08], ["met5", 1.00, 595.68], ["met5", 3383.68, 595.68], ["met5", 1.00, 541.28], ["met5", 3383.68, 541.28], ["met5", 1.00, 486.88], ["met5", 3383.68, 486.88], ["met5", 1.00, 432.48], ["met5", 3383.68, 432.48], ["met5", 1.00, 378.08], ["met5", 3383.68, 378.08], ["met5", 1.00, 323.68], ["met5", 3383.68, 323.68], ["met5", 1.00, 269.28], ["met5", 3383.68, 269.28], ["met5", 1.00, 214.88], ["met5", 3383.68, 214.88], ["met5", 1.00, 160.48], ["met5", 3383.68, 160.48], ["met5", 1.00, 106.08], ["met5", 3383.68, 106.08], ["met5", 1.00, 51.68], ["met5", 3383.68, 51.68]]
+sources.VPWR = [["met5", 1.00, 2091.68], ["met5", 3392.42, 2091.68], ["met5", 1.00, 2037.28], ["met5", 3392.42, 2037.28], ["met5", 1.00, 1982.88], ["met5", 3392.42, 1982.88], ["met5", 1.00, 1928.48], ["met5", 3392.42, 1928.48], ["met5", 1.00, 1874.08], ["met5", 3392.42, 1874.08], ["met5", 1.00, 1819.68], ["met5", 3392.42, 1819.68], ["met5", 1.00, 1765.28], ["met5", 3392.42, 1765.28], ["met5", 1.00, 1710.88], ["met5", 3392.42, 1710.88], ["met5", 1.00, 1656.48], ["met5", 3392.42, 1656.48], ["met5", 1.00, 1602.08], ["met5", 3392.42, 1602.08], ["met5", 1.00, 1547.68], ["met5", 3392.42, 1547.68], ["met5", 1.00, 1493.28], ["met5", 3392.42, 1493.28], ["met5", 1.00, 1438.88], ["met5", 3392.42, 1438.88], ["met5", 1.00, 1384.48], ["met5", 3392.42, 1384.48], ["met5", 1.00, 1330.08], ["met5", 3392.42, 1330.08], ["met5", 1.00, 1275.68], ["met5", 3392.42, 1275.68], ["met5", 1.00, 1221.28], ["met5", 3392.42, 1221.28], ["met5", 1.00, 1166.88], ["met5", 3392.42, 1166.88], ["met5", 1.00, 1112.48], ["met5", 3392.42, 1112.48], ["met5", 1.00, 1058.08], ["met5", 3392.42, 1058.08], ["met5", 1.00, 1003.68], ["met5", 3392.42, 1003.68], ["met5", 1.00, 949.28], ["met5", 3392.42, 949.28], ["met5", 1.00, 894.88], ["met5", 3392.42, 894.88], ["met5", 1.00, 840.48], ["met5", 3392.42, 840.48], ["met5", 1.00, 786.08], ["met5", 3392.42, 786.08], ["met5", 1.00, 731.68], ["met5", 3392.42, 731.68], ["met5", 1.00, 677.28], ["met5", 3392.42, 677.28], ["met5", 1.00, 622.88], ["met5", 3392.42, 622.88], ["met5", 1.00, 568.48], ["met5", 3392.42, 568.48], ["met5", 1.00, 514.08], ["met5", 3392.42, 514.08], ["met5", 1.00, 459.68], ["met5", 3392.42, 459.68], ["met5", 1.00, 405.28], ["met5", 3392.42, 405.28], ["met5", 1.00, 350.88], ["met5", 3392.42, 350.88], ["met5", 1.00, 296.48], ["met5", 3392.42, 296.48], ["met5", 1.00, 242.08], ["met5", 3392.42, 242.08], ["met5", 1.00, 187.68], ["met5", 3392.42, 187.68], ["met5", 1.00, 133.28], ["met5", 3392.42, 133.28], ["met5", 1.00, 78.88], ["met5", 3392.42, 78.88], ["met5", 1.00, 24.48], ["met5", 3392.42, 24.48]]
+sources.VGND = [["met5", 1.00, 2118.88], ["met5", 3392.42, 2118.88], ["met5", 1.00, 2064.48], ["met5", 3392.42, 2064.48], ["met5", 1.00, 2010.08], ["met5", 3392.42, 2010.08], ["met5", 1.00, 1955.68], ["met5", 3392.42, 1955.68], ["met5", 1.00, 1901.28], ["met5", 3392.42, 1901.28], ["met5", 1.00, 1846.88], ["met5", 3392.42, 1846.88], ["met5", 1.00, 1792.48], ["met5", 3392.42, 1792.48], ["met5", 1.00, 1738.08], ["met5", 3392.42, 1738.08], ["met5", 1.00, 1683.68], ["met5", 3392.42, 1683.68], ["met5", 1.00, 1629.28], ["met5", 3392.42, 1629.28], ["met5", 1.00, 1574.88], ["met5", 3392.42, 1574.88], ["met5", 1.00, 1520.48], ["met5", 3392.42, 1520.48], ["met5", 1.00, 1466.08], ["met5", 3392.42, 1466.08], ["met5", 1.00, 1411.68], ["met5", 3392.42, 1411.68], ["met5", 1.00, 1357.28], ["met5", 3392.42, 1357.28], ["met5", 1.00, 1302.88], ["met5", 3392.42, 1302.88], ["met5", 1.00, 1248.48], ["met5", 3392.42, 1248.48], ["met5", 1.00, 1194.08], ["met5", 3392.42, 1194.08], ["met5", 1.00, 1139.68], ["met5", 3392.42, 1139.68], ["met5", 1.00, 1085.28], ["met5", 3392.42, 1085.28], ["met5", 1.00, 1030.88], ["met5", 3392.42, 1030.88], ["met5", 1.00, 976.48], ["met5", 3392.42, 976.48], ["met5", 1.00, 922.08], ["met5", 3392.42, 922.08], ["met5", 1.00, 867.68], ["met5", 3392.42, 867.68], ["met5", 1.00, 813.28], ["met5", 3392.42, 813.28], ["met5", 1.00, 758.88], ["met5", 3392.42, 758.88], ["met5", 1.00, 704.48], ["met5", 3392.42, 704.48], ["met5", 1.00, 650.08], ["met5", 3392.42, 650.08], ["met5", 1.00, 595.68], ["met5", 3392.42, 595.68], ["met5", 1.00, 541.28], ["met5", 3392.42, 541.28], ["met5", 1.00, 486.88], ["met5", 3392.42, 486.88], ["met5", 1.00, 432.48], ["met5", 3392.42, 432.48], ["met5", 1.00, 378.08], ["met5", 3392.42, 378.08], ["met5", 1.00, 323.68], ["met5", 3392.42, 323.68], ["met5", 1.00, 269.28], ["met5", 3392.42, 269.28], ["met5", 1.00, 214.88], ["met5", 3392.42, 214.88], ["met5", 1.00, 160.48], ["met5", 3392.42, 160.48], ["met5", 1.00, 106.08], ["met5", 3392.42, 106.08], ["met5", 1.00, 51.68], ["met5", 3392.42, 51.68]]
