@@ -119,6 +119,16 @@ rules-report:
 	RULES_DB=$(RULES_DB) $(OPENROAD) flow/lib/rules_report.tcl > $(LOGS)/rules_report.log 2>&1 || (tail -20 $(LOGS)/rules_report.log; exit 1)
 	cat $(BUILD_DIR)/reports/rules_$(basename $(notdir $(RULES_DB))).txt
 
+# hand-off views of the finished block: netlist, SDC, SPEF, abstract, pin order and a timing model a corner
+handoff: $(BUILD_DIR)/6_final.gds flow/lib/handoff.tcl flow/lib/handoff_timing.tcl
+	$(OPENROAD) flow/lib/handoff.tcl > $(LOGS)/handoff.log 2>&1 || (tail -20 $(LOGS)/handoff.log; exit 1)
+	for corner in slow typical fast; do \
+	  CORNER=$$corner $(OPENROAD) flow/lib/handoff_timing.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(DESIGN).gds
+	ls $(BUILD_DIR)/handoff
+
 # The sign-off configuration carries the feed points of the power grid, copied from the floorplan's report;
 # a floorplan that moves them makes this fail until they are copied again.
 POWER_SOURCES ?= $(BUILD_DIR)/reports/power_sources.toml
@@ -137,7 +147,7 @@ power-sources:
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 OWN_CHECKS := power-sources check-floorplan clock-report rules-report xstate scan-shift model-check
 
-signoff: finish
+signoff: finish handoff
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check CHECK_DB=$(BUILD_DIR)/3_1_gplace.odb SCAN_DB=$(BUILD_DIR)/6_final.odb || { echo "FAILED: $$check"; status=1; }; \

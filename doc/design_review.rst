@@ -12,7 +12,7 @@ Both Murphi models of the flip pass, bank_flip with 1,487,264 states in about 20
 table_pipeline with 732,608 states in about 2 min. All nine bench runs (``workload``,
 ``rs_errors``, ``stalls``, ``core_reset``, ``ctl_reset``, ``flips``, ``ring_errors``,
 ``scrambler`` and ``line_down``) pass on the RTL under ``signoff run
-signoff/oregano_dfr.toml --only bench``, also from random start values. The fixes of R1 to
+signoff/oregano_dfr.toml --only bench``. The fixes of R1 to
 R6, R8 and R12 to R17 are therefore covered as planned.
 
 The physical work has reached placement of the one-lane netlist (runs 06 and 07 in ``runs/``).

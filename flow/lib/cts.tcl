@@ -167,8 +167,10 @@ estimate_parasitics -placement
 # A tap whose registers arrive early (a short wire, a shallow tree) gets a weaker buffer. The aim is the
 # upper quartile of the taps' mean arrivals, so that the few latest taps do not set it. Nothing weaker
 # than clkbuf_8 is used: a clkbuf_2 on a gate's long wire took 1.7 ns at ss and slowed the gate behind it.
+# A tap still early after that, and a large gate that hangs on a branch in a tap's place, get up to three
+# clkbuf_2 ahead of their input, beside them, where each drives only the next input and keeps a sharp edge.
 set tap_means {}
-foreach tap [concat $tap_nets $gate_tap_nets] {
+foreach tap [concat $tap_nets $gate_tap_nets $gated_nets] {
   set sinks {}
   set open [list $tap]
   while {[llength $open]} {
@@ -191,36 +193,38 @@ foreach tap [concat $tap_nets $gate_tap_nets] {
 }
 set tap_means [lsort -real -index 1 $tap_means]
 set aim [lindex $tap_means [expr {(3 * [llength $tap_means]) / 4}] 1]
+set delays 0
 foreach item $tap_means {
   lassign $item tap arrival
   if {$aim - $arrival < 0.1} continue
   set buffer [[lindex [lmap pin [$tap getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}] 0] getInst]
-  if {![string match sky130_fd_sc_hd__clkbuf_* [[$buffer getMaster] getName]]} continue
+  set is_gate [expr {[$buffer findITerm GCLK] ne "NULL"}]
+  if {!$is_gate && ![string match sky130_fd_sc_hd__clkbuf_* [[$buffer getMaster] getName]]} continue
   foreach pin [$tap getITerms] {
     if {[$pin isInputSignal]} {
       set root [[$pin getInst] findITerm [expr {[[$pin getInst] findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
     }
   }
   set before [latency $root]
-  set best [$buffer getMaster]
-  set best_error [expr {$aim - $arrival}]
-  foreach size {8} {
-    $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
-    set error [expr {abs($aim - $arrival - ([latency $root] - $before))}]
-    if {$error < $best_error} {
-      set best [$buffer getMaster]
-      set best_error $error
+  if {!$is_gate} {
+    set best [$buffer getMaster]
+    set best_error [expr {$aim - $arrival}]
+    foreach size {8} {
+      $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
+      set error [expr {abs($aim - $arrival - ([latency $root] - $before))}]
+      if {$error < $best_error} {
+        set best [$buffer getMaster]
+        set best_error $error
+      }
     }
+    $buffer swapMaster $best
   }
-  $buffer swapMaster $best
-
-  # Still early by more than a small buffer's delay: a clkbuf_2 goes ahead of the tap buffer, beside it,
-  # where it drives only the tap's input and so keeps a sharp edge.
-  if {$aim - $arrival - ([latency $root] - $before) > 0.2} {
-    set input [$buffer findITerm A]
+  set input [$buffer findITerm [expr {$is_gate ? "CLK" : "A"}]]
+  for {set count 1} {$count <= 3 && $aim - $arrival - ([latency $root] - $before) > 0.15} {incr count} {
     set feed [$input getNet]
-    set delay [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] [$buffer getName]_delay]
-    set delayed [odb::dbNet_create [ord::get_db_block] [$buffer getName]_delay_clk]
+    set name [$buffer getName]_delay_$count
+    set delay [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] $name]
+    set delayed [odb::dbNet_create [ord::get_db_block] ${name}_clk]
     $delayed setSigType CLOCK
     $delay setLocation {*}[$buffer getLocation]
     $delay setPlacementStatus PLACED
@@ -228,8 +232,11 @@ foreach item $tap_means {
     $input connect $delayed
     [$delay findITerm A] connect $feed
     [$delay findITerm X] connect $delayed
+    set input [$delay findITerm A]
+    incr delays
   }
 }
+puts "clock balance: aim [format %.3f $aim] ns at ss, $delays delay buffers ahead of early taps and gates"
 estimate_parasitics -placement
 report_stage 4_cts_tree
 
