@@ -23,12 +23,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 if {$step eq "global"} {
 
-  # Small adjustments leave every track to the channels of the table array, the tightest part of the block
+  # met1 and met2 keep a reserve for the cells' pin access, which the global router does not see; met3
+  # and met4 give nearly every track to the channels of the table array, the tightest part of the block
   # with met4 thinned and met5 closed. Trunk nets, which drive no register, take the clock layers set by
   # the rules.
-  set_global_routing_layer_adjustment met1 0.1
-  set_global_routing_layer_adjustment met2 0.1
-  set_global_routing_layer_adjustment met3 0.05
+  set_global_routing_layer_adjustment met1 0.3
+  set_global_routing_layer_adjustment met2 0.25
+  set_global_routing_layer_adjustment met3 0.1
   set_global_routing_layer_adjustment met4 0.05
   # The route is kept even with overflow left, so that its markers can be read, but the stage then fails
   # and detailed routing does not start.
