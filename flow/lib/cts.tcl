@@ -118,52 +118,6 @@ proc gated_registers {gate} {
   return $found
 }
 
-# Each hung sink moves to the net of a tree in its quadrant (the taps' own long wires aside) whose arrival,
-# plus the delay below the sink (the gate and its registers, nothing for an sram), best meets the mean of
-# the nearest tap's registers. A longer branch costs 0.5 ns per mm and each sink already hung on a net 0.02 ns, so that the
-# choice stays near the pin and no one net of the tree is loaded down.
-set targets [dict create]
-foreach tap $tap_nets {
-  dict set targets $tap [mean [lmap iterm [dict get $tree_sinks $tap] {latency $iterm}]]
-}
-set moves {}
-set crowding [dict create]
-foreach item $hung_sinks {
-  lassign $item iterm tap quadrant
-  set net [$iterm getNet]
-  set start [latency [lindex [lmap pin [$net getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}] 0]]
-  set gate [$iterm getInst]
-  if {[$gate findITerm GCLK] ne "NULL"} {
-    set below [expr {[mean [lmap register [gated_registers $gate] {latency $register}]] - $start}]
-  } else {
-    set below [expr {[latency $iterm] - $start}]
-  }
-  lassign [centre [$iterm getBBox]] x y
-  set best ""
-  foreach candidate [concat {*}[lmap other $quadrant {lrange [dict get $tree_nets $other] 1 end}]] {
-    lassign $candidate candidate_net driver
-    set distance Inf
-    foreach pin [$candidate_net getITerms] {
-      lassign [centre [$pin getBBox]] pin_x pin_y
-      set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
-    }
-    set hung [expr {[dict exists $crowding $candidate_net] ? [dict get $crowding $candidate_net] : 0}]
-    set cost [expr {abs([latency $driver] + $below - [dict get $targets $tap]) + 0.5e-3 * $distance / $dbu + 0.02 * $hung}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $candidate_net
-      set best_cost $cost
-    }
-  }
-  dict incr crowding $best
-  lappend moves [list $iterm $best]
-}
-foreach move $moves {
-  lassign $move iterm net
-  $iterm disconnect
-  $iterm connect $net
-}
-estimate_parasitics -placement
-
 # A tap whose registers arrive early (a short wire, a shallow tree) gets a weaker buffer. The aim is the
 # upper quartile of the taps' mean arrivals, so that the few latest taps do not set it. Nothing weaker
 # than clkbuf_8 is used: a clkbuf_2 on a gate's long wire took 1.7 ns at ss and slowed the gate behind it.
@@ -237,6 +191,53 @@ foreach item $tap_means {
   }
 }
 puts "clock balance: aim [format %.3f $aim] ns at ss, $delays delay buffers ahead of early taps and gates"
+estimate_parasitics -placement
+
+# The taps are balanced first, so that the hung sinks below aim at the arrivals that the taps keep.
+# Each hung sink moves to the net of a tree in its quadrant (the taps' own long wires aside) whose arrival,
+# plus the delay below the sink (the gate and its registers, nothing for an sram), best meets the mean of
+# the nearest tap's registers. A longer branch costs 0.5 ns per mm and each sink already hung on a net 0.02 ns, so that the
+# choice stays near the pin and no one net of the tree is loaded down.
+set targets [dict create]
+foreach tap $tap_nets {
+  dict set targets $tap [mean [lmap iterm [dict get $tree_sinks $tap] {latency $iterm}]]
+}
+set moves {}
+set crowding [dict create]
+foreach item $hung_sinks {
+  lassign $item iterm tap quadrant
+  set net [$iterm getNet]
+  set start [latency [lindex [lmap pin [$net getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}] 0]]
+  set gate [$iterm getInst]
+  if {[$gate findITerm GCLK] ne "NULL"} {
+    set below [expr {[mean [lmap register [gated_registers $gate] {latency $register}]] - $start}]
+  } else {
+    set below [expr {[latency $iterm] - $start}]
+  }
+  lassign [centre [$iterm getBBox]] x y
+  set best ""
+  foreach candidate [concat {*}[lmap other $quadrant {lrange [dict get $tree_nets $other] 1 end}]] {
+    lassign $candidate candidate_net driver
+    set distance Inf
+    foreach pin [$candidate_net getITerms] {
+      lassign [centre [$pin getBBox]] pin_x pin_y
+      set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    set hung [expr {[dict exists $crowding $candidate_net] ? [dict get $crowding $candidate_net] : 0}]
+    set cost [expr {abs([latency $driver] + $below - [dict get $targets $tap]) + 0.5e-3 * $distance / $dbu + 0.02 * $hung}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $candidate_net
+      set best_cost $cost
+    }
+  }
+  dict incr crowding $best
+  lappend moves [list $iterm $best]
+}
+foreach move $moves {
+  lassign $move iterm net
+  $iterm disconnect
+  $iterm connect $net
+}
 estimate_parasitics -placement
 report_stage 4_cts_tree
 

@@ -220,10 +220,9 @@ proc split_sinks {items parts} {
 
 # Each quadrant's registers are cut into compact groups of about 60. A group gets a tap: a buffer at the
 # node that drives one wire to the middle of the group, where the tree builder puts the root of a small
-# tree. Clock gates and sram clock pins stay off the taps while the tree builder runs,
-# because it would give them a tree of their own beside the registers' and delay the registers to
-# match. They are hung on the built trees of their quadrant afterwards (hung_sinks), aiming at the arrival
-# of the group nearest to them.
+# tree. The sram clock pins stay off the taps while the tree builder runs, because it would give them a
+# tree of their own beside the registers' and delay the registers to match. They are hung on the built
+# trees of their quadrant afterwards (hung_sinks), aiming at the arrival of the group nearest to them.
 set tap_size 60
 set tap_nets {}
 set hung_sinks {}
@@ -231,12 +230,27 @@ foreach node $nodes {
   lassign $node name x y
   set registers {}
   set others {}
+  set small_gates {}
   foreach item [dict get $quadrants $name] {
     set inst [[lindex $item 0] getInst]
-    if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+    if {[[$inst getMaster] isBlock]} {
       lappend others $item
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      lappend small_gates $item
     } else {
       lappend registers $item
+    }
+  }
+
+  # The small gates (the control registers have over a hundred, each in front of a few registers) are cut
+  # into compact groups of up to ten, and each group gets a gate tap that drives its gates directly. Hung
+  # on the register trees they crowded onto the few early nets and came 0.6 ns late.
+  foreach group [split_sinks $small_gates [expr {([llength $small_gates] + 9) / 10}]] {
+    if {![llength $group]} continue
+    set tap_net [add_trunk_buffer clock_${name}_gate_[expr {[llength $gate_tap_nets] + 1}] $x $y [branch_net $name]]
+    lappend gate_tap_nets $tap_net
+    foreach item $group {
+      [lindex $item 0] connect $tap_net
     }
   }
   set groups [split_sinks $registers [expr {max(1, int(round(double([llength $registers]) / $tap_size)))}]]

@@ -167,23 +167,15 @@ proc snap_row {y} {
   return [expr {$core_y + round(($y - $core_y) / $row_height) * $row_height}]
 }
 
-# A macro's pins lie along its edges, and the global router counts the tracks of a routing cell that a
-# macro edge cuts as blocked in the part the macro covers. The row is picked, within a few rows of the
-# target, so that the cells holding the top and bottom pins are covered as little as possible.
+# A macro's pins lie along its edges, 1.06 um deep, and the global router counts the tracks of a routing
+# cell that a macro edge cuts as blocked in the part the macro covers. Each macro is moved by up to half a
+# routing cell from its planned place so that its top edge lies 0.8 um above a cell boundary, off the
+# placement rows if need be; the rows under a macro are cut in any case. With top edges 1.0 to 1.4 um
+# above a boundary the first routed floorplan kept its last overflow at the top edges of the busy rows.
 proc gcell_row {target height} {
-  global row_height gcell_size
-  set best ""
-  for {set shift -12} {$shift <= 12} {incr shift} {
-    set y [snap_row [expr {$target + $shift * $row_height}]]
-    set bottom [expr {fmod($y, $gcell_size)}]
-    set top [expr {fmod($y + $height, $gcell_size)}]
-    set covered [expr {max(($gcell_size - $bottom) / $gcell_size, $top / $gcell_size) + 0.002 * abs($shift)}]
-    if {$best eq "" || $covered < $best_covered} {
-      set best $y
-      set best_covered $covered
-    }
-  }
-  return $best
+  global gcell_size grid
+  set cell [expr {round(($target + $height - 0.8) / $gcell_size)}]
+  return [expr {round(($cell * $gcell_size + 0.8 - $height) / $grid) * $grid}]
 }
 
 proc place_at {inst x y orient} {
@@ -254,12 +246,12 @@ if {$free_height < 5 * $channel_floor} {
 set column_x(0) [expr {$core_x + $west_strip}]
 set column_x(1) [expr {$column_x(0) + $bank_w + $column_channel}]
 lassign [best_phase $bank_master $bank_pins $bank_flip_x] bank_phase bank_hits
-set y $core_y
+set planned $core_y
 set floorplan_report {}
 for {set line 0} {$line < 4} {incr line} {
-  set y [gcell_row [expr {$y + [lindex $heights $line]}] $bank_h]
-  set row_y($line) $y
-  set y [expr {$y + $bank_h}]
+  set planned [expr {$planned + [lindex $heights $line]}]
+  set row_y($line) [gcell_row $planned $bank_h]
+  set planned [expr {$planned + $bank_h}]
 }
 set x $column_x(0)
 for {set side 0} {$side < 2} {incr side} {
