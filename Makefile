@@ -17,7 +17,7 @@ EARLY_DB ?= $(BUILD_DIR)/3_place.odb
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan gplace place cts grt route eco finish congestion early check-floorplan ci-flow clean ci \
-	ci-function model-check picture scan-shift clock-report rules-report power-sources handoff signoff FORCE
+	ci-function model-check picture scan-shift clock-report rules-report rules-fault power-sources handoff signoff FORCE
 
 all: finish
 
@@ -142,10 +142,20 @@ power-sources:
 	done
 	@echo "POWER SOURCES PASS"
 
+# The rules report must fail on a copy of the routed database with a block wire on a reserved track.
+rules-fault:
+	RULES_DB=$(RULES_DB) FAULT_DB=$(BUILD_DIR)/rules_fault.odb $(OPENROAD) tests/rules_fault.tcl > $(LOGS)/rules_fault.log 2>&1 \
+	  || { tail -20 $(LOGS)/rules_fault.log; echo "RULES FAULT FAIL: the faulty database was not written"; exit 1; }
+	if $(MAKE) rules-report RULES_DB=$(BUILD_DIR)/rules_fault.odb > $(LOGS)/rules_fault_report.log 2>&1; then \
+	  echo "RULES FAULT FAIL: the rules report passed a wire on a reserved track"; exit 1; fi
+	grep -q "rules_fault" $(BUILD_DIR)/reports/rules_rules_fault.txt \
+	  || { echo "RULES FAULT FAIL: the report does not name the faulty wire"; exit 1; }
+	@echo "RULES FAULT PASS: the rules report fails on the faulty database"
+
 # Everything from the sources to GDS, the full sign-off and the project's own checks. Every check runs
 # even after one has failed, and the target fails at the end if any did.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-OWN_CHECKS := power-sources check-floorplan clock-report rules-report xstate scan-shift model-check
+OWN_CHECKS := power-sources check-floorplan clock-report rules-report rules-fault xstate scan-shift model-check
 
 signoff: finish handoff
 	status=0; \

@@ -938,10 +938,12 @@ floorplan script counts the pins from the LEF.
      - 144
      - 70.0
 
-Each row is then moved by up to a few placement rows so that its bottom and top edges lie
-about 1.2 um inside the global router's 6.9 um routing cells. The router counts the tracks
-of a cell that a macro edge cuts as blocked in the part the macro covers, and the pins on
-the macro's edges are reached through those cells.
+Each macro is then moved by up to half a routing cell (3.45 um) so that its top edge lies
+0.8 um above a boundary of the global router's 6.9 um routing cells, off the placement rows
+if need be. The router counts the tracks of a cell that a macro edge cuts as blocked in the
+part the macro covers, and the pins, 1.06 um deep at the macro's edges, are reached through
+those cells. The first routed floorplan, with top edges 1.0 to 1.4 um above a boundary,
+kept its last 577 of overflow at the top edges of the busy rows (run 12).
 
 The central channel between the columns is 85 um wide. It carries the lookup address, the
 bank selects, the L scan address and the west column's port 0 control on met2 and on the
@@ -1056,6 +1058,40 @@ Clock nets above the last buffer level are routed on met3 and met4 only.
      - 0.2 ns
    * - limit
      - 3.5 ns
+
+At ss every clkbuf_16 stage costs 0.45 to 0.8 ns whatever its load, so the insertion delay is
+set by the number of stages more than by the wire. The tree is built in these stages.
+
+.. list-table:: Clock tree stages of ``core_clk``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Built as
+   * - trunk
+     - one clkbuf_16 beside the pin, driving the wire north to the centre of the core
+   * - branches
+     - clkbuf_16 at the centre, each driving one wire west to the line of the central
+       channel or the same length east, then north or south to the middle of the lower
+       or upper half, where its taps sit. The four points are the H-tree's nodes. A
+       branch drives at most ten taps, so a quadrant with more registers gets more
+       branches rather than slower ones.
+   * - register taps
+     - clkbuf_16 at a node, one for each compact group of about 60 registers of its
+       quadrant, driving one wire to the middle of the group. The tree builder completes
+       each group's tree below it.
+   * - gate taps
+     - a gate with 13 to 24 registers gets a tap of its own, and the small gates (the
+       control registers have over a hundred, each before a few registers) are grouped
+       ten to a tap. A gate with more than 24 registers hangs on a branch in a tap's
+       place, and the tree builder completes its registers' tree.
+   * - SRAM clock pins
+     - hung on the built trees of their quadrant at the net whose arrival best matches
+       the nearest group's registers
+   * - balance
+     - a tap whose registers arrive early is made a clkbuf_8, and one still early gets up
+       to three clkbuf_2 ahead of its input, aiming at the upper quartile of the taps'
+       mean arrivals
 
 Skew must stay at or below 0.6 ns at every corner, with the twenty SRAM clock pins
 balanced against the flops. The budgets of the ports count from the mean clock arrival at
