@@ -151,7 +151,8 @@ A reset of one domain alone has the following effect.
      - Kept, and a flip in progress continues.
    * - Data in the block
      - Tones, partial bytes, slots, codewords, outstanding ``ilv_`` reads and lookups in
-       flight are lost.
+       flight are lost. A codeword lost in the decoder is not counted in ``RS_CORRECTED``
+       or ``RS_FAILED``.
      - Unaffected.
    * - Ring
      - Packets are forwarded. Node registers are answered normally, and every access to
@@ -609,7 +610,8 @@ act as follows while the line is down.
      - Octets of the line are dropped, overhead octets included, and its frames are not
        counted.
    * - ptm_out
-     - Octets already handed over leave on the PTM-TC port.
+     - Octets already handed over leave on the PTM-TC port. The line is not idle while
+       any of them waits for ``ptm_ready``.
 
 The line is idle once it is down and none of its tones, bits, bytes, interleave reads,
 codewords or octets is left in the block. Writes of the line that wait in the interleave
@@ -1209,7 +1211,9 @@ which the reference model generates. Every run asserts the lookup latency of exa
        path's counters and ``OH_BUF``.
    * - stalls
      - Stalls on ``ilv_`` requests and responses and on ``ptm_``. Two lines have large
-       interleave regions, one path with Delta above 4,096.
+       interleave regions, one path with Delta above 4,096. One path has nine codewords per
+       frame, and the final reads of every path's ``OH_BUF`` find octets 5 to 8 of that
+       path nonzero.
    * - core_reset
      - A core reset alone in mid-traffic with interleave reads outstanding and with the
        decoder full, also inside the synchronizer window of a ring write and of a ring
@@ -1218,8 +1222,11 @@ which the reference model generates. Every run asserts the lookup latency of exa
        synchronizer has taken the acknowledge, and 20 ns after the request rises. After a
        reset one line's lookup marker is lost, so that its demapper side sees one marker
        more, and a bit-swap flips on the flagged sync symbol. On another line a flip armed
-       before any marker is cancelled at the first flagged one. A last phase resets the
-       core with ``test_mode`` at 1, where the pin drives the reset directly.
+       before any marker is cancelled at the first flagged one. A new session of both lines
+       with errors in every codeword is reset while ``ptm_ready`` is held low, so that
+       every decoder stage holds a codeword, and ``RS_CORRECTED`` and ``RS_FAILED`` of the
+       four paths must read 0 after the release. A last phase resets the core with
+       ``test_mode`` at 1, where the pin drives the reset directly.
    * - ctl_reset
      - A control reset alone in mid-traffic, placed the same way, followed by an access in
        the first cycle after release.
@@ -1229,10 +1236,13 @@ which the reference model generates. Every run asserts the lookup latency of exa
        the two flagged markers in either order and committed again, a change that passes
        with nothing armed, a line taken down while armed and one taken down during the
        copy with a ring write to the locked shadow, and reads of the shadow's high words
-       after the copy.
+       (500 and 511) after the copy, on line 1 also after a copy that the next flip would
+       overwrite.
    * - ring_errors
      - Malformed packets, packets that arrive while the node is busy, refused and unmapped
-       accesses.
+       accesses. A second session of line 0 alone is taken down while ``ptm_ready`` is
+       held low, and single octets are then let through. ``LINE_CTRL`` must show the line
+       not idle, and refuse the line-up, while any of its octets waits in ptm_out.
    * - scrambler
      - Overhead octets sent as 00 on three paths, one of them with 16 codewords per
        frame. The generator ensures that the octets left in ``OH_BUF`` went on the line as

@@ -20,6 +20,7 @@ ACCESS, FORWARD, SILENT, PARTIAL, CUT, STRAY = 0x00, 0x01, 0x02, 0x03, 0x04, 0x0
 CORE_RESET, CORE_RESET_IN_ACCESS, CORE_RELEASE, CORE_PULSE_IN_ACCESS = 0x10, 0x11, 0x12, 0x13
 CTL_RESET, CTL_RESET_IN_ACCESS = 0x14, 0x15
 WAIT_DRAIN, WAIT, WAIT_IDLE = 0x20, 0x21, 0x22
+PTM_HOLD, PTM_FREE = 0x23, 0x24
 
 # op flags
 ERR_ANY, ALT, NOWAIT, FIRST, SEG, NOFREEZE, PRESENT, BYPASS = 0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x40, 0x80
@@ -62,7 +63,7 @@ class Op:
     def duration(self):
         if self.kind == WAIT:
             return CTL_CYCLES * self.arg + 10
-        if self.kind in (CORE_RESET, CORE_RELEASE, WAIT_DRAIN):
+        if self.kind in (CORE_RESET, CORE_RELEASE, WAIT_DRAIN, PTM_HOLD, PTM_FREE):
             return 20
         if self.kind == WAIT_IDLE:
             return 2 * OP_CYCLES
@@ -328,6 +329,16 @@ class Case:
     def wait_idle(self, line, ctl_cycles=20000):
         return self.op(WAIT_IDLE, arg=(ctl_cycles << 8) | line)
 
+    def ptm_hold(self, octets=0):
+        operation = self.op(PTM_HOLD, flags=NOFREEZE, arg=octets)
+        operation.explicit = True
+        return operation
+
+    def ptm_free(self):
+        operation = self.op(PTM_FREE, flags=NOFREEZE)
+        operation.explicit = True
+        return operation
+
     def drain(self, ctl_cycles=10000):
         last = max([tone.slot for tone in self.tones] + [lookup.slot for lookup in self.lookups] + [0])
         self.cursor = max(self.cursor, last + 10)
@@ -451,12 +462,13 @@ class Case:
         previous_start = 0
         previous_slot = 0
         ready = 0
-        last_slot = max([tone.slot for tone in self.tones] + [lookup.slot for lookup in self.lookups] + [0])
         for operation in self.ops:
             reached = previous_start + SLOT_CYCLES * (operation.slot - previous_slot)
             operation.time = max(reached, ready)
             ready = operation.time + operation.duration()
             if operation.kind == WAIT_DRAIN:
+                last_slot = max([tone.slot for tone in self.tones if tone.slot < operation.slot]
+                                + [lookup.slot for lookup in self.lookups if lookup.slot < operation.slot] + [0])
                 ready += max(0, SLOT_CYCLES * (last_slot - operation.slot)) + 500
             previous_start = operation.time
             previous_slot = operation.slot

@@ -228,9 +228,10 @@ def stalls(seed=3003):
     tables = [make_table(rng, nt, means[line], 1.5, l0_share=shares[line]) for line in lines]
 
     # lines 1 and 2 have interleave regions of 1,089 to 4,159 bytes and carry on alone after
-    # the four-line traffic, so that every offset bit of these regions is written and read
+    # the four-line traffic, so that every offset bit of these regions is written and read.
+    # Line 0 path 1 has nine codewords per frame, so that its OH_BUF holds octets 1 to 8.
     configs = [
-        [m.PathConfig(60, 4, 7, 0x00000, 2), m.PathConfig(33, 2, 4, 0x00400, 3)],
+        [m.PathConfig(60, 4, 7, 0x00000, 2), m.PathConfig(33, 2, 4, 0x00400, 9)],
         [m.PathConfig(67, 6, 64, 0x10000, 2), m.PathConfig(35, 4, 33, 0x08000, 3)],
         [m.PathConfig(128, 12, 11, 0x18000, 4), m.PathConfig(101, 8, 25, 0x3E000, 2)],
         [m.PathConfig(128, 12, 3, 0x01800, 2), m.PathConfig(16, 4, 3, 0x01C00, 3)],
@@ -363,6 +364,30 @@ def core_reset(seed=4004):
     case.drain()
     case.read(m.line_base(0) + m.TABLE_STATUS)
     case.final_reads(range(4))
+
+    # a new session of both lines with errors in every codeword, and a core reset while ptm_ready
+    # is held low, so that every stage of the decoder holds a codeword. None of them may be counted
+    # after the release.
+    for line in lines:
+        case.line_down(line)
+    for line in lines:
+        case.wait_idle(line)
+    for line in lines:
+        case.line_up(line)
+        for path in range(2):
+            case.error_plans[(line, path, case.phase + 1)] = light_errors(1)
+    start = case.cursor + 60 + lead
+    case.traffic(start, lines, nt, 16, leads={line: lead for line in lines})
+    case.cursor = start + 200
+    case.ptm_hold()
+    case.cursor = start + 500
+    case.core_reset()
+    case.wait(45)
+    case.ptm_free()
+    case.core_release()
+    for p in range(4):
+        for register in (m.RS_CORRECTED, m.RS_FAILED):
+            case.read(m.path_base(p // 2, p % 2) + register, flags=FIRST if p == 0 and register == m.RS_CORRECTED else 0)
 
     # a core reset with test_mode high, where the pin drives the reset directly
     case.core_reset(bypass=True)
@@ -505,6 +530,10 @@ def flips(seed=6006):
     swap(1, at(3140), at(3300), note="line 1 after")
     swap(1, at(4450), at(4850), note="line 1 before")
     high_words(1, at(4585))
+
+    # the high words are read before the next flip of line 1 copies them back
+    for offset, word in zip((6010, 6055), HIGH_WORDS):
+        plan.append((at(offset), "read", m.table_address(1, word), 0, f"line 1 shadow word {word} after the copy"))
 
     # line 2: after both markers of symbol 2, then an SRA whose check fails, then its corrected commit
     swap(2, at(-55), at(730), note="line 2 after")
@@ -657,6 +686,7 @@ def line_down(seed=8008):
     case.drain()
     case.final_reads((2, 3))
     case.final_reads((0, 1, 4, 5), (m.RS_CORRECTED, m.OH_FRAMES))
+
     return case
 
 
@@ -748,6 +778,38 @@ def ring_errors(seed=7007):
     case.drain()
     case.read(m.line_base(1) + m.DROPPED_TONES)
     case.final_reads(range(2))
+
+    # a second session of line 0, taken down while ptm_ready is held low, so that its last octets
+    # wait in ptm_out. Single octets are then let through, and the line must stay busy and refuse
+    # the line-up while any is left.
+    case.line_down(0)
+    case.wait_idle(0)
+    case.line_up(0)
+    start = case.cursor + 60 + lead
+    symbols = 16
+    down_symbol = 10
+    case.traffic(start, [0], nt, symbols, leads={0: lead}, skip={(0, down_symbol - 2), (0, down_symbol - 1)},
+                 junk={(0, s) for s in range(down_symbol, symbols)})
+    case.cursor = start + (down_symbol - 5) * nt
+    case.ptm_hold()
+    case.cursor = start + (down_symbol - 2) * nt + 4
+    operation = case.line_down(0)
+    operation.flags |= NOFREEZE
+    operation.note = "line 0 down with octets held"
+    case.cursor += 100
+    for octets in (0, 1, 1):
+        if octets:
+            case.ptm_hold(octets)
+        state = explicit(case, ACCESS, m.line_base(0) + m.LINE_CTRL, flags=NOFREEZE, expect=0)
+        state.note = "line 0 down, octets in ptm_out"
+    refused = case.op(ACCESS, flags=NOFREEZE, send=m.packet(0, m.CMD_WRITE, m.line_base(0) + m.LINE_CTRL, 1))
+    refused.explicit = True
+    refused.expect = m.answer(refused.send, True, 0)
+    refused.mask = FULL_MASK
+    refused.note = "line 0 up refused with octets in ptm_out"
+    case.ptm_free()
+    case.wait_idle(0)
+    case.read(m.line_base(0) + m.LINE_CTRL).note = "line 0 idle"
     case.line_down(0)
     case.write(m.line_base(0) + m.NUM_TONES, 20)
     case.read(m.line_base(0) + m.NUM_TONES)
@@ -785,8 +847,8 @@ def scrambler(seed=8008):
     start = case.cursor + 60 + lead
     end = case.traffic(start, lines, nt, 20, leads={line: lead for line in lines})
 
-    # line 1 again, where the history must start from zero. The bench cannot drain in the
-    # middle of a run, so the first session of line 1 is only compared as far as it arrives.
+    # line 1 again, where the history must start from zero. The first session of line 1 ends
+    # without a drain, so it is only compared as far as it arrives.
     case.cursor = end + 10
     case.wait(1500)
     case.line_down(1)

@@ -24,6 +24,8 @@ module oregano_dfr_tb;
   localparam logic [7:0] K_WAIT_DRAIN = 8'h20;
   localparam logic [7:0] K_WAIT = 8'h21;
   localparam logic [7:0] K_WAIT_IDLE = 8'h22;
+  localparam logic [7:0] K_PTM_HOLD = 8'h23;
+  localparam logic [7:0] K_PTM_FREE = 8'h24;
 
   // op flags
   localparam int F_ERR_ANY = 0;
@@ -159,6 +161,8 @@ module oregano_dfr_tb;
   int ilv_blackout_length;
   int figure_run;
   int watchdog;
+  bit ptm_hold = 1'b0;
+  int ptm_pass = 0;
   bit loaded = 1'b0;
 
   // shared state
@@ -391,6 +395,11 @@ module oregano_dfr_tb;
     return tone_ptr >= n_tones && lookup_ptr >= n_lookups && lookups_in_flight == 0 && all_delivered();
   endfunction
 
+  function automatic bit traffic_done_before(int slot);
+    return tone_cursor_slot >= slot && (lookup_ptr >= n_lookups || lookup_slot(lookup_ptr) >= slot)
+           && lookups_in_flight == 0 && all_delivered();
+  endfunction
+
   // core domain: slots, tone and lookup sources, memory, sink, checks
   always @(posedge core_clk) begin
     bit in_reset;
@@ -617,8 +626,11 @@ module oregano_dfr_tb;
         if ((^{ptm_line, ptm_path, ptm_data}) === 1'bx) fail("unknown ptm octet");
         p = 2 * int'(ptm_line) + int'(ptm_path);
         check_octet(p, ptm_data);
+        if (ptm_pass > 0) ptm_pass--;
       end
-      if (first_offer >= 0 && cycle - first_offer >= ptm_blackout_start
+      if (ptm_hold)
+        ptm_ready <= ptm_pass > 0;
+      else if (first_offer >= 0 && cycle - first_offer >= ptm_blackout_start
           && cycle - first_offer < ptm_blackout_start + ptm_blackout_length)
         ptm_ready <= 1'b0;
       else
@@ -967,7 +979,7 @@ module oregano_dfr_tb;
       K_WAIT_DRAIN: begin
         int start;
         start = ctl_cycle;
-        while (!traffic_done()) begin
+        while (!traffic_done_before(op_slot)) begin
           ctl_tick();
           if (ctl_cycle - start > int'(op_arg)) begin
             report_progress();
@@ -995,6 +1007,14 @@ module oregano_dfr_tb;
           if (last_answer[1] === 1'b1) break;
           if (ctl_cycle - start > int'(op_arg[31:8])) fail($sformatf("line %0d never became idle", op_arg[1:0]));
         end
+      end
+      K_PTM_HOLD: begin
+        ptm_pass = int'(op_arg[7:0]);
+        ptm_hold = 1'b1;
+      end
+      K_PTM_FREE: begin
+        ptm_hold = 1'b0;
+        ptm_pass = 0;
       end
       default: fail($sformatf("unknown ring operation kind %02h", op_kind));
     endcase
