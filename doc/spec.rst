@@ -1274,8 +1274,12 @@ Coverage and mutants
 --------------------
 
 ``signoff run signoff/oregano_dfr.toml --only coverage`` measures 99.3% of lines and 98.8%
-of branches. The mutant check (``--only mutants``) passes, but the mutants below survived
-every run. They are open weaknesses of the bench.
+of branches. The mutant check (``signoff run signoff/oregano_dfr.toml --only mutants -j 4``)
+passes. It catches 28 of 30 mutants of the ``all`` class (93.3% against at least 85%) and
+16 of 20 of the ``control`` class (80% against at least 70%). One mutant of each class was
+proved equivalent, and one of the ``all`` class was set aside. The mutants below survived
+every run. They are open weaknesses of the bench, except where the reset rule of section
+Clocks and resets hides them.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1286,15 +1290,16 @@ every run. They are open weaknesses of the bench.
      - A test would need to see
    * - rs_syndrome
      - ``holding`` never reset
-     - A core reset while the syndrome stage holds a codeword that the key equation has
-       not taken, and no octet of it after release.
+     - A core reset with no ``core_clk`` edge while it is asserted. At the first edge in
+       reset the key equation is ready, so the flop clears as if it were reset, and within
+       the reset rule the change is not visible.
    * - rs_correct
      - ``pending`` of the output pass never reset
-     - A core reset while output-pass reads are pending, and no stale octet after release.
-   * - ctl_regs
-     - an ``OH_BUF`` read select of path 1 inverted
-     - Nonzero octets in that ``OH_BUF`` word of path 1, read back and told apart from the
-       other registers.
+     - A core reset with only one ``core_clk`` edge while it is asserted, in the cycle
+       after the output pass has requested the last byte of a codeword. That byte would then
+       leave with its last flag, and the deframer's codeword count of the line would wrap,
+       so the line would never become idle. Two edges in reset empty the flops, so within
+       the reset rule the change is not visible.
    * - ptm_out
      - ``out_valid_q`` never reset
      - A core reset with no ``core_clk`` edge while it is asserted. The flop loads
@@ -1310,7 +1315,7 @@ every run. They are open weaknesses of the bench.
      - ``!command_byte`` stuck at 1 in the enable of the hold-register clock gate
      - The command byte shifted into the hold registers. The six bytes after it push it
        out of a complete packet, so the change may not be visible.
-   * - ctl_regs
-     - ``line_up`` stuck at 0 in the path-clear term
-     - A write of 1 to ``LINE_CTRL`` of a line that is already up, followed by checks of
-       its paths.
+
+The ``core_reset`` run's reset of a full decoder was seen to fail on a copy of the RTL in
+which ``holding`` keeps its value through the reset, but the mutant above clears it at the
+first edge in reset and survives it.

@@ -387,7 +387,9 @@ def core_reset(seed=4004):
     case.core_release()
     for p in range(4):
         for register in (m.RS_CORRECTED, m.RS_FAILED):
-            case.read(m.path_base(p // 2, p % 2) + register, flags=FIRST if p == 0 and register == m.RS_CORRECTED else 0)
+            operation = case.read(m.path_base(p // 2, p % 2) + register)
+            if p == 0 and register == m.RS_CORRECTED:
+                operation.flags |= FIRST
 
     # a core reset with test_mode high, where the pin drives the reset directly
     case.core_reset(bypass=True)
