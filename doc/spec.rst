@@ -1307,7 +1307,12 @@ Clocks and resets hides them.
        visible.
    * - slot_buffer
      - a decode-queue condition (``stage_valid && tail``) stuck at 1
-     - A decode queue that holds several codewords when another one joins it.
+     - A decode queue with four codewords. Only four slots are ever outside the fill
+       state, and the syndrome stage holds one of them or takes the head of the queue in
+       the cycle it arrives, so the queue never holds more than three. In a copy of the
+       RTL the same change fails ``rs_errors`` on the slot of the third entry and four
+       runs on the second, and it passes every run on the fourth, which is therefore taken
+       to be the surviving mutant.
    * - ctl_regs
      - bit 12 of a ``CRC_ERRORS`` counter stuck at 0
      - Over 4,096 CRC errors on one path before the counter is read.
