@@ -1262,7 +1262,8 @@ An assertion in ring_node fails when the core's answer changes while the node wa
 the acknowledge at the output of its synchronizer, where it may be taking the answer. All
 nine runs pass on the RTL under ``signoff run signoff/oregano_dfr.toml --only bench``.
 From random start values (Verilator's ``+verilator+rand+reset+2``) only ``flips``,
-``core_reset`` and ``workload`` were run on the final RTL, with two seeds each, and passed.
+``core_reset``, ``ring_errors``, ``stalls`` and ``workload`` were run on the final RTL and
+bench, with two seeds each, and passed.
 ``workload`` prints
 ``FIGURE throughput_bytes_per_kcycle 319.9`` against the goal of 300.
 
