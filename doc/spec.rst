@@ -1223,9 +1223,9 @@ which the reference model generates. Every run asserts the lookup latency of exa
        reset one line's lookup marker is lost, so that its demapper side sees one marker
        more, and a bit-swap flips on the flagged sync symbol. On another line a flip armed
        before any marker is cancelled at the first flagged one. A new session of both lines
-       with errors in every codeword is reset while ``ptm_ready`` is held low, so that
-       every decoder stage holds a codeword, and ``RS_CORRECTED`` and ``RS_FAILED`` of the
-       four paths must read 0 after the release. A last phase resets the core with
+       with errors in every codeword is reset while ``ptm_ready`` is held low, so that the
+       syndrome stage holds a codeword that the key equation has not taken, and
+       ``RS_CORRECTED`` and ``RS_FAILED`` of the four paths must read 0 after the release. A last phase resets the core with
        ``test_mode`` at 1, where the pin drives the reset directly.
    * - ctl_reset
      - A control reset alone in mid-traffic, placed the same way, followed by an access in

@@ -366,8 +366,8 @@ def core_reset(seed=4004):
     case.final_reads(range(4))
 
     # a new session of both lines with errors in every codeword, and a core reset while ptm_ready
-    # is held low, so that every stage of the decoder holds a codeword. None of them may be counted
-    # after the release.
+    # is held low, so that the syndrome stage holds a codeword that the key equation has not taken.
+    # No codeword may be counted after the release.
     for line in lines:
         case.line_down(line)
     for line in lines:
@@ -535,7 +535,8 @@ def flips(seed=6006):
 
     # the high words are read before the next flip of line 1 copies them back
     for offset, word in zip((6010, 6055), HIGH_WORDS):
-        plan.append((at(offset), "read", m.table_address(1, word), 0, f"line 1 shadow word {word} after the copy"))
+        note = f"line 1 shadow word {word} after the copy"
+        plan.append((at(offset), "read", m.table_address(1, word), 0, note))
 
     # line 2: after both markers of symbol 2, then an SRA whose check fails, then its corrected commit
     swap(2, at(-55), at(730), note="line 2 after")
@@ -688,7 +689,6 @@ def line_down(seed=8008):
     case.drain()
     case.final_reads((2, 3))
     case.final_reads((0, 1, 4, 5), (m.RS_CORRECTED, m.OH_FRAMES))
-
     return case
 
 
