@@ -151,7 +151,8 @@ A reset of one domain alone has the following effect.
      - Kept, and a flip in progress continues.
    * - Data in the block
      - Tones, partial bytes, slots, codewords, outstanding ``ilv_`` reads and lookups in
-       flight are lost.
+       flight are lost. A codeword lost in the decoder is not counted in ``RS_CORRECTED``
+       or ``RS_FAILED``.
      - Unaffected.
    * - Ring
      - Packets are forwarded. Node registers are answered normally, and every access to
@@ -609,7 +610,8 @@ act as follows while the line is down.
      - Octets of the line are dropped, overhead octets included, and its frames are not
        counted.
    * - ptm_out
-     - Octets already handed over leave on the PTM-TC port.
+     - Octets already handed over leave on the PTM-TC port. The line is not idle while
+       any of them waits for ``ptm_ready``.
 
 The line is idle once it is down and none of its tones, bits, bytes, interleave reads,
 codewords or octets is left in the block. Writes of the line that wait in the interleave
@@ -1245,7 +1247,9 @@ which the reference model generates. Every run asserts the lookup latency of exa
        path's counters and ``OH_BUF``.
    * - stalls
      - Stalls on ``ilv_`` requests and responses and on ``ptm_``. Two lines have large
-       interleave regions, one path with Delta above 4,096.
+       interleave regions, one path with Delta above 4,096. One path has nine codewords per
+       frame, and the final reads of every path's ``OH_BUF`` find octets 5 to 8 of that
+       path nonzero.
    * - core_reset
      - A core reset alone in mid-traffic with interleave reads outstanding and with the
        decoder full, also inside the synchronizer window of a ring write and of a ring
@@ -1254,8 +1258,11 @@ which the reference model generates. Every run asserts the lookup latency of exa
        synchronizer has taken the acknowledge, and 20 ns after the request rises. After a
        reset one line's lookup marker is lost, so that its demapper side sees one marker
        more, and a bit-swap flips on the flagged sync symbol. On another line a flip armed
-       before any marker is cancelled at the first flagged one. A last phase resets the
-       core with ``test_mode`` at 1, where the pin drives the reset directly.
+       before any marker is cancelled at the first flagged one. A new session of both lines
+       with errors in every codeword is reset while ``ptm_ready`` is held low, so that the
+       syndrome stage holds a codeword that the key equation has not taken, and
+       ``RS_CORRECTED`` and ``RS_FAILED`` of the four paths must read 0 after the release. A last phase resets the core with
+       ``test_mode`` at 1, where the pin drives the reset directly.
    * - ctl_reset
      - A control reset alone in mid-traffic, placed the same way, followed by an access in
        the first cycle after release.
@@ -1265,10 +1272,13 @@ which the reference model generates. Every run asserts the lookup latency of exa
        the two flagged markers in either order and committed again, a change that passes
        with nothing armed, a line taken down while armed and one taken down during the
        copy with a ring write to the locked shadow, and reads of the shadow's high words
-       after the copy.
+       (500 and 511) after the copy, on line 1 also after a copy that the next flip would
+       overwrite.
    * - ring_errors
      - Malformed packets, packets that arrive while the node is busy, refused and unmapped
-       accesses.
+       accesses. A second session of line 0 alone is taken down while ``ptm_ready`` is
+       held low, and single octets are then let through. ``LINE_CTRL`` must show the line
+       not idle, and refuse the line-up, while any of its octets waits in ptm_out.
    * - scrambler
      - Overhead octets sent as 00 on three paths, one of them with 16 codewords per
        frame. The generator ensures that the octets left in ``OH_BUF`` went on the line as
@@ -1288,7 +1298,8 @@ An assertion in ring_node fails when the core's answer changes while the node wa
 the acknowledge at the output of its synchronizer, where it may be taking the answer. All
 nine runs pass on the RTL under ``signoff run signoff/oregano_dfr.toml --only bench``.
 From random start values (Verilator's ``+verilator+rand+reset+2``) only ``flips``,
-``core_reset`` and ``workload`` were run on the final RTL, with two seeds each, and passed.
+``core_reset``, ``ring_errors``, ``stalls`` and ``workload`` were run on the final RTL and
+bench, with two seeds each, and passed.
 ``workload`` prints
 ``FIGURE throughput_bytes_per_kcycle 319.9`` against the goal of 300.
 
@@ -1300,8 +1311,12 @@ Coverage and mutants
 --------------------
 
 ``signoff run signoff/oregano_dfr.toml --only coverage`` measures 99.3% of lines and 98.8%
-of branches. The mutant check (``--only mutants``) passes, but the mutants below survived
-every run. They are open weaknesses of the bench.
+of branches. The mutant check (``signoff run signoff/oregano_dfr.toml --only mutants -j 4``)
+passes. It catches 28 of 30 mutants of the ``all`` class (93.3% against at least 85%) and
+16 of 20 of the ``control`` class (80% against at least 70%). One mutant of each class was
+proved equivalent, and one of the ``all`` class was set aside. The mutants below survived
+every run. They are open weaknesses of the bench, except where the reset rule of section
+Clocks and resets hides them.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1312,15 +1327,16 @@ every run. They are open weaknesses of the bench.
      - A test would need to see
    * - rs_syndrome
      - ``holding`` never reset
-     - A core reset while the syndrome stage holds a codeword that the key equation has
-       not taken, and no octet of it after release.
+     - A core reset with no ``core_clk`` edge while it is asserted. At the first edge in
+       reset the key equation is ready, so the flop clears as if it were reset, and within
+       the reset rule the change is not visible.
    * - rs_correct
      - ``pending`` of the output pass never reset
-     - A core reset while output-pass reads are pending, and no stale octet after release.
-   * - ctl_regs
-     - an ``OH_BUF`` read select of path 1 inverted
-     - Nonzero octets in that ``OH_BUF`` word of path 1, read back and told apart from the
-       other registers.
+     - A core reset with only one ``core_clk`` edge while it is asserted, in the cycle
+       after the output pass has requested the last byte of a codeword. That byte would then
+       leave with its last flag, and the deframer's codeword count of the line would wrap,
+       so the line would never become idle. Two edges in reset empty the flops, so within
+       the reset rule the change is not visible.
    * - ptm_out
      - ``out_valid_q`` never reset
      - A core reset with no ``core_clk`` edge while it is asserted. The flop loads
@@ -1328,7 +1344,12 @@ every run. They are open weaknesses of the bench.
        visible.
    * - slot_buffer
      - a decode-queue condition (``stage_valid && tail``) stuck at 1
-     - A decode queue that holds several codewords when another one joins it.
+     - A decode queue with four codewords. Only four slots are ever outside the fill
+       state, and the syndrome stage holds one of them or takes the head of the queue in
+       the cycle it arrives, so the queue never holds more than three. In a copy of the
+       RTL the same change fails ``rs_errors`` on the slot of the third entry and four
+       runs on the second, and it passes every run on the fourth, which is therefore taken
+       to be the surviving mutant.
    * - ctl_regs
      - bit 12 of a ``CRC_ERRORS`` counter stuck at 0
      - Over 4,096 CRC errors on one path before the counter is read.
@@ -1336,7 +1357,7 @@ every run. They are open weaknesses of the bench.
      - ``!command_byte`` stuck at 1 in the enable of the hold-register clock gate
      - The command byte shifted into the hold registers. The six bytes after it push it
        out of a complete packet, so the change may not be visible.
-   * - ctl_regs
-     - ``line_up`` stuck at 0 in the path-clear term
-     - A write of 1 to ``LINE_CTRL`` of a line that is already up, followed by checks of
-       its paths.
+
+The ``core_reset`` run's reset of a full decoder was seen to fail on a copy of the RTL in
+which ``holding`` keeps its value through the reset, but the mutant above clears it at the
+first edge in reset and survives it.
