@@ -6,7 +6,8 @@ BUILD_DIR ?= build/$(DESIGN)
 LOGS := $(BUILD_DIR)/logs
 OPENROAD := openroad -no_init -exit
 GPL_TIMING ?= on
-export DESIGN BUILD_DIR GPL_TIMING
+ALLOW_GRT_OVERFLOW ?= 0
+export DESIGN BUILD_DIR GPL_TIMING ALLOW_GRT_OVERFLOW
 
 RTL := $(wildcard rtl/*.sv)
 SETUP := flow/$(DESIGN)/setup.tcl
@@ -63,7 +64,7 @@ $(STAMPS)/place: $(BUILD_DIR)/3_1_gplace.odb flow/lib/place.tcl FORCE
 $(STAMPS)/cts: $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl FORCE
 	$(content_stamp)
 
-$(STAMPS)/grt: private STAMP_VARS = ROUTE_STEP=global
+$(STAMPS)/grt: private STAMP_VARS = ROUTE_STEP=global ALLOW_GRT_OVERFLOW=$(ALLOW_GRT_OVERFLOW)
 $(STAMPS)/grt: $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl FORCE
 	$(content_stamp)
 

@@ -941,11 +941,11 @@ floorplan script counts the pins from the LEF.
      - 70.0
 
 Each macro is then moved by up to half a routing cell (3.45 um) so that its top edge lies
-0.8 um above a boundary of the global router's 6.9 um routing cells, off the placement rows
-if need be. The router counts the tracks of a cell that a macro edge cuts as blocked in the
-part the macro covers, and the pins, 1.06 um deep at the macro's edges, are reached through
-those cells. The first routed floorplan, with top edges 1.0 to 1.4 um above a boundary,
-kept its last 577 of overflow at the top edges of the busy rows (run 12).
+0.3 um above a boundary of the global router's 6.9 um routing cells, off the placement rows
+if need be. The router blocks the tracks of a routing cell that a macro edge cuts, and the
+pins, 1.06 um deep at the macro's top edge, are reached through that cell. On the placed
+block the first pass of the global route left 177 markers at the macros' top edges with
+the edges 0.05 to 0.4 um above a boundary, 509 at 0.8 um and 880 at 5.5 um (run 12).
 
 The central channel between the columns is 85 um wide. It carries the lookup address, the
 bank selects, the L scan address and the west column's port 0 control on met2 and on the

@@ -67,8 +67,26 @@ banks (top edges 1.04 and 1.40 um above a 6.9 um routing cell boundary) and
 the two slot memories (1.2 and 2.76 um). The markers at row 1's top edge gave
 the cell holding the edge a vertical capacity of 0 or 1, where its pins
 (``dout1``, 1.06 um deep) are reached. Rows 0 and 3, at 1.34 and 1.10 um but
-with less traffic, had none. The floorplan now puts every macro's top edge
-0.8 um above a boundary (flow/oregano_dfr/floorplan.tcl), moving it by up to
-3.45 um off the placement rows.
+with less traffic, had none. The floorplan was then changed to put every
+macro's top edge 0.8 um above a boundary, as had served elsewhere, moving it by
+up to 3.45 um off the placement rows. Placed, with its tree built and routed
+the same way, that floorplan left 764 of overflow, again all at the top edges
+(met2 217, met3 187, met4 356).
+
+To find the cause without a placement for each case, the macros of that
+database were moved so that their top edges lay at a given height above a
+routing cell boundary, and the first pass of the global route was read for
+each (the cells stayed where they were, which does not matter to the router's
+capacities)::
+
+  top edge above a boundary (um)   0.0   0.05   0.2   0.4   0.8   2.0   3.5   5.5   6.85
+  first pass overflow, total       9421  9421   9347  9298  10135 10179 11154 11346 11800
+  markers at the top edges         341   175    181   177   509   580   696   880   1284
+
+Any top edge inside a routing cell takes that cell's vertical capacity, and
+the less of the cell the macro covers the better, down to an edge on the
+boundary itself, where the pins lie in the cell below. The floorplan now puts
+the top edges 0.3 um above a boundary (``macro_top_phase`` in the block's
+setup).
 
 Not run here: detailed routing of this database.

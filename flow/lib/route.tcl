@@ -32,7 +32,7 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment met3 0.1
   set_global_routing_layer_adjustment met4 0.05
   # The route is kept even with overflow left, so that its markers can be read, but the stage then fails
-  # and detailed routing does not start.
+  # and detailed routing does not start, unless ALLOW_GRT_OVERFLOW is 1 (a trial, recorded as such).
   sta::redirect_string_begin
   global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
   set text [sta::redirect_string_end]
@@ -40,7 +40,10 @@ if {$step eq "global"} {
   if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ /\s+\d+ /\s+(\d+)} $text -> overflow]} {
     error "no overflow total in the global route's report"
   }
-  if {$overflow > 0} {
+  set report [open $reports/5_1_grt_overflow.txt w]
+  puts $report "global route overflow $overflow"
+  close $report
+  if {$overflow > 0 && $::env(ALLOW_GRT_OVERFLOW) ne "1"} {
     save_stage 5_1_grt_overflow
     error "global route left $overflow of overflow"
   }

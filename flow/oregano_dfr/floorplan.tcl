@@ -167,15 +167,15 @@ proc snap_row {y} {
   return [expr {$core_y + round(($y - $core_y) / $row_height) * $row_height}]
 }
 
-# A macro's pins lie along its edges, 1.06 um deep, and the global router counts the tracks of a routing
-# cell that a macro edge cuts as blocked in the part the macro covers. Each macro is moved by up to half a
-# routing cell from its planned place so that its top edge lies 0.8 um above a cell boundary, off the
-# placement rows if need be; the rows under a macro are cut in any case. With top edges 1.0 to 1.4 um
-# above a boundary the first routed floorplan kept its last overflow at the top edges of the busy rows.
+# A macro's pins lie along its edges, 1.06 um deep, and the global router blocks the tracks of a routing
+# cell that a macro edge cuts. Each macro is moved by up to half a routing cell from its planned place so
+# that its top edge lies just above a cell boundary (macro_top_phase), off the placement rows if need be;
+# the rows under a macro are cut in any case. On the placed block the first global route pass left 177
+# markers at the top edges with the edges 0.05 to 0.4 um above a boundary, 509 at 0.8 um and 880 at 5.5 um.
 proc gcell_row {target height} {
-  global gcell_size grid
-  set cell [expr {round(($target + $height - 0.8) / $gcell_size)}]
-  return [expr {round(($cell * $gcell_size + 0.8 - $height) / $grid) * $grid}]
+  global gcell_size grid macro_top_phase
+  set cell [expr {round(($target + $height - $macro_top_phase) / $gcell_size)}]
+  return [expr {round(($cell * $gcell_size + $macro_top_phase - $height) / $grid) * $grid}]
 }
 
 proc place_at {inst x y orient} {

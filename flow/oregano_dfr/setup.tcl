@@ -43,6 +43,7 @@ set signal_layers met1-met4
 set clock_trunk_layers met3-met4
 # global routing cell, 15 met2 pitches from the die's origin, which the router uses by default
 set gcell_size 6.9
+set macro_top_phase 0.3
 
 # scan
 set scan_chain_clock {core_clk core_clk core_clk core_clk core_clk core_clk core_clk ctl_clk}
