@@ -116,7 +116,7 @@ foreach bterm [$block getBTerms] {
   expect {$side ne "" && $found eq $side} "port $name is on edge $found, the plan puts it on $side"
 }
 
-# macros: eight banks in two columns and four rows, line L in row L, lookup pins west or in a shared channel
+# macros: eight banks in two columns and four rows, line L in row L, lookup pins to the west and north
 set banks [dict create]
 set slots {}
 foreach inst $macros {
@@ -157,8 +157,7 @@ dict for {bank inst} $banks {
   expect {[um [expr {[$box xMin] - [$core xMin]}]] >= 140 && [um [expr {[$box xMin] - [$core xMin]}]] < 1700} "bank $bank leaves no west strip or lies outside the west half"
   lassign [port1_centre $inst] x y
   expect {$x < ([$box xMin] + [$box xMax]) / 2.0} "bank $bank has its lookup pins to the east"
-  set toward [expr {$line % 2 == 0 ? $y > ([$box yMin] + [$box yMax]) / 2.0 : $y < ([$box yMin] + [$box yMax]) / 2.0}]
-  expect {$toward} "bank $bank has its lookup pins away from the channel it shares with line [expr {$line ^ 1}]"
+  expect {$y > ([$box yMin] + [$box yMax]) / 2.0} "bank $bank has its lookup pins away from the channel north of its row"
 }
 
 # macro origins: at most the review's 12 met4 pins of a macro on reserved tracks

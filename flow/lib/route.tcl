@@ -62,7 +62,12 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
 
+  # The diodes are legalized without the padding of their neighbours, so the placement is legalized
+  # again around them.
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_antennas.rpt
   check_placement -verbose
   check_antennas -report_file $reports/5_1_grt_antennas.rpt
   global_connect
@@ -76,13 +81,11 @@ if {$step eq "global"} {
 
   set_thread_count 8
   detailed_route -output_drc $reports/5_route_drc.rpt \
-    -bottom_routing_layer met1 -top_routing_layer met4 \
     -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 
   # diodes on what the router left over the limit, then a second routing pass over them
   if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1]} {
     detailed_route -output_drc $reports/5_route_drc.rpt \
-      -bottom_routing_layer met1 -top_routing_layer met4 \
       -droute_end_iter 64 -verbose 1
   }
   check_antennas -report_file $reports/5_route_antennas.rpt
