@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 
-read_stage 6_final
+read_stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "6_final"}]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,6 +24,9 @@ write_sdc $handoff/${design}_func.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 write_spef $handoff/$design.spef
+if {![file exists $handoff/$design.spef] || [file size $handoff/$design.spef] == 0} {
+  error "no parasitics were written"
+}
 
 # pin order: every port with its edge, layer and centre
 set die [$block getDieArea]
@@ -50,7 +53,7 @@ foreach bterm [$block getBTerms] {
       } else {
         continue
       }
-      lappend pins [list $edge $position [$bterm getName] [[$box getTechLayer] getName] [um $x] [um $y]]
+      lappend pins [list $edge $position [string map {\\ {}} [$bterm getName]] [[$box getTechLayer] getName] [um $x] [um $y]]
     }
   }
 }
@@ -63,23 +66,25 @@ foreach edge {north east south west} {
 close $pin_file
 
 # Abstract. Signal pins as placed, the supplies as their met5 straps, and obstructions over the whole
-# block on li1 to met3. On met4 only the reserved tracks outside the macro footprints stay open to the
-# chip, each as wide as a wire and its spacing on both sides. On met5 the gaps between the straps are
-# closed, since met5 carries power only.
+# block on li1 to met3 but for a margin at the edges where the pins are. On met4 only the reserved
+# tracks outside the macro footprints stay open to the chip, each as wide as a wire and its spacing on
+# both sides. On met5 the gaps between the straps are closed, since met5 carries power only.
 set lef [open $handoff/$design.lef w]
 puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
 puts $lef "MACRO $design\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN $design 0 0 ;"
 puts $lef "  SIZE [um [$die dx]] BY [um [$die dy]] ;"
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  set direction [$bterm getIoType]
-  puts $lef "  PIN [$bterm getName]\n    DIRECTION $direction ;\n    USE [$bterm getSigType] ;\n    PORT"
+  set name [string map {\\ {}} [$bterm getName]]
+  set use [expr {$name in $clock_ports ? "CLOCK" : "SIGNAL"}]
+  puts $lef "  PIN $name\n    DIRECTION [$bterm getIoType] ;\n    USE $use ;\n    PORT"
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       puts $lef "      LAYER [[$box getTechLayer] getName] ;\n        [rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]"
     }
   }
-  puts $lef "    END\n  END [$bterm getName]"
+  puts $lef "    END\n  END $name"
 }
 set straps {}
 foreach net [$block getNets] {
@@ -95,9 +100,11 @@ foreach net [$block getNets] {
   puts $lef "    END\n  END [$net getName]"
 }
 puts $lef "  OBS"
-set whole [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+# the edge pins (met2 and met3, at most 2 um deep) are reached from outside the block
+set inset [expr {int(2.5 * $dbu)}]
+set inner [list [expr {[$die xMin] + $inset}] [expr {[$die yMin] + $inset}] [expr {[$die xMax] - $inset}] [expr {[$die yMax] - $inset}]]
 foreach layer {li1 met1 met2 met3} {
-  puts $lef "    LAYER $layer ;\n      [rect $whole]"
+  puts $lef "    LAYER $layer ;\n      [rect $inner]"
 }
 set met4 [$tech findLayer met4]
 set spacing [$met4 getSpacing]
