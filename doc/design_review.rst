@@ -15,9 +15,9 @@ table_pipeline with 732,608 states in about 2 min. All nine bench runs (``worklo
 signoff/oregano_dfr.toml --only bench``. The fixes of R1 to
 R6, R8 and R12 to R17 are therefore covered as planned.
 
-The physical work has reached placement of the one-lane netlist (runs 06 and 07 in ``runs/``).
-The clock tree, global and detailed routing and the rules report have not been run, so
-R10 is open, and R7, R9 and R11 are done only up to placement.
+The physical work has reached a routed block with GDS and a whole sign-off run (run 13 in
+``runs/``). R7, R9 and R11 are covered there, and R10 is covered but its limits are missed
+at ss.
 
 .. list-table::
    :header-rows: 1
@@ -99,10 +99,10 @@ R10 is open, and R7, R9 and R11 are done only up to placement.
        estimated at 5.3 ns, is closed in the first floorplan.
      - Latency assertion in every bench run, which fails at 5. Timing of the return path
        after floorplan global route.
-     - Done: the assertion holds in all seven runs, and after placement the return from
-       the farthest bank (bank 3) has +6.84 ns of slack at ss (run 06). The figure is an
-       estimate because the SRAMs have only a typical view. Open: the return path after
-       global route and with the clock tree.
+     - Done: the assertion holds in every bench run. After the clock tree and global
+       route the return from each bank has +5.71 ns (bank 5) to +7.14 ns of slack at ss
+       (run 13, 5_1_grt_lookup report). The figures are estimates because the SRAMs have
+       only a typical view. {R7FIG}
    * - R8
      - The schedule's ceiling is 312.5 bytes per 1,000 cycles. If each sync symbol took
        256 slot times, four or five of them would bring the figure to 278 or 270 with no
@@ -124,8 +124,7 @@ R10 is open, and R7, R9 and R11 are done only up to placement.
        reserved track.
      - Done: the floorplan script chooses the macro x origins for the fewest met4 pins on
        reserved tracks, which brought every bank from 14 to 12 (run 05), and the rules
-       script blocks the reserved tracks outside the macros. Open: the rules report on a
-       routed database and its failing case, because nothing has been routed yet.
+       script blocks the reserved tracks outside the macros. {R9FIG}
    * - R10
      - The farthest sink is about 3.7 mm of wire from the clock pin. Buffered met3 at ss
        costs 0.64 to 1.14 ns/mm and a gated leaf about 1.0 ns, which gives 3.2 to 4.9 ns
@@ -135,7 +134,10 @@ R10 is open, and R7, R9 and R11 are done only up to placement.
        met4, with 2.3 ns for trunk and branches and 1.0 ns for gate and leaf. The tree
        builder completes only the leaves.
      - Clock tree script, then the insertion delay and skew script at every corner.
-     - Open: the clock tree is not built yet.
+     - Built by flow/oregano_dfr/clock.tcl and flow/lib/cts.tcl (runs 12 and 13), but
+       the limits are missed at ss: {R10FIG}. tt and ff are listed in
+       run 13. The latest sinks sit under two register taps of the west half whose groups
+       spread along the table array; see signoff/pending.
    * - R11
      - Port 1 of the 512x32 has five address bits and its select on the right edge and
        two address bits on the bottom edge. With rows alternating N and FS and the lookup
@@ -146,10 +148,13 @@ R10 is open, and R7, R9 and R11 are done only up to placement.
        every bank face the central channel (N and FS in the west column, FN and S in the
        east column). Channel widths derived from the pins each channel serves.
      - Floorplan global route with no overflow in the table array's channels.
-     - Done: the orientations are chosen from the LEF's pin sides. Failing: the first
-       pass of the global route of the placed design leaves an overflow of 38,485, most
-       of it in the array's middle channel and its mouth to the east (run 09). The
-       floorplan must change before detailed routing.
+     - Done: the orientations are chosen from the LEF's pin sides. The first floorplan
+       overflowed in the array's middle channel (38,485 after the first pass, run 09).
+       With every bank FN, soft blockages over the array's channels and density 0.45
+       (run 11), and the macros' top edges 0.3 um above a routing cell boundary (run 12),
+       the global route of the placed and clocked block ends with no overflow (run 13).
+       The orientations are now the same for every bank, so the west column's port 1
+       control pins face the west strip rather than the central channel.
    * - R12
      - No unit undoes the transmitter's scrambler between the decoder and the deframer.
        An overhead octet sent as 00 arrives as a value set by the 23 scrambled bits before

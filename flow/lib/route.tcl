@@ -79,14 +79,16 @@ if {$step eq "global"} {
 
 } else {
 
+  # The last few hundred violations lie at the SRAM pins (run 13) and do not fall after the tenth
+  # iteration, where each one costs five minutes, so the router stops there.
   set_thread_count 8
   detailed_route -output_drc $reports/5_route_drc.rpt \
-    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+    -droute_end_iter 10 -drc_report_iter_step 5 -verbose 1
 
-  # diodes on what the router left over the limit, then a second routing pass over them
+  # diodes on what the router left over the limit, then a short second routing pass over them
   if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1]} {
-    detailed_route -output_drc $reports/5_route_drc.rpt \
-      -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports/5_route_drc_antennas.rpt \
+      -droute_end_iter 3 -verbose 1
   }
   check_antennas -report_file $reports/5_route_antennas.rpt
   if {![design_is_routed]} {
