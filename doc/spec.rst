@@ -737,7 +737,9 @@ mapped to sky130_fd_sc_hd at the ss corner.
 
 ``RS_LANES`` is 1, the count nearest the planned 34,000 cells, and one lane carries the
 load. The plan's figure was an estimate, and the block misses it by about a third even with
-one lane. After placement and repair the one-lane block has 53,403 movable cells (run 06
+one lane. The counts above are from the trial netlists. The frozen RTL, with the
+descrambler, the flip flags and the line-down logic, synthesizes to 47,359 cells with one
+lane (run 13). After placement and repair the one-lane block has 53,403 movable cells (run 06
 in ``runs/``). The standard cell area after the scan swap in the first placement, with two
 lanes, was 426,926 um2 (run 04), close to the 0.42 mm2 assumed in section Outline.
 
