@@ -102,7 +102,9 @@ at ss.
      - Done: the assertion holds in every bench run. After the clock tree and global
        route the return from each bank has +5.71 ns (bank 5) to +7.14 ns of slack at ss
        (run 13, 5_1_grt_lookup report). The figures are estimates because the SRAMs have
-       only a typical view. {R7FIG}
+       only a typical view. On the routed block (run 13) sign-off finds the
+       lookup address into bank 7, the farthest, 0.250 ns short at ss (estimate), listed in
+       signoff/pending.
    * - R8
      - The schedule's ceiling is 312.5 bytes per 1,000 cycles. If each sync symbol took
        256 slot times, four or five of them would bring the figure to 278 or 270 with no
@@ -124,7 +126,10 @@ at ss.
        reserved track.
      - Done: the floorplan script chooses the macro x origins for the fewest met4 pins on
        reserved tracks, which brought every bank from 14 to 12 (run 05), and the rules
-       script blocks the reserved tracks outside the macros. {R9FIG}
+       script blocks the reserved tracks outside the macros. Failing: the rules report on the routed block
+       (run 13) finds 457 met4 shapes on reserved tracks outside the macros, besides the
+       trunk and padding faults in signoff/pending. It was seen to fail on a wire put on a
+       reserved track in a copy of the routed database (``make rules-fault``).
    * - R10
      - The farthest sink is about 3.7 mm of wire from the clock pin. Buffered met3 at ss
        costs 0.64 to 1.14 ns/mm and a gated leaf about 1.0 ns, which gives 3.2 to 4.9 ns
@@ -135,7 +140,8 @@ at ss.
        builder completes only the leaves.
      - Clock tree script, then the insertion delay and skew script at every corner.
      - Built by flow/oregano_dfr/clock.tcl and flow/lib/cts.tcl (runs 12 and 13), but
-       the limits are missed at ss: {R10FIG}. tt and ff are listed in
+       the limits are missed at ss: 3.722 ns insertion and 1.148 ns skew
+       with extracted wires, and skew 0.757 ns at tt and 0.604 ns at ff. tt and ff are listed in
        run 13. The latest sinks sit under two register taps of the west half whose groups
        spread along the table array; see signoff/pending.
    * - R11
