@@ -66,7 +66,43 @@ late sinks (1,217 of 8,393 clock pins over 150 ps).
 Sign-off
 --------
 
-{SIGNOFF}
+``signoff run signoff/oregano_dfr.toml --record -j 10`` on the routed block.
+The checks below had ended when this record was written, 56 minutes into the
+run; KLayout's DRC deck was then at line 555 of 912, and gatesim, power, ir,
+drc, frozen, goals, faults, record, rebuilt and levels had not reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Check
+     - Result
+     - Figure
+   * - lock, design, size, structure, bench, equiv, coverage, crossings, placement,
+       grid, macros, parasitics, corners, mutants, exceptions, constrained, sdc, rtl
+     - pass
+     - coverage 99.3% lines and 98.8% branches; mutants 28 of 30 and 16 of 20; equiv
+       compared with scan_en at 0
+   * - slack
+     - fail
+     - setup -0.427 ns at ss in func, 16 of 17,502 endpoints, 2.567 ns in all; removal
+       -0.743 ns in shift at ss (core_rst_n into the core reset synchronizer); hold met
+   * - electrical
+     - fail
+     - 1,495 pins over the slew limit at ss, worst an SRAM address pin (1.406 ns against
+       the SRAM view's 0.04 ns); 30 SRAM dout0 pins over 27.56 fF
+   * - clocks
+     - fail
+     - clock slew 739 ps at tt against 150 ps, 1,217 of 8,393 clock pins
+   * - antenna
+     - fail
+     - 14 nets, worst ratio 505.66 against 400
+   * - routing
+     - fail
+     - 6 shorts and 467 rule violations, mostly met3 and met4 at the SRAM pins
+   * - lvs
+     - fail
+     - 5 shorts, the router's
 
 Own checks
 ----------

@@ -21,7 +21,7 @@ run  netlist                          stage reached                   WNS (ns)  
 11   45,843 cells, no timing in gpl   global route, first pass only   --        --        --         14,423    --   7,073,937
 12   47,359 cells                     global route, 50 iterations     +0.054    0.000     +0.032     577       --   7,110,663
 12   47,359 cells, top edges 0.8 um   global route, 50 iterations     +0.062    0.000     +0.039     764       --   7,110,663
-13   47,359 cells, top edges 0.3 um   global route, after repair      -0.216    -0.216    +0.029     0         --   7,110,663
+13   47,359 cells, top edges 0.3 um   routed, GDS, sign-off run       -0.427    -2.567    met        0         965  7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ===  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -30,5 +30,5 @@ the overflow is the first pass's. Run 10 records the clock tree trials. Run 11 r
 floorplan steps that cleared the channels of the table array, judged by the first pass on
 untimed placements of the earlier netlist. Run 12 records the clock tree stages and the two
 global routes that kept overflow at the macros' top edges, with WNS and hold after the
-clock tree's repair. Run 13 is the first routed block and its sign-off run; its WNS and hold
-here are those of global route, the sign-off figures are in its record.
+clock tree's repair. Run 13 is the first routed block and its sign-off run; its WNS, TNS and
+hold are sign-off's (ss, func), and its DRC count is the router's last.
