@@ -20,10 +20,9 @@ The design is not signed off. The first routed block (run 13) went into the whol
 run, and what it missed stands in signoff/pending with its figure. DRC, static IR drop,
 power, the gate-level simulations and the record of that run had not reported when these
 figures were committed, so they are neither passed nor listed, and runs/signoff.csv does
-not exist yet. RTL freeze is
-declared below. Figures name the run that made them. The layout figures of run 13 come from
-commit f97b711, the function figures (bench, coverage, mutants) from the CI run of the
-commit that last changed this table.
+not exist yet. RTL freeze is declared below. Figures name the run that made them. The
+figures of run 13, layout and function alike, come from the flow and sign-off
+configuration of commit f97b711.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -65,12 +64,15 @@ In order of the work they need:
   (run 13), and sign-off finds slow clock edges on the same late sinks. The late sinks are
   under register taps whose groups spread widely; groups cut by distance as well as count,
   and the balance step extended to late taps, are next.
-- The SRAMs' 0.04 ns input slew limit of their typical-only view, 16 setup misses (a bank's
-  port 0 read, the demapper's tone count and the lookup address into the farthest bank), the removal of the core reset synchronizer in shift mode and 14
-  antenna nets (signoff/pending). No ECO has been made on the routed block yet.
+- The SRAMs' 0.04 ns input slew limit of their typical-only view, 16 setup misses (a
+  bank's port 0 read, the demapper's tone count and the lookup address into the farthest
+  bank), the removal of the core reset synchronizer in shift mode and 14 antenna nets
+  (signoff/pending). No ECO has been made on the routed block yet.
 - The manufacturability rules report fails on the tree builder's inner clock nets, which
   the router took down to met1 and met2, on met4 shapes at the SRAM pins on reserved
   tracks, and on 8 cells next to late diodes.
+- The floorplan check reads the utilization on the timed global placement, which already
+  holds the placer's repair buffers (47.09%), and fails there; the floorplan gives 46.01%.
 - Two mutants (11 and 25 of the 'all' class) can be caught only by a reset shorter than the
   specification allows, and four control mutants survive (specification, section
   Verification).
