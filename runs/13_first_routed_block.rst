@@ -66,10 +66,11 @@ late sinks (1,217 of 8,393 clock pins over 150 ps).
 Sign-off
 --------
 
-``signoff run signoff/oregano_dfr.toml --record -j 10`` on the routed block.
-The checks below had ended when this record was written, 56 minutes into the
-run; KLayout's DRC deck was then at line 555 of 912, and gatesim, power, ir,
-drc, frozen, goals, faults, record, rebuilt and levels had not reported.
+``signoff run signoff/oregano_dfr.toml --record -j 10`` on the routed block
+took 71 minutes, most of it in KLayout's DRC deck, and ended
+``SIGNOFF FAIL oregano_dfr (not signed off): 19 passed; failed: gatesim,
+routing, antenna, power, ir, drc, lvs, slack, clocks, electrical``. Its
+figures are in runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +104,15 @@ drc, frozen, goals, faults, record, rebuilt and levels had not reported.
    * - lvs
      - fail
      - 5 shorts, the router's
+   * - drc
+     - fail
+     - 35 faults outside the SRAMs (27 m4.2 and 4 m4.1 at the SRAM pins, and the
+       router's shorts); density not checked
+   * - gatesim, power, ir
+     - error
+     - the synthesized and final netlists lack the RTL's bus ports (tone_line,
+       tone_index, scan_in, scan_out and 14 more), which the synthesis script splits into
+       bits, so the bench cannot be bound to them and no activity, power or drop follows
 
 Own checks
 ----------

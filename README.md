@@ -16,13 +16,12 @@ standard cells and their wiring.
 
 ## Status
 
-The design is not signed off. The first routed block (run 13) went into the whole sign-off
-run, and what it missed stands in signoff/pending with its figure. DRC, static IR drop,
-power, the gate-level simulations and the record of that run had not reported when these
-figures were committed, so they are neither passed nor listed, and runs/signoff.csv does
-not exist yet. RTL freeze is declared below. Figures name the run that made them. The
-figures of run 13, layout and function alike, come from the flow and sign-off
-configuration of commit f97b711.
+The design is not signed off. The first routed block (run 13) went through the whole
+sign-off run, which ended SIGNOFF FAIL with 19 checks passed, and what it missed stands in
+signoff/pending with its figure. RTL freeze is declared below. Figures name the run that
+made them. The figures of run 13, layout and function alike, come from the flow and
+sign-off configuration of commit f97b711, and runs/signoff.csv holds the run's recorded
+figures.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -41,8 +40,9 @@ configuration of commit f97b711.
 | lookup return from the farthest bank | met | +5.71 ns slack at global route (estimate) | run 13 |
 | clock insertion / skew, ss | 3.5 ns / 0.6 ns | 3.722 ns / 1.148 ns (extracted) | run 13, clock report |
 | clock skew, tt and ff | 0.6 ns | 0.757 ns and 0.604 ns | run 13, clock report |
-| static IR drop | 2% per rail | not finished in run 13 | sign-off run 13 |
-| DRC, LVS | clean | LVS: 5 shorts; DRC not finished in run 13 | sign-off run 13 |
+| static IR drop | 2% per rail | not judged: power and IR stop because the netlist's bus ports are split into bits | sign-off run 13 |
+| DRC, LVS | clean | DRC 35 faults, LVS 5 shorts, at the SRAM pins and the router's shorts | sign-off run 13 |
+| gate-level simulation | pass | not run: the same split ports | sign-off run 13 |
 | antennas | none | 14 nets over | sign-off run 13 |
 | manufacturability rules report | clean | trunk 3,496 shapes, reserved tracks 457 shapes, padding 8 cells | run 13, rules report |
 | scan shift, eight chains | pass | pass on the routed netlist | run 13 |
@@ -64,6 +64,8 @@ In order of the work they need:
   (run 13), and sign-off finds slow clock edges on the same late sinks. The late sinks are
   under register taps whose groups spread widely; groups cut by distance as well as count,
   and the balance step extended to late taps, are next.
+- The synthesis script splits the netlist's bus ports into bits, so sign-off cannot bind the
+  bench to the netlists: gate-level simulation, power and IR drop stopped with an error.
 - The SRAMs' 0.04 ns input slew limit of their typical-only view, 16 setup misses (a
   bank's port 0 read, the demapper's tone count and the lookup address into the farthest
   bank), the removal of the core reset synchronizer in shift mode and 14 antenna nets
