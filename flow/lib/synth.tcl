@@ -37,7 +37,8 @@ opt_clean -purge
 # ties and port feedthroughs
 hilomap -singleton -hicell [lindex $tie_cell 0] [lindex $tie_cell 1] -locell [lindex $tie_cell 0] [lindex $tie_cell 2]
 insbuf -buf {*}$port_buffer
-splitnets -ports
+# ports stay whole, as the RTL declares them, so that benches bind to the netlists by name
+splitnets
 opt_clean -purge
 
 tee -o $reports/synth_check.txt check -mapped -assert

@@ -167,15 +167,63 @@ proc snap_row {y} {
   return [expr {$core_y + round(($y - $core_y) / $row_height) * $row_height}]
 }
 
+# y phase, modulo the met3 pitch, that puts the centres of a master's met3 pins on the met3 tracks,
+# as the router's pin access expects; the same for every met3 pin of the sram masters
+proc met3_phase {master flip_y} {
+  global block tech dbu
+  set tracks [[$block findTrackGrid [$tech findLayer met3]] getGridY]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set height [$master getHeight]
+  set phases {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "met3"} continue
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$flip_y} {
+          set centre [expr {$height - $centre}]
+        }
+        lappend phases [expr {($origin - $centre) % $pitch}]
+      }
+    }
+  }
+  set phases [lsort -unique -integer $phases]
+  if {[llength $phases] != 1} {
+    error "met3 pins of [$master getName] need different phases: $phases"
+  }
+  return [list [expr {double([lindex $phases 0]) / $dbu}] [expr {double($pitch) / $dbu}]]
+}
+
 # A macro's pins lie along its edges, 1.06 um deep, and the global router blocks the tracks of a routing
-# cell that a macro edge cuts. Each macro is moved by up to half a routing cell from its planned place so
-# that its top edge lies just above a cell boundary (macro_top_phase), off the placement rows if need be;
-# the rows under a macro are cut in any case. On the placed block the first global route pass left 177
-# markers at the top edges with the edges 0.05 to 0.4 um above a boundary, 509 at 0.8 um and 880 at 5.5 um.
-proc gcell_row {target height} {
-  global gcell_size grid macro_top_phase
-  set cell [expr {round(($target + $height - $macro_top_phase) / $gcell_size)}]
-  return [expr {round(($cell * $gcell_size + $macro_top_phase - $height) / $grid) * $grid}]
+# cell that a macro edge cuts. Each macro goes to the place nearest its planned one, within two routing
+# cells, where its met3 pins lie on the met3 tracks and its top edge lies 0.05 to 0.45 um above a cell
+# boundary (near macro_top_phase), off the placement rows if need be; the rows under a macro are cut in
+# any case. On the placed block the first global route pass left 177 markers at the top edges with the
+# edges 0.05 to 0.4 um above a boundary, 509 at 0.8 um and 880 at 5.5 um. Run 13 kept only the cell
+# phase, which left the met3 pins 0.17 to 0.33 um off their tracks and the router's vias below the
+# bottom edges 0.14 um from them: most of its detailed-route violations lay there.
+proc gcell_row {target master flip_y} {
+  global gcell_size grid macro_top_phase dbu
+  set height [expr {double([$master getHeight]) / $dbu}]
+  lassign [met3_phase $master $flip_y] phase pitch
+  set best {}
+  set first [expr {int(floor(($target - 2 * $gcell_size - $phase) / $pitch))}]
+  set last [expr {int(ceil(($target + 2 * $gcell_size - $phase) / $pitch))}]
+  for {set k $first} {$k <= $last} {incr k} {
+    set y [expr {round(($k * $pitch + $phase) / $grid) * $grid}]
+    set top [expr {fmod($y + $height, $gcell_size)}]
+    if {$top < 0.05 || $top > 0.45} continue
+    set cost [expr {abs($y - $target) + 10 * abs($top - $macro_top_phase)}]
+    if {$best eq {} || $cost < [lindex $best 1]} {
+      set best [list $y $cost]
+    }
+  }
+  if {$best eq {}} {
+    error "no place for [$master getName] near $target on the met3 tracks and the routing cell phase"
+  }
+  return [lindex $best 0]
 }
 
 proc place_at {inst x y orient} {
@@ -250,7 +298,7 @@ set planned $core_y
 set floorplan_report {}
 for {set line 0} {$line < 4} {incr line} {
   set planned [expr {$planned + [lindex $heights $line]}]
-  set row_y($line) [gcell_row $planned $bank_h]
+  set row_y($line) [gcell_row $planned $bank_master $row_flip_y($line)]
   set planned [expr {$planned + $bank_h}]
 }
 set x $column_x(0)
@@ -281,10 +329,10 @@ set stack_height [expr {([[$upper getMaster] getHeight] + [[$lower getMaster] ge
 set y [expr {$core_y + ($core_h - $stack_height) / 2}]
 foreach inst [list $lower $upper] faces_north {1 0} {
   set master [$inst getMaster]
-  set y [gcell_row $y [expr {double([$master getHeight]) / $dbu}]]
   set pins [macro_pins $master]
   set port0_on_top [expr {[count_pins $pins 0 N] > [count_pins $pins 0 S]}]
   set flip_y [expr {$faces_north != $port0_on_top}]
+  set y [gcell_row $y $master $flip_y]
   lassign [best_phase $master $pins 0] phase hits
   set x [phased_x [expr {$column_centre - [$master getWidth] / 2.0 / $dbu}] $phase]
   place_at $inst $x $y [orientation 0 $flip_y]
