@@ -26,20 +26,28 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# utilization at the start of placement: 46% of the core, cells, taps and macros together
+# utilization at the start of placement: 46% of the core, cells, taps and macros together, as the
+# floorplan stage measured it; a timed global placement already holds the placer's repair buffers
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
-if {[string match *gplace* $::env(CHECK_DB)] || [string match *floorplan* $::env(CHECK_DB)]} {
-  expect {abs($utilization - 46.0) <= 0.5} [format "utilization %.2f%% is not 46%% at the start of placement" $utilization]
-} else {
-  expect {$utilization >= 45.5} [format "utilization %.2f%% is below the starting 46%%" $utilization]
+set floorplan_report [file join [file dirname $::env(CHECK_DB)] reports floorplan.txt]
+if {![file exists $floorplan_report]} {
+  error "no floorplan report $floorplan_report"
 }
+set report [open $floorplan_report]
+set text [read $report]
+close $report
+if {![regexp -line {^utilization_pct ([0-9.]+)$} $text -> start_utilization]} {
+  error "no utilization_pct in $floorplan_report"
+}
+expect {abs($start_utilization - 46.0) <= 0.5} [format "utilization %.2f%% is not 46%% at the start of placement" $start_utilization]
+expect {$utilization >= 45.5} [format "utilization %.2f%% is below the starting 46%%" $utilization]
 expect {abs([um [$core dx]] / [um [$core dy]] - 1.6) <= 0.01} "core is not 1.6 wide to 1 high"
-puts [format "utilization %.2f%%, core %.1f x %.1f um" $utilization [um [$core dx]] [um [$core dy]]]
+puts [format "utilization %.2f%% at the start of placement, %.2f%% here, core %.1f x %.1f um" $start_utilization $utilization [um [$core dx]] [um [$core dy]]]
 
 # keep-outs: no cell on a macro, every reserved met4 track blocked outside the macros, no power strap on one
 set met4 [[ord::get_db_tech] findLayer met4]

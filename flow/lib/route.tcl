@@ -79,16 +79,40 @@ if {$step eq "global"} {
 
 } else {
 
-  # The last few hundred violations lie at the SRAM pins (run 13) and do not fall after the tenth
-  # iteration, where each one costs five minutes, so the router stops there.
   set_thread_count 8
   detailed_route -output_drc $reports/5_route_drc.rpt \
-    -droute_end_iter 10 -drc_report_iter_step 5 -verbose 1
+    -droute_end_iter 15 -drc_report_iter_step 5 -verbose 1
 
-  # diodes on what the router left over the limit, then a short second routing pass over them
+  # Diodes on what the router left over the limit. They are legalized without the padding of their
+  # neighbours, so the placement is legalized again, and every net of a cell that moved loses its
+  # wires, which the router then lays again along the global route.
   if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1]} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [$inst getLocation]
+    }
+    detailed_placement
+    check_placement -verbose
+    set moved_nets [dict create]
+    foreach inst [$block getInsts] {
+      if {[dict get $before [$inst getName]] eq [$inst getLocation]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set moved_nets [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $moved_nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "antenna repair: [dict size $moved_nets] nets of moved cells to route again"
     detailed_route -output_drc $reports/5_route_drc_antennas.rpt \
-      -droute_end_iter 3 -verbose 1
+      -droute_end_iter 10 -verbose 1
   }
   check_antennas -report_file $reports/5_route_antennas.rpt
   if {![design_is_routed]} {

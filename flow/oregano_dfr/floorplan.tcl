@@ -354,10 +354,10 @@ set_io_pin_constraint -pin_names {lkp_*} -region [span left 0.50 0.62]
 set_io_pin_constraint -pin_names {tone_*} -region [span left 0.32 0.46]
 set_io_pin_constraint -pin_names {ilv_*} -region [span top 0.55 0.75]
 set_io_pin_constraint -pin_names {ptm_*} -region [span right 0.44 0.56]
-set_io_pin_constraint -pin_names {ring_* ctl_clk ctl_rst_n scan_in\[7\] scan_out\[7\]} -region [span bottom 0.40 0.47]
+set_io_pin_constraint -pin_names {ring_* ctl_clk ctl_rst_n scan_in[7] scan_out[7]} -region [span bottom 0.40 0.47]
 set_io_pin_constraint -pin_names {core_rst_n scan_en test_mode} -region [span bottom 0.47 0.53]
 for {set chain 0} {$chain < 7} {incr chain} {
-  set_io_pin_constraint -pin_names "scan_in\\\[$chain\\\] scan_out\\\[$chain\\\]" \
+  set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
     -region [span bottom [expr {($chain + 0.25) / 7.0}] [expr {($chain + 0.75) / 7.0}]]
 }
 place_pins -hor_layers $pin_layer(horizontal) -ver_layers $pin_layer(vertical) -corner_avoidance 20 -min_distance 2
