@@ -19,8 +19,8 @@ xstate:
 	cat $(XSTATE_DIR)/rtl.log
 	test "$$(tail -n 1 $(XSTATE_DIR)/rtl.log)" = "XSTATE PASS"
 
-# The flow splits the ports into bits, so the bench reaches the netlist through
-# a generated wrapper. The cell models come last because they end with
+# The bench reaches the netlist through a generated wrapper, which also serves
+# netlists whose ports are split into bits. The cell models come last because they end with
 # `default_nettype none. Only the flop models carry UNIT_DELAY, so gates are
 # zero delay and every flop output moves 1 ns after its clock.
 xstate-netlist:

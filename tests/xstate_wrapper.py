@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write a vector-port wrapper xstate_netlist_top around a gate netlist of oregano_dfr.
 
-The flow splits every port into single bits (\\name[i]), so the X-state testbench
-cannot connect to the netlist directly. Usage: xstate_wrapper.py NETLIST OUT.
+Ports may be vectors or single bits (\\name[i]) as in netlists of older flows; the wrapper
+gives the X-state testbench vectors either way. Usage: xstate_wrapper.py NETLIST OUT.
 """
 
 import re
