@@ -31,9 +31,7 @@ foreach {port sync} {core_rst_n u_core_reset_sync ctl_rst_n u_ctl_reset_sync} {
 
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
-
-# long wires get repeaters every 500 um, as at global route
-repair_design -max_wire_length 500
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -50,13 +50,13 @@ if {$step eq "global"} {
 
   # Timing on global route parasitics. Each repair runs outside the incremental router, which would
   # otherwise reroute every net the repair touches as it goes; only the legalization runs inside it.
-  # Sign-off's extraction at ss gave up to twice the flow's slew on nets of over a millimetre (run 13:
-  # 1.4 ns at an SRAM address pin 1.3 mm from its buf_12), so long wires are cut into repeated spans
-  # and slew and capacitance keep a margin. The spans are short enough for a wire on met2.
-  set max_wire_length 500
+  # Sign-off's extraction at ss gave up to twice the flow's slew on long nets (run 13: 1.4 ns at an SRAM
+  # address pin 1.3 mm from its buf_12, with 55 antenna diodes on the net), so slew and capacitance keep
+  # a margin. Repeaters every 500 um cost a placement 1 ns of setup on the demapper's paths, which
+  # cross the block three times.
   estimate_parasitics -global_routing
   report_stage 5_1_grt_before_repair
-  repair_design -max_wire_length $max_wire_length -slew_margin 30 -cap_margin 25
+  repair_design -slew_margin 30 -cap_margin 25
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
@@ -73,7 +73,7 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_antennas.rpt
   estimate_parasitics -global_routing
-  repair_design -max_wire_length $max_wire_length -slew_margin 30 -cap_margin 25
+  repair_design -slew_margin 30 -cap_margin 25
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_final.rpt
