@@ -67,86 +67,20 @@ proc place_near {inst x y} {
   error "no free sites for [$inst getName] near $x $y"
 }
 
-proc add_trunk_buffer {name x y input} {
-  global block trunk_master trunk_buffers
-  set inst [odb::dbInst_create $block $trunk_master $name]
-  place_near $inst $x $y
+proc add_buffer {name master x y input {fixed 0}} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+  if {$fixed} {
+    place_near $inst $x $y
+  } else {
+    $inst setLocation [dbu [expr {$x - [um [[$inst getMaster] getWidth]] / 2}]] [dbu $y]
+    $inst setPlacementStatus PLACED
+  }
   set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
-  lappend trunk_buffers $inst
   return $output
-}
-
-# bank columns and rows of the table array
-set bank_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match u_table_mgr.* [$inst getName]]} {
-    lappend bank_boxes [$inst getBBox]
-  }
-}
-set columns [lsort -unique -real [lmap box $bank_boxes {um [$box xMin]}]]
-set rows [lsort -unique -real [lmap box $bank_boxes {um [$box yMin]}]]
-set bank_width [um [[lindex $bank_boxes 0] getDX]]
-set bank_height [um [[lindex $bank_boxes 0] getDY]]
-if {[llength $columns] != 2 || [llength $rows] != 4} {
-  error "expected the table banks in two columns and four rows"
-}
-set column_channel [expr {([lindex $columns 0] + $bank_width + [lindex $columns 1]) / 2}]
-
-# the lookup channels, between rows 0 and 1 and between rows 2 and 3, carry the branches
-set lookup_channels {}
-foreach lower {0 2} {
-  lappend lookup_channels [expr {([lindex $rows $lower] + $bank_height + [lindex $rows [expr {$lower + 1}]]) / 2}]
-}
-
-# core clock: from the pin in the middle of the south edge straight north to the centre of the core
-set centre_x [um [expr {([$core xMin] + [$core xMax]) / 2}]]
-set centre_y [um [expr {([$core yMin] + [$core yMax]) / 2}]]
-set clock_net [[$block findBTerm core_clk] getNet]
-set sinks [lmap iterm [$clock_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
-set trunk_buffers {}
-set trunk [add_trunk_buffer clock_trunk $centre_x [expr {[um [$core yMin]] + 5.0}] $clock_net]
-
-# H-tree: branch buffers at the centre, each driving one wire west to the column channel's line, or the
-# same length east, and then north or south into a lookup channel, where its taps sit. At the slow corner a
-# clkbuf_16 stage costs about 0.45 ns whatever its load, so the wires are not buffered again on the way.
-# A branch drives at most ten taps, so that the quadrants with the most registers get more branches
-# rather than slower ones.
-set buffer_width [um [$trunk_master getWidth]]
-set reach [expr {$centre_x - $column_channel}]
-set taps_per_branch 10
-set nodes {}
-foreach side {west east} sign {-1 1} {
-  set x [expr {$centre_x + $sign * $reach}]
-  foreach level {south north} y $lookup_channels offset {-1 1} {
-    lappend nodes [list ${side}_$level $x $y $sign $offset]
-  }
-}
-set branches [dict create]
-
-proc branch_net {name} {
-  global nodes branches trunk centre_x centre_y buffer_width taps_per_branch
-  if {[dict exists $branches $name]} {
-    lassign [dict get $branches $name] net count index
-    if {$count < $taps_per_branch} {
-      dict set branches $name [list $net [expr {$count + 1}] $index]
-      return $net
-    }
-  } else {
-    set index 0
-  }
-  foreach node $nodes {
-    if {[lindex $node 0] eq $name} {
-      lassign $node name x y sign offset
-    }
-  }
-  incr index
-  set net [add_trunk_buffer clock_${name}_branch_$index [expr {$centre_x + $sign * $buffer_width * ($index - 0.5)}] \
-    [expr {$centre_y + $offset * 3.0}] $trunk]
-  dict set branches $name [list $net 1 $index]
-  return $net
 }
 
 proc pin_centre {iterm} {
@@ -154,134 +88,168 @@ proc pin_centre {iterm} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-proc nearest_node {x y} {
-  global nodes
-  set best ""
-  foreach node $nodes {
-    lassign $node name node_x node_y
-    set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $node
-      set best_distance $distance
-    }
-  }
-  return $best
+proc centroid {items} {
+  set count [llength $items]
+  return [list [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / $count}]]
 }
 
-# A gate with more than 12 registers gets a tap of its own at the node nearest its registers, since hung on
-# another tap's tree it would come a level below that tap's registers. It drives up to 24 registers
-# itself, like a leaf buffer. Above that the tree builder grows its registers' tree, and the gate then
-# hangs on the branch itself, with no tap buffer: the gate takes the tap's place, which keeps its
-# registers as many stages from the pin as those of a register tap.
-set gated_nets {}
-set gate_tap_nets {}
-foreach iterm $sinks {
-  set gate [$iterm getInst]
-  set gated [$gate findITerm GCLK]
-  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
-  set registers [lmap pin [[$gated getNet] getITerms] {if {[$pin isInputSignal]} {set pin} else continue}]
-  if {[llength $registers] <= 12} continue
-  set xs [lmap pin $registers {lindex [pin_centre $pin] 0}]
-  set ys [lmap pin $registers {lindex [pin_centre $pin] 1}]
-  lassign [nearest_node [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] name x y
-  $iterm disconnect
-  if {[llength $registers] > 24} {
-    $iterm connect [branch_net $name]
-    lappend gated_nets [$gated getNet]
-  } else {
-    set tap_net [add_trunk_buffer clock_${name}_gate_[expr {[llength $gate_tap_nets] + 1}] $x $y [branch_net $name]]
-    $iterm connect $tap_net
-    lappend gate_tap_nets $tap_net
-  }
-}
-set sinks [lmap iterm $sinks {if {[$iterm getNet] eq $clock_net} {set iterm} else continue}]
-
-# each sink to the quadrant of its nearest node
-set quadrants [dict create]
-foreach iterm $sinks {
-  lassign [pin_centre $iterm] x y
-  $iterm disconnect
-  dict lappend quadrants [lindex [nearest_node $x $y] 0] [list $iterm $x $y]
-}
-
-# alternate median cuts across the longer side, into parts of equal count
-proc split_sinks {items parts} {
-  if {$parts <= 1} {
-    return [list $items]
-  }
+# Recursive cuts into groups of at most size items, each within max_span (half the perimeter of its
+# bounding box, in microns). Each cut takes the axis and position, between 30% and 70% of the items, with
+# the least sum of the two halves' bounding boxes, so that a cut falls in the gap between two register
+# fields (across a macro) rather than through the middle of one; a small charge on uneven halves keeps the
+# groups close in size where the items are spread evenly.
+proc split_items {items size {max_span Inf}} {
+  set count [llength $items]
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set items [lsort -real -index $axis $items]
-  set lower [expr {$parts / 2}]
-  set cut [expr {int(round(double([llength $items]) * $lower / $parts))}]
-  return [concat [split_sinks [lrange $items 0 [expr {$cut - 1}]] $lower] [split_sinks [lrange $items $cut end] [expr {$parts - $lower}]]]
-}
-
-# Each quadrant's registers are cut into compact groups of about 60. A group gets a tap: a buffer at the
-# node that drives one wire to the middle of the group, where the tree builder puts the root of a small
-# tree. The sram clock pins stay off the taps while the tree builder runs, because it would give them a
-# tree of their own beside the registers' and delay the registers to match. They are hung on the built
-# trees of their quadrant afterwards (hung_sinks), aiming at the arrival of the group nearest to them.
-set tap_size 60
-set tap_nets {}
-set hung_sinks {}
-foreach node $nodes {
-  lassign $node name x y
-  set registers {}
-  set others {}
-  set small_gates {}
-  foreach item [dict get $quadrants $name] {
-    set inst [[lindex $item 0] getInst]
-    if {[[$inst getMaster] isBlock]} {
-      lappend others $item
-    } elseif {[$inst findITerm GCLK] ne "NULL"} {
-      lappend small_gates $item
-    } else {
-      lappend registers $item
-    }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= 1 || ($count <= $size && $span <= $max_span)} {
+    return [list $items]
   }
-
-  # The small gates (the control registers have over a hundred, each in front of a few registers) are cut
-  # into compact groups of up to ten, and each group gets a gate tap that drives its gates directly. Hung
-  # on the register trees they crowded onto the few early nets and came 0.6 ns late.
-  foreach group [split_sinks $small_gates [expr {([llength $small_gates] + 9) / 10}]] {
-    if {![llength $group]} continue
-    set tap_net [add_trunk_buffer clock_${name}_gate_[expr {[llength $gate_tap_nets] + 1}] $x $y [branch_net $name]]
-    lappend gate_tap_nets $tap_net
-    foreach item $group {
-      [lindex $item 0] connect $tap_net
+  set low [expr {max(1, int(0.3 * $count))}]
+  set high [expr {min($count - 1, int(ceil(0.7 * $count)))}]
+  set best ""
+  foreach axis {1 2} {
+    set sorted [lsort -real -index $axis $items]
+    set before {}
+    lassign {Inf -Inf Inf -Inf} x0 x1 y0 y1
+    foreach item $sorted {
+      lassign $item - x y
+      set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+      lappend before [expr {$x1 - $x0 + $y1 - $y0}]
     }
-  }
-  set groups [split_sinks $registers [expr {max(1, int(round(double([llength $registers]) / $tap_size)))}]]
-  set centres {}
-  set index 0
-  foreach group $groups {
-    set tap_net [add_trunk_buffer clock_${name}_[incr index] $x $y [branch_net $name]]
-    lappend tap_nets $tap_net
-    foreach item $group {
-      [lindex $item 0] connect $tap_net
+    set after {}
+    lassign {Inf -Inf Inf -Inf} x0 x1 y0 y1
+    foreach item [lreverse $sorted] {
+      lassign $item - x y
+      set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+      lappend after [expr {$x1 - $x0 + $y1 - $y0}]
     }
-    set count [llength $group]
-    lappend centres [list $tap_net [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / $count}] \
-      [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / $count}]]
-  }
-  foreach item $others {
-    lassign $item iterm pin_x pin_y
-    set best ""
-    foreach centre $centres {
-      lassign $centre tap_net tap_x tap_y
-      set distance [expr {abs($pin_x - $tap_x) + abs($pin_y - $tap_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $tap_net
-        set best_distance $distance
+    set after [lreverse $after]
+    set span [lindex $before end]
+    for {set cut $low} {$cut <= $high} {incr cut} {
+      set cost [expr {[lindex $before [expr {$cut - 1}]] + [lindex $after $cut] + 0.2 * $span * abs(double($cut) / $count - 0.5)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $axis $cut]
+        set best_cost $cost
+        set best_sorted $sorted
       }
     }
-    lappend hung_sinks [list $iterm $best [lmap centre $centres {lindex $centre 0}]]
+  }
+  set cut [lindex $best 1]
+  return [concat [split_items [lrange $best_sorted 0 [expr {$cut - 1}]] $size $max_span] \
+    [split_items [lrange $best_sorted $cut end] $size $max_span]]
+}
+
+# One level of the tree: each group of items gets a buffer at its centroid, and the buffers' inputs are
+# the items of the next level up.
+proc buffer_level {items size max_span master prefix} {
+  global buffer_count
+  set inputs {}
+  foreach group [split_items $items $size $max_span] {
+    lassign [centroid $group] x y
+    set name ${prefix}_[incr buffer_count]
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+    $inst setLocation [dbu [expr {$x - [um [[$inst getMaster] getWidth]] / 2}]] [dbu $y]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_clk]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    foreach item $group {
+      [lindex $item 0] connect $net
+    }
+    lappend inputs [list [$inst findITerm A] $x $y]
+  }
+  return $inputs
+}
+
+# Leaves drive registers and sram clock pins, taps drive leaves. Every gate gets leaves of its own and
+# takes a tap's place, so that every register is the same number of stages from the pin: a gate that
+# drove its few registers itself gave them edges of 150 to 200 ps at the typical corner.
+set leaf_size 16
+set leaf_span 100
+# a gate drives its leaves directly, so a large one gets fewer, stronger leaves over a wider area
+set wide_leaf_size 20
+set wide_leaf_span 250
+set leaves_per_tap 8
+set tap_span 300
+set taps_per_branch 10
+set branch_span 400
+set branches_per_hub 8
+set buffer_count 0
+proc build_taps {net prefix} {
+  global leaf_size leaf_span wide_leaf_size wide_leaf_span leaves_per_tap tap_span tap_nets gated_nets
+  set registers {}
+  set tap_nodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set gate [$iterm getInst]
+    set gated [$gate findITerm GCLK]
+    $iterm disconnect
+    set item [list $iterm {*}[pin_centre $iterm]]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+      lappend registers $item
+      continue
+    }
+    set gated_net [$gated getNet]
+    set loads [lmap pin [$gated_net getITerms] {if {[$pin isInputSignal]} {list $pin {*}[pin_centre $pin]} else continue}]
+    foreach load $loads {
+      [lindex $load 0] disconnect
+    }
+    if {[llength $loads] > 2 * $leaf_size} {
+      set leaves [buffer_level $loads $wide_leaf_size $wide_leaf_span clkbuf_16 ${prefix}_leaf]
+    } else {
+      set leaves [buffer_level $loads $leaf_size $leaf_span clkbuf_8 ${prefix}_leaf]
+    }
+    foreach leaf $leaves {
+      [lindex $leaf 0] connect $gated_net
+    }
+    lappend tap_nodes $item
+    lappend gated_nets $gated_net
+  }
+  set leaves [buffer_level $registers $leaf_size $leaf_span clkbuf_8 ${prefix}_leaf]
+  set taps [buffer_level $leaves $leaves_per_tap $tap_span clkbuf_16 ${prefix}_tap]
+  foreach tap $taps {
+    lappend tap_nets [[[[lindex $tap 0] getInst] findITerm X] getNet]
+  }
+  return [concat $taps $tap_nodes]
+}
+
+# Core clock: from the pin in the middle of the south edge straight north to the hub buffers at the centre
+# of the core, which drive the branch buffers beside them. Each branch drives one compact group of taps.
+# A clkbuf_16 gives a sharp edge at the slow corner only up to about 0.2 pF, so the trunk's long wire ends
+# on the few hubs alone, and each branch's wire on one group.
+set tap_nets {}
+set gated_nets {}
+set clock_net [[$block findBTerm core_clk] getNet]
+set core_taps [build_taps $clock_net core]
+set core_tap_nets [concat $tap_nets $gated_nets]
+set centre_x [um [expr {([$core xMin] + [$core xMax]) / 2}]]
+set centre_y [um [expr {([$core yMin] + [$core yMax]) / 2}]]
+set trunk [add_buffer clock_trunk clkbuf_16 $centre_x [expr {[um [$core yMin]] + 5.0}] $clock_net 1]
+set groups [split_items $core_taps $taps_per_branch $branch_span]
+set hubs [expr {([llength $groups] + $branches_per_hub - 1) / $branches_per_hub}]
+set hub_nets {}
+for {set index 1} {$index <= $hubs} {incr index} {
+  lappend hub_nets [add_buffer clock_hub_$index clkbuf_16 $centre_x $centre_y $trunk 1]
+}
+set branches 0
+foreach group $groups {
+  set hub [lindex $hub_nets [expr {$branches % $hubs}]]
+  set branch [add_buffer clock_branch_[incr branches] clkbuf_16 $centre_x $centre_y $hub 1]
+  foreach item $group {
+    [lindex $item 0] connect $branch
   }
 }
 
-# the tree builder also completes the control clock, a small tree around the ring node
+# control clock: one buffer at the middle of its taps
 set control_net [[$block findBTerm ctl_clk] getNet]
-set clock_roots [lmap net [concat $tap_nets $gated_nets [list $control_net]] {$net getName}]
-puts "clock plan: [llength $trunk_buffers] trunk buffers, [llength $tap_nets] taps, [llength $gate_tap_nets] gates with a tap, [llength $hung_sinks] gate and sram pins to hang"
+set control_taps [build_taps $control_net control]
+set control_root [add_buffer clock_control clkbuf_16 {*}[centroid $control_taps] $control_net]
+foreach item $control_taps {
+  [lindex $item 0] connect $control_root
+}
+puts "clock plan: $hubs hubs, $branches branches, [llength $tap_nets] taps, $buffer_count leaf and tap buffers, [llength $control_taps] control taps"
