@@ -63,14 +63,15 @@ proc sinks_below {net} {
 
 # A tap or gate whose registers arrive early, nearer the centre, is slowed to the arrival of the far
 # ones: first a weaker tap buffer, then up to three clkbuf_2 ahead of its input, beside it, where each
-# drives only the next input and keeps a sharp edge. The aim is the 90th percentile of the taps' mean
+# drives only the next input and keeps a sharp edge. The aim is the 95th percentile of the taps' mean
 # arrivals, so that a few late taps do not set it.
+set aim_share 0.95
 set tap_means {}
 foreach tap $core_tap_nets {
   lappend tap_means [list $tap [mean [lmap iterm [sinks_below $tap] {latency $iterm}]]]
 }
 set tap_means [lsort -real -index 1 $tap_means]
-set aim [lindex $tap_means [expr {(9 * [llength $tap_means]) / 10}] 1]
+set aim [lindex $tap_means [expr {int($aim_share * [llength $tap_means])}] 1]
 set delays 0
 set resized 0
 foreach item $tap_means {

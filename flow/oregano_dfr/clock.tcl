@@ -168,20 +168,20 @@ proc buffer_level {items size max_span master prefix} {
 
 # Leaves drive registers and sram clock pins, taps drive leaves. Every gate gets leaves of its own and
 # takes a tap's place, so that every register is the same number of stages from the pin: a gate that
-# drove its few registers itself gave them edges of 150 to 200 ps at the typical corner.
+# drove its few registers itself gave them edges of 150 to 200 ps at the typical corner. A gate with more
+# than four leaves gets taps as well and takes a branch's place, on the core clock, which has branches.
+# Its taps hang on a clkbuf_16 beside it: driving their wires itself, the gate's edge took 0.9 ns at the
+# slow corner and the registers behind it came 0.4 ns after the rest.
 set leaf_size 16
 set leaf_span 100
-# a gate drives its leaves directly, so a large one gets fewer, stronger leaves over a wider area
-set wide_leaf_size 20
-set wide_leaf_span 250
 set leaves_per_tap 8
 set tap_span 300
 set taps_per_branch 10
 set branch_span 400
 set branches_per_hub 8
 set buffer_count 0
-proc build_taps {net prefix} {
-  global leaf_size leaf_span wide_leaf_size wide_leaf_span leaves_per_tap tap_span tap_nets gated_nets
+proc build_taps {net prefix {gate_taps 1}} {
+  global leaf_size leaf_span leaves_per_tap tap_span tap_nets gated_nets branch_nodes
   set registers {}
   set tap_nodes {}
   foreach iterm [$net getITerms] {
@@ -199,10 +199,17 @@ proc build_taps {net prefix} {
     foreach load $loads {
       [lindex $load 0] disconnect
     }
-    if {[llength $loads] > 2 * $leaf_size} {
-      set leaves [buffer_level $loads $wide_leaf_size $wide_leaf_span clkbuf_16 ${prefix}_leaf]
-    } else {
-      set leaves [buffer_level $loads $leaf_size $leaf_span clkbuf_8 ${prefix}_leaf]
+    set leaves [buffer_level $loads $leaf_size $leaf_span clkbuf_8 ${prefix}_leaf]
+    if {$gate_taps && [llength $leaves] > $leaves_per_tap / 2} {
+      set leaves [buffer_level $leaves $leaves_per_tap $tap_span clkbuf_16 ${prefix}_tap]
+      lassign [pin_centre $gated] x y
+      set gate_buffer [add_buffer ${prefix}_gate_[incr buffer_count] clkbuf_16 $x $y $gated_net]
+      foreach leaf $leaves {
+        [lindex $leaf 0] connect $gate_buffer
+      }
+      lappend branch_nodes $item
+      lappend gated_nets $gated_net
+      continue
     }
     foreach leaf $leaves {
       [lindex $leaf 0] connect $gated_net
@@ -224,6 +231,7 @@ proc build_taps {net prefix} {
 # on the few hubs alone, and each branch's wire on one group.
 set tap_nets {}
 set gated_nets {}
+set branch_nodes {}
 set clock_net [[$block findBTerm core_clk] getNet]
 set core_taps [build_taps $clock_net core]
 set core_tap_nets [concat $tap_nets $gated_nets]
@@ -233,8 +241,12 @@ set trunk [add_buffer clock_trunk clkbuf_16 $centre_x [expr {[um [$core yMin]] +
 set groups [split_items $core_taps $taps_per_branch $branch_span]
 set hubs [expr {([llength $groups] + $branches_per_hub - 1) / $branches_per_hub}]
 set hub_nets {}
+set gates_on_hubs 0
 for {set index 1} {$index <= $hubs} {incr index} {
   lappend hub_nets [add_buffer clock_hub_$index clkbuf_16 $centre_x $centre_y $trunk 1]
+}
+foreach item $branch_nodes {
+  [lindex $item 0] connect [lindex $hub_nets [expr {[incr gates_on_hubs] % $hubs}]]
 }
 set branches 0
 foreach group $groups {
@@ -247,7 +259,7 @@ foreach group $groups {
 
 # control clock: one buffer at the middle of its taps
 set control_net [[$block findBTerm ctl_clk] getNet]
-set control_taps [build_taps $control_net control]
+set control_taps [build_taps $control_net control 0]
 set control_root [add_buffer clock_control clkbuf_16 {*}[centroid $control_taps] $control_net]
 foreach item $control_taps {
   [lindex $item 0] connect $control_root
