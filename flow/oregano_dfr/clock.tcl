@@ -146,13 +146,14 @@ proc split_items {items size {max_span Inf}} {
 
 # One level of the tree: each group of items gets a buffer at its centroid, and the buffers' inputs are
 # the items of the next level up.
-proc buffer_level {items size max_span master prefix} {
+proc buffer_level {items size max_span master prefix {strong_master ""} {strong_count Inf}} {
   global buffer_count
   set inputs {}
   foreach group [split_items $items $size $max_span] {
     lassign [centroid $group] x y
     set name ${prefix}_[incr buffer_count]
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+    set cell [expr {[llength $group] > $strong_count ? $strong_master : $master}]
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__$cell] $name]
     $inst setLocation [dbu [expr {$x - [um [[$inst getMaster] getWidth]] / 2}]] [dbu $y]
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create [ord::get_db_block] ${name}_clk]
@@ -174,6 +175,8 @@ proc buffer_level {items size max_span master prefix} {
 # slow corner and the registers behind it came 0.4 ns after the rest.
 set leaf_size 16
 set leaf_span 100
+# a leaf of more than 10 registers is a clkbuf_16, as a clkbuf_8 gave up to 150 ps at the typical corner
+set strong_leaf 10
 set leaves_per_tap 8
 set tap_span 300
 set taps_per_branch 10
@@ -181,7 +184,7 @@ set branch_span 400
 set branches_per_hub 8
 set buffer_count 0
 proc build_taps {net prefix {gate_taps 1}} {
-  global leaf_size leaf_span leaves_per_tap tap_span tap_nets gated_nets branch_nodes
+  global leaf_size leaf_span strong_leaf leaves_per_tap tap_span tap_nets gated_nets branch_nodes
   set registers {}
   set tap_nodes {}
   foreach iterm [$net getITerms] {
@@ -199,7 +202,7 @@ proc build_taps {net prefix {gate_taps 1}} {
     foreach load $loads {
       [lindex $load 0] disconnect
     }
-    set leaves [buffer_level $loads $leaf_size $leaf_span clkbuf_8 ${prefix}_leaf]
+    set leaves [buffer_level $loads $leaf_size $leaf_span clkbuf_8 ${prefix}_leaf clkbuf_16 $strong_leaf]
     if {$gate_taps && [llength $leaves] > $leaves_per_tap / 2} {
       set leaves [buffer_level $leaves $leaves_per_tap $tap_span clkbuf_16 ${prefix}_tap]
       lassign [pin_centre $gated] x y
@@ -217,7 +220,7 @@ proc build_taps {net prefix {gate_taps 1}} {
     lappend tap_nodes $item
     lappend gated_nets $gated_net
   }
-  set leaves [buffer_level $registers $leaf_size $leaf_span clkbuf_8 ${prefix}_leaf]
+  set leaves [buffer_level $registers $leaf_size $leaf_span clkbuf_8 ${prefix}_leaf clkbuf_16 $strong_leaf]
   set taps [buffer_level $leaves $leaves_per_tap $tap_span clkbuf_16 ${prefix}_tap]
   foreach tap $taps {
     lappend tap_nets [[[[lindex $tap 0] getInst] findITerm X] getNet]
