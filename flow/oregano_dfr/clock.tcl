@@ -1,7 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 
 proc um {value} {
   global dbu
