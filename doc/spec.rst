@@ -1042,11 +1042,13 @@ Clock tree
 ``core_clk`` enters at the middle of the south edge. The farthest sinks are near the
 north-west and north-east corners of the core, 1,665 um across and 2,080 um up, about
 3.7 mm of wire from the pin. Buffered met3 at ss costs 0.64 to 1.14 ns/mm, and a stock tree
-over this distance was estimated at 4.1 to 4.9 ns against the limit of 3.5 ns. The trunk
-is therefore built by script. It runs north to the centre of the core and branches there
-as an H-tree of large clock buffers about 800 um apart, on met3 and met4, into the table
-array's channels and east into the logic. The tree builder completes only the leaves.
-Clock nets above the last buffer level are routed on met3 and met4 only.
+over this distance was estimated at 4.1 to 4.9 ns against the limit of 3.5 ns. The tree
+is therefore built by script, down to the leaves. It runs north to the centre of the core,
+where hub buffers drive the branch buffers beside them, and each branch drives one compact
+group of taps on met3 and met4. Earlier trees left the leaves to the tree builder, whose
+leaves and wide register groups spread the arrivals by 1 ns at ss (run 13),
+so the script builds them too and the tree builder adds nothing. Clock nets above the leaves
+are routed on met3 and met4 only.
 
 .. list-table:: Insertion delay budget at ss
    :header-rows: 1
@@ -1054,17 +1056,18 @@ Clock nets above the last buffer level are routed on met3 and met4 only.
 
    * - Part
      - Budget
-   * - trunk and branches, about 3.7 mm
+   * - trunk, hubs and branches, about 3.7 mm
      - 2.3 ns
-   * - clock gate and leaf buffer
+   * - tap, clock gate and leaf buffer
      - 1.0 ns
    * - left over
      - 0.2 ns
    * - limit
      - 3.5 ns
 
-At ss every clkbuf_16 stage costs 0.45 to 0.8 ns whatever its load, so the insertion delay is
-set by the number of stages more than by the wire. The tree is built in these stages.
+At ss every clkbuf_16 stage costs 0.3 to 0.8 ns, and a clkbuf_16 keeps a sharp edge only up
+to about 0.2 pF, so the insertion delay is set by the number of stages and by the load at the
+end of each long wire. The tree is built in these stages.
 
 .. list-table:: Clock tree stages of ``core_clk``
    :header-rows: 1
@@ -1073,29 +1076,29 @@ set by the number of stages more than by the wire. The tree is built in these st
    * - Stage
      - Built as
    * - trunk
-     - one clkbuf_16 beside the pin, driving the wire north to the centre of the core
+     - one clkbuf_16 beside the pin, driving the wire north to the hubs at the centre of
+       the core
+   * - hubs
+     - clkbuf_16 at the centre, each driving up to eight branch buffers beside it, so that
+       the trunk's wire ends on a few loads
    * - branches
-     - clkbuf_16 at the centre, each driving one wire west to the line of the central
-       channel or the same length east, then north or south to the middle of the lower
-       or upper half, where its taps sit. The four points are the H-tree's nodes. A
-       branch drives at most ten taps, so a quadrant with more registers gets more
-       branches rather than slower ones.
-   * - register taps
-     - clkbuf_16 at a node, one for each compact group of about 60 registers of its
-       quadrant, driving one wire to the middle of the group. The tree builder completes
-       each group's tree below it.
-   * - gate taps
-     - a gate with 13 to 24 registers gets a tap of its own, and the small gates (the
-       control registers have over a hundred, each before a few registers) are grouped
-       ten to a tap. A gate with more than 24 registers hangs on a branch in a tap's
-       place, and the tree builder completes its registers' tree.
-   * - SRAM clock pins
-     - hung on the built trees of their quadrant at the net whose arrival best matches
-       the nearest group's registers
+     - clkbuf_16, each driving one group of up to ten taps within 400 um (half the
+       perimeter of the group's box)
+   * - taps
+     - clkbuf_16 at the middle of up to eight leaves within 300 um
+   * - leaves
+     - up to 16 registers or SRAM clock pins within 100 um, a clkbuf_16 for more than ten
+       and a clkbuf_8 otherwise
+   * - clock gates
+     - every gate gets leaves of its own and takes a tap's place. A gate with more than
+       four leaves gets taps as well and takes a branch's place, with a clkbuf_16 beside
+       it driving its taps.
    * - balance
-     - a tap whose registers arrive early is made a clkbuf_8, and one still early gets up
-       to three clkbuf_2 ahead of its input, aiming at the upper quartile of the taps'
-       mean arrivals
+     - a tap whose registers arrive early gets a weaker buffer, then up to three clkbuf_2
+       ahead of its input, aiming at the 95th percentile of the taps' mean arrivals
+
+Every group is cut where the register fields have gaps, across a macro rather than through
+a field. The control clock gets leaves and taps in the same way under one clkbuf_16.
 
 Skew must stay at or below 0.6 ns at every corner, with the twenty SRAM clock pins
 balanced against the flops. The budgets of the ports count from the mean clock arrival at
