@@ -60,14 +60,11 @@ if {$step eq "global"} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
-  estimate_parasitics -global_routing
-  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
 
   # The diodes are legalized without the padding of their neighbours, so the placement is legalized
-  # again around them. Diodes load their nets, so the electrical repair runs once more after them.
+  # again around them. Diodes load their nets, and their legalization moves cells, so the electrical
+  # and timing repairs come after them. With the timing repair ahead of them, the pass put in 3,484
+  # diodes (489 on clock nets) and took setup from +0.054 to -0.928 ns and hold to -0.167 ns.
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   global_route -start_incremental
   detailed_placement
@@ -77,6 +74,11 @@ if {$step eq "global"} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_final.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
   check_placement -verbose
   check_antennas -report_file $reports/5_1_grt_antennas.rpt
   global_connect
