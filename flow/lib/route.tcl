@@ -90,9 +90,11 @@ if {$step eq "global"} {
 
 } else {
 
+  # The violations that remain at the SRAM pins fall little after the sixth iteration (runs 13 and 14:
+  # 598 and 749 after the sixth, 472 after the tenth), at five minutes an iteration.
   set_thread_count 8
   detailed_route -output_drc $reports/5_route_drc.rpt \
-    -droute_end_iter 15 -drc_report_iter_step 5 -verbose 1
+    -droute_end_iter 8 -drc_report_iter_step 4 -verbose 1
 
   # Diodes on what the router left over the limit. They are legalized without the padding of their
   # neighbours, so the placement is legalized again, and every net of a cell that moved loses its
@@ -123,7 +125,7 @@ if {$step eq "global"} {
     }
     puts "antenna repair: [dict size $moved_nets] nets of moved cells to route again"
     detailed_route -output_drc $reports/5_route_drc_antennas.rpt \
-      -droute_end_iter 10 -verbose 1
+      -droute_end_iter 6 -verbose 1
   }
   check_antennas -report_file $reports/5_route_antennas.rpt
   if {![design_is_routed]} {
