@@ -156,6 +156,7 @@ rules-fault:
 # Everything from the sources to GDS, the full sign-off and the project's own checks. Every check runs
 # even after one has failed, and the target fails at the end if any did.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := power-sources check-floorplan clock-report rules-report rules-fault xstate scan-shift model-check
 
 signoff: finish handoff
@@ -163,7 +164,7 @@ signoff: finish handoff
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check CHECK_DB=$(BUILD_DIR)/3_1_gplace.odb SCAN_DB=$(BUILD_DIR)/6_final.odb || { echo "FAILED: $$check"; status=1; }; \
 	done; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # global route of the placed design, for congestion only
