@@ -91,39 +91,16 @@ if {$step eq "global"} {
 } else {
 
   # The violations that remain at the SRAM pins fall little after the sixth iteration (runs 13 and 14:
-  # 598 and 749 after the sixth, 472 after the tenth), at five minutes an iteration.
-  set_thread_count 8
+  # 598 and 749 after the sixth, 472 after the tenth), at five minutes an iteration on eight threads.
+  set_thread_count 14
   detailed_route -output_drc $reports/5_route_drc.rpt \
     -droute_end_iter 8 -drc_report_iter_step 4 -verbose 1
+  save_stage 5_route_main
 
-  # Diodes on what the router left over the limit. They are legalized without the padding of their
-  # neighbours, so the placement is legalized again, and every net of a cell that moved loses its
-  # wires, which the router then lays again along the global route.
+  # Diodes on what the router left over the limit, then a short second routing pass over them. The
+  # diodes are legalized without the padding of their neighbours, but legalizing again moved cells whose
+  # nets, stripped of their wires, left SRAM output pins without an access point (DRT-1231, run 14).
   if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1]} {
-    set block [ord::get_db_block]
-    set before [dict create]
-    foreach inst [$block getInsts] {
-      dict set before [$inst getName] [$inst getLocation]
-    }
-    detailed_placement
-    check_placement -verbose
-    set moved_nets [dict create]
-    foreach inst [$block getInsts] {
-      if {[dict get $before [$inst getName]] eq [$inst getLocation]} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set moved_nets [$net getName] $net
-        }
-      }
-    }
-    dict for {name net} $moved_nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    puts "antenna repair: [dict size $moved_nets] nets of moved cells to route again"
     detailed_route -output_drc $reports/5_route_drc_antennas.rpt \
       -droute_end_iter 6 -verbose 1
   }
