@@ -95,15 +95,10 @@ if {$step eq "global"} {
   set_thread_count 14
   detailed_route -output_drc $reports/5_route_drc.rpt \
     -droute_end_iter 8 -drc_report_iter_step 4 -verbose 1
-  save_stage 5_route_main
 
-  # Diodes on what the router left over the limit, then a short second routing pass over them. The
-  # diodes are legalized without the padding of their neighbours, but legalizing again moved cells whose
-  # nets, stripped of their wires, left SRAM output pins without an access point (DRT-1231, run 14).
-  if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1]} {
-    detailed_route -output_drc $reports/5_route_drc_antennas.rpt \
-      -droute_end_iter 6 -verbose 1
-  }
+  # No diode pass after detailed routing: in runs 14 and 15 its second routing pass stopped with SRAM
+  # output pins left without an access point (DRT-1231), with and without legalizing the diodes'
+  # neighbours again. The nets still over the limit stand in the antenna report.
   check_antennas -report_file $reports/5_route_antennas.rpt
   if {![design_is_routed]} {
     error "the design has unrouted nets"
