@@ -54,33 +54,37 @@ Figures that rest on the SRAMs' typical-only timing view are estimates.
 
 In order of the work they need:
 
-- Detailed routing leaves violations at the SRAM pins. The macros were moved off the
-  placement rows to put their top edges 0.3 um above a routing cell boundary, which cleared
-  the global route but put them 0.32 to 0.48 um off the met3 track grid. The next floorplan
-  keeps the macros on both grids (a top edge within 0.05 to 0.45 um of a boundary and the
-  y origin on the 0.68 um grid), and the diode pass gets as many router iterations as the
-  first.
-- The clock tree misses its insertion and skew limits at ss and its skew limit at tt and ff
-  (run 13), and sign-off finds slow clock edges on the same late sinks. The late sinks are
-  under register taps whose groups spread widely; groups cut by distance as well as count,
-  and the balance step extended to late taps, are next.
-- The synthesis script splits the netlist's bus ports into bits, so sign-off cannot bind the
-  bench to the netlists: gate-level simulation, power and IR drop stopped with an error.
-- The SRAMs' 0.04 ns input slew limit of their typical-only view, 16 setup misses (a
-  bank's port 0 read, the demapper's tone count and the lookup address into the farthest
-  bank), the removal of the core reset synchronizer in shift mode and 14 antenna nets
-  (signoff/pending). No ECO has been made on the routed block yet.
-- The manufacturability rules report fails on the tree builder's inner clock nets, which
-  the router took down to met1 and met2, on met4 shapes at the SRAM pins on reserved
-  tracks, and on 8 cells next to late diodes.
-- The floorplan check reads the utilization on the timed global placement, which already
-  holds the placer's repair buffers (47.09%), and fails there; the floorplan gives 46.01%.
+- Detailed routing leaves about 500 violations, nearly all at the SRAM pins: met3
+  spacing just inside a bank's bottom edge next to its met4 pins, and met4 spacing and
+  shorts at the top edges (runs 13 to 15). Putting the macros' met3 pins on the met3
+  tracks (runs 14 and 15) did not change their number. They give the routing, DRC and
+  LVS misses. Access to those pins (a met3 keep-out just inside the edges, or pins
+  reached from met4 only) is the next thing to try.
+- The diode pass after detailed routing is left out: its second routing pass stopped with
+  SRAM output pins without an access point (DRT-1231) in runs 14 and 15, so the nets
+  that the global route stage's five diode passes leave over the limit (98 in run 15)
+  stand.
+- The engineering-change stage is still empty. A scripted change on the extracted routed
+  block (hold repair in shift mode, then slew, capacitance, setup and hold in func)
+  repaired everything in the resizer's own estimate on run 13's block, but its detailed
+  route laid every net again over the old wires (642,437 violations after the first
+  iteration) and was stopped. That script is not part of the flow.
+- The clock tree, now built by script to the leaves (run 15), meets its skew limit at tt
+  and ff but not at ss (0.799 ns at the tree stage). The latest sinks lie in the strips
+  along the west and east edges, on branch wires of up to 1.5 mm that end in 1.15 ns
+  edges at ss; branch buffers placed toward those strips come next.
+- The manufacturability rules report fails on clock nets above the leaves that the router
+  took down to met1 and met2, and on met4 shapes on reserved tracks at the SRAM pins
+  that lie on them.
 - Two mutants (11 and 25 of the 'all' class) can be caught only by a reset shorter than the
   specification allows, and four control mutants survive (specification, section
   Verification).
 - The planned 34,000 cells is missed by about 40% (specification, section Decoder lanes).
-- `make signoff` has not yet been run from a clean checkout to its end; run 13 ran the same
-  stages by `make finish` and `make handoff`.
+- `make signoff` from a clean checkout (run 14) went through synthesis, placement, the tree
+  and both routing stages and stopped in the diode pass, which is now left out. Run 15
+  ran the rest from run 14's placement; its last steps were started by hand, finish by
+  `make finish`, then the sign-off run and the project's own checks side by side, the
+  same commands that `make signoff` runs one after the other.
 
 ## RTL freeze
 
@@ -103,7 +107,7 @@ rumur. The PDK is sky130A with sky130_fd_sc_hd and sky130_sram_macros under `$PD
 | `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the flow through global placement with `signoff --early`, the floorplan check and the power feed points, the four-state reset check, the model self-checks and the scan shift simulation |
 | `make place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow by stage, to GDS; each stage runs again when the content of its inputs changes |
 | `make handoff` | netlist, SDC, SPEF, abstract LEF with the reserved met4 tracks open, pin order and a timing model for each corner |
-| `make signoff` | everything from the sources to GDS and the hand-off views, the project's own checks and the whole `signoff run` |
+| `make signoff` | everything from the sources to GDS and the hand-off views, the project's own checks and the whole `signoff run`, with `SIGNOFF_FLAGS` passed to it (for example `--record -j 10`) |
 | `make clock-report`, `make rules-report` | insertion delay and skew at every corner, and the manufacturability rules report |
 | `make model` | the Murphi models of the bank flip (outside CI) |
 | `make congestion` | the first pass of a global route of the placed block, with its congestion markers |
