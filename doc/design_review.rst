@@ -15,9 +15,9 @@ table_pipeline with 732,608 states in about 2 min. All nine bench runs (``worklo
 signoff/oregano_dfr.toml --only bench``. The fixes of R1 to
 R6, R8 and R12 to R17 are therefore covered as planned.
 
-The physical work has reached a routed block with GDS and a whole sign-off run (run 13 in
-``runs/``). R7, R9 and R11 are covered there, and R10 is covered but its limits are missed
-at ss.
+The physical work has reached a routed block with GDS and a whole sign-off run (runs 13
+and 15 in ``runs/``). R7, R9 and R11 are covered there, and R10 is covered but its skew
+limit is missed at ss and tt.
 
 .. list-table::
    :header-rows: 1
@@ -102,9 +102,10 @@ at ss.
      - Done: the assertion holds in every bench run. After the clock tree and global
        route the return from each bank has +5.71 ns (bank 5) to +7.14 ns of slack at ss
        (run 13, 5_1_grt_lookup report). The figures are estimates because the SRAMs have
-       only a typical view. On the routed block (run 13) sign-off finds the
-       lookup address into bank 7, the farthest, 0.250 ns short at ss (estimate), listed in
-       signoff/pending.
+       only a typical view. On the routed block of run 13 sign-off found the
+       lookup address into bank 7, the farthest, 0.250 ns short at ss (estimate). In run 15
+       the return keeps +5.19 ns (bank 7) at global route, and sign-off's setup misses lie
+       on one demapper path only.
    * - R8
      - The schedule's ceiling is 312.5 bytes per 1,000 cycles. If each sync symbol took
        256 slot times, four or five of them would bring the figure to 278 or 270 with no
@@ -127,8 +128,8 @@ at ss.
      - Done: the floorplan script chooses the macro x origins for the fewest met4 pins on
        reserved tracks, which brought every bank from 14 to 12 (run 05), and the rules
        script blocks the reserved tracks outside the macros. Failing: the rules report on the routed block
-       (run 13) finds 457 met4 shapes on reserved tracks outside the macros, besides the
-       trunk and padding faults in signoff/pending. It was seen to fail on a wire put on a
+       finds met4 shapes on reserved tracks outside the macros, at the SRAM pins that lie
+       on them (457 in run 13, 424 in run 15), besides the trunk faults in signoff/pending. It was seen to fail on a wire put on a
        reserved track in a copy of the routed database (``make rules-fault``).
    * - R10
      - The farthest sink is about 3.7 mm of wire from the clock pin. Buffered met3 at ss
@@ -139,11 +140,13 @@ at ss.
        met4, with 2.3 ns for trunk and branches and 1.0 ns for gate and leaf. The tree
        builder completes only the leaves.
      - Clock tree script, then the insertion delay and skew script at every corner.
-     - Built by flow/oregano_dfr/clock.tcl and flow/lib/cts.tcl (runs 12 and 13), but
-       the limits are missed at ss: 3.722 ns insertion and 1.148 ns skew
-       with extracted wires, and skew 0.757 ns at tt and 0.604 ns at ff. tt and ff are listed in
-       run 13. The latest sinks sit under two register taps of the west half whose groups
-       spread along the table array; see signoff/pending.
+     - Built by flow/oregano_dfr/clock.tcl and flow/lib/cts.tcl. Run 13's tree (the tree
+       builder's leaves below scripted taps) missed at every corner: 3.722 ns insertion and
+       1.148 ns skew at ss with extracted wires. Since run 15 the script builds the leaves
+       too, and the tree builder adds nothing. With extracted wires it gives 3.341 ns
+       insertion and 0.974 ns skew at ss, 0.623 ns skew at tt and 0.459 ns at ff, and
+       sign-off's clock slew passes. The latest sinks sit in the strips along the east and
+       west edges at the ends of long branch wires; see signoff/pending.
    * - R11
      - Port 1 of the 512x32 has five address bits and its select on the right edge and
        two address bits on the bottom edge. With rows alternating N and FS and the lookup
@@ -158,7 +161,8 @@ at ss.
        overflowed in the array's middle channel (38,485 after the first pass, run 09).
        With every bank FN, soft blockages over the array's channels and density 0.45
        (run 11), and the macros' top edges 0.3 um above a routing cell boundary (run 12),
-       the global route of the placed and clocked block ends with no overflow (run 13).
+       the global route of the placed and clocked block ends with no overflow (runs 13 to
+       15, also with the macros' met3 pins on the met3 tracks since run 14).
        The orientations are now the same for every bank, so the west column's port 1
        control pins face the west strip rather than the central channel.
    * - R12

@@ -22,6 +22,8 @@ run  netlist                          stage reached                   WNS (ns)  
 12   47,359 cells                     global route, 50 iterations     +0.054    0.000     +0.032     577       --   7,110,663
 12   47,359 cells, top edges 0.8 um   global route, 50 iterations     +0.062    0.000     +0.039     764       --   7,110,663
 13   47,359 cells, top edges 0.3 um   routed, GDS, sign-off run       -0.427    -2.567    met        0         965  7,110,663
+14   47,359 cells, pins on track      routed, stopped in diode pass   -0.242    -0.581    +0.032     0         486  7,110,663
+15   47,359 cells, tree to leaves     routed, GDS, sign-off run       -0.534    -2.563    met        0         513  7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ===  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -31,4 +33,8 @@ floorplan steps that cleared the channels of the table array, judged by the firs
 untimed placements of the earlier netlist. Run 12 records the clock tree stages and the two
 global routes that kept overflow at the macros' top edges, with WNS and hold after the
 clock tree's repair. Run 13 is the first routed block and its sign-off run; its WNS, TNS and
-hold are sign-off's (ss, func), and its DRC count is the router's last.
+hold are sign-off's (ss, func), and its DRC count is the router's last. Run 14 is a
+``make signoff`` from a clean checkout that stopped in the diode pass after detailed
+routing; its timing is the global route's. Run 15 took run 14's placement through the
+scripted clock tree to GDS and the whole sign-off run; its WNS, TNS and hold are
+sign-off's.
