@@ -10,43 +10,44 @@ and reads status. The block is one flat level in sky130hd with ten SRAM macros, 
 
 ![routed block](runs/layout.png)
 
-The picture shows the routed block of run 13 (runs/13_first_routed_block.rst): the eight
+The picture shows the routed block of run 15 (runs/15_scripted_clock_tree.rst): the eight
 table banks in two columns in the west, the two slot memories in the east half, and the
 standard cells and their wiring.
 
 ## Status
 
-The design is not signed off. The first routed block (run 13) went through the whole
-sign-off run, which ended SIGNOFF FAIL with 19 checks passed, and what it missed stands in
-signoff/pending with its figure. RTL freeze is declared below. Figures name the run that
-made them. The figures of run 13, layout and function alike, come from the flow and
-sign-off configuration of commit f97b711, and runs/signoff.csv holds the run's recorded
-figures.
+The design is not signed off. The latest routed block (run 15) went through the whole
+sign-off run with the scripts of commit f14b353 (its placement is run 14's, from the same
+scripts). Gate-level simulation, power and IR drop now run and pass; what the run missed
+stands in signoff/pending with its figure, and runs/signoff.csv holds its recorded
+figures. RTL freeze is declared below. Figures name the run that made them.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| bench, all nine runs (RTL) | pass | pass | sign-off run 13 and CI |
+| bench, all nine runs (RTL) | pass | pass | sign-off run 15 and CI |
 | throughput (workload) | at least 300 bytes per 1,000 cycles | 319.9 | bench run workload |
-| line and branch coverage | 90% | 99.3% lines, 98.8% branches | sign-off run 13 |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 16 of 20 | sign-off run 13 |
+| line and branch coverage | 90% | COVERAGE | sign-off run 15 |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 16 of 20 | sign-off run 15 |
 | lookup latency at the pins | 4 cycles | 4 cycles, asserted in every bench run | bench |
-| cells | about 34,000 (estimate) | 47,359 synthesized (RS_LANES = 1) | run 13 |
-| utilization at start of placement | 46% | 46.01% | run 13, floorplan |
-| core / die | 1.6 to 1 | core 3,373.18 x 2,108.00 um, die 3,393.42 x 2,129.76 um | run 13 |
-| global route overflow | 0 | 0 | run 13 |
-| detailed route | no violation | 965 left, 749 of them at the SRAM pins | run 13 |
-| setup, ss 1.60 V 100 C, 5% OCV, 375 ps | 0 | -0.427 ns, 16 endpoints (estimate: SRAM typical view) | sign-off run 13 |
-| hold and removal, every mode and corner | 0 | hold met; removal -0.743 ns in shift at ss | sign-off run 13 |
-| lookup return from the farthest bank | met | +5.71 ns slack at global route (estimate) | run 13 |
-| clock insertion / skew, ss | 3.5 ns / 0.6 ns | 3.722 ns / 1.148 ns (extracted) | run 13, clock report |
-| clock skew, tt and ff | 0.6 ns | 0.757 ns and 0.604 ns | run 13, clock report |
-| static IR drop | 2% per rail | not judged: power and IR stop because the netlist's bus ports are split into bits | sign-off run 13 |
-| DRC, LVS | clean | DRC 35 faults, LVS 5 shorts, at the SRAM pins and the router's shorts | sign-off run 13 |
-| gate-level simulation | pass | not run: the same split ports | sign-off run 13 |
-| antennas | none | 14 nets over | sign-off run 13 |
-| manufacturability rules report | clean | trunk 3,496 shapes, reserved tracks 457 shapes, padding 8 cells | run 13, rules report |
-| scan shift, eight chains | pass | pass on the routed netlist | run 13 |
-| four-state reset | pass | pass | run 13 |
+| cells | about 34,000 (estimate) | 47,359 synthesized (RS_LANES = 1) | run 14 |
+| utilization at start of placement | 46% | 46.01% | run 14, floorplan |
+| core / die | 1.6 to 1 | core 3,373.18 x 2,108.00 um, die 3,393.42 x 2,129.76 um | run 14 |
+| global route overflow | 0 | 0 | run 15 |
+| detailed route | no violation | 513 left, 502 of them at the SRAM pins | run 15 |
+| setup, ss 1.60 V 100 C, 5% OCV, 375 ps | 0 | -0.534 ns, 18 endpoints on one demapper path | sign-off run 15 |
+| hold and removal, every mode and corner | 0 | hold met; removal -0.015 ns in shift at ff (ring_out_valid) | sign-off run 15 |
+| lookup return from the farthest bank | met | +5.19 ns slack at global route (estimate) | run 15 |
+| clock insertion / skew, ss | 3.5 ns / 0.6 ns | 3.341 ns / 0.974 ns (extracted) | run 15, clock report |
+| clock skew, tt and ff | 0.6 ns | 0.623 ns and 0.459 ns | run 15, clock report |
+| clock slew at the registers, tt | 150 ps | met | sign-off run 15 |
+| static IR drop | 2% per rail | 0.52% on VPWR and on VGND | sign-off run 15 |
+| DRC, LVS | clean | DECKS | sign-off run 15 |
+| gate-level simulation | pass | pass, synthesized and final netlists | sign-off run 15 |
+| antennas | none | 98 nets over | sign-off run 15 |
+| electrical (slew, capacitance) | SDC and Liberty limits | 173 pins over 0.75 ns at ss, all on clock branch nets to the east strip; capacitance met | sign-off run 15 |
+| manufacturability rules report | clean | trunk 4,724 shapes, reserved tracks 424 shapes, padding intact | run 15, rules report |
+| scan shift, eight chains | pass | pass on the routed netlist | run 15 |
+| four-state reset | pass | pass | run 15 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 
