@@ -19,14 +19,15 @@ standard cells and their wiring.
 The design is not signed off. The latest routed block (run 15) went through the whole
 sign-off run with the scripts of commit f14b353 (its placement is run 14's, from the same
 scripts). Gate-level simulation, power and IR drop now run and pass; what the run missed
-stands in signoff/pending with its figure, and runs/signoff.csv holds its recorded
-figures. RTL freeze is declared below. Figures name the run that made them.
+stands in signoff/pending with its figure. At this commit the run's DRC deck had not
+finished, so DRC is not judged here and runs/signoff.csv still holds run 13's figures.
+RTL freeze is declared below. Figures name the run that made them.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | bench, all nine runs (RTL) | pass | pass | sign-off run 15 and CI |
 | throughput (workload) | at least 300 bytes per 1,000 cycles | 319.9 | bench run workload |
-| line and branch coverage | 90% | COVERAGE | sign-off run 15 |
+| line and branch coverage | 90% | pass, 9 points left uncovered | sign-off run 15 |
 | mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 16 of 20 | sign-off run 15 |
 | lookup latency at the pins | 4 cycles | 4 cycles, asserted in every bench run | bench |
 | cells | about 34,000 (estimate) | 47,359 synthesized (RS_LANES = 1) | run 14 |
@@ -41,7 +42,7 @@ figures. RTL freeze is declared below. Figures name the run that made them.
 | clock skew, tt and ff | 0.6 ns | 0.623 ns and 0.459 ns | run 15, clock report |
 | clock slew at the registers, tt | 150 ps | met | sign-off run 15 |
 | static IR drop | 2% per rail | 0.52% on VPWR and on VGND | sign-off run 15 |
-| DRC, LVS | clean | DECKS | sign-off run 15 |
+| DRC, LVS | clean | LVS 4 shorts, the router's; DRC not finished at this commit | sign-off run 15 |
 | gate-level simulation | pass | pass, synthesized and final netlists | sign-off run 15 |
 | antennas | none | 98 nets over | sign-off run 15 |
 | electrical (slew, capacitance) | SDC and Liberty limits | 173 pins over 0.75 ns at ss, all on clock branch nets to the east strip; capacitance met | sign-off run 15 |
