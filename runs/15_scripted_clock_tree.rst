@@ -150,7 +150,8 @@ met5 strap ends on the west and east edges, at 0.12 W.
      - 98 nets, worst ratio 725.86 against 400 on met1
    * - electrical
      - open
-     - 173 pins over 0.75 ns at ss, 38 at tt, worst core_tap_1180/A 1.261 ns; capacitance met
+     - 173 pins over 0.75 ns at ss (31 tap inputs, 134 diodes, 8 signal buffers), 38 at tt,
+       worst core_tap_1180/A 1.261 ns; capacitance met
    * - clocks
      - open
      - clock slew met; port skew 0.621 ns at ss against 0.5, 12 of 156 port registers

@@ -45,7 +45,7 @@ RTL freeze is declared below. Figures name the run that made them.
 | DRC, LVS | clean | LVS 4 shorts, the router's; DRC not finished at this commit | sign-off run 15 |
 | gate-level simulation | pass | pass, synthesized and final netlists | sign-off run 15 |
 | antennas | none | 98 nets over | sign-off run 15 |
-| electrical (slew, capacitance) | SDC and Liberty limits | 173 pins over 0.75 ns at ss, all on clock branch nets to the east strip; capacitance met | sign-off run 15 |
+| electrical (slew, capacitance) | SDC and Liberty limits | 173 pins over 0.75 ns at ss: 31 clock tap inputs of the far branches and 134 antenna diodes whose slews match theirs, and 8 signal buffer inputs up to 0.82 ns; capacitance met | sign-off run 15 |
 | manufacturability rules report | clean | trunk 4,724 shapes, reserved tracks 424 shapes, padding intact | run 15, rules report |
 | scan shift, eight chains | pass | pass on the routed netlist | run 15 |
 | four-state reset | pass | pass | run 15 |
