@@ -166,8 +166,15 @@ met5 strap ends on the west and east edges, at 0.12 W.
      - open
      - 4 shorts, the router's
    * - drc
-     - not in
-     - KLayout's deck was still running when this record was written
+     - open
+     - 6 m4.2 spacing faults (35 faults in run 13)
+
+The run took about an hour, most of it in KLayout's DRC deck, and ended ``SIGNOFF FAIL
+oregano_dfr (not signed off): 19 passed; failed: gatesim, power, ir; open: routing,
+antenna, drc, lvs, slack, clocks, electrical``. The recorded figures are in
+runs/signoff.csv (setup slack -0.534 ns, hold and removal slack -0.015 ns, power
+119.6 mW), and runs/15_reports/ holds excerpts: the sign-off summary, the worst setup
+path at ss, the global route's congestion, the clock report and the rules report.
 
 Next
 ----

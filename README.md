@@ -18,10 +18,12 @@ standard cells and their wiring.
 
 The design is not signed off. The latest routed block (run 15) went through the whole
 sign-off run with the scripts of commit f14b353 (its placement is run 14's, from the same
-scripts). Gate-level simulation, power and IR drop now run and pass; what the run missed
-stands in signoff/pending with its figure. At this commit the run's DRC deck had not
-finished, so DRC is not judged here and runs/signoff.csv still holds run 13's figures.
-RTL freeze is declared below. Figures name the run that made them.
+scripts). It ended SIGNOFF FAIL with 19 checks passed. Gate-level simulation, power and
+IR drop ran for the first time and passed, but each was counted failed for its pending row
+from run 13, which named nothing any more; those rows are removed. What the run missed
+stands in signoff/pending with its figure, runs/signoff.csv holds the run's recorded
+figures, and runs/15_reports/ holds excerpts of its reports. RTL freeze is declared below.
+Figures name the run that made them.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -41,8 +43,8 @@ RTL freeze is declared below. Figures name the run that made them.
 | clock insertion / skew, ss | 3.5 ns / 0.6 ns | 3.341 ns / 0.974 ns (extracted) | run 15, clock report |
 | clock skew, tt and ff | 0.6 ns | 0.623 ns and 0.459 ns | run 15, clock report |
 | clock slew at the registers, tt | 150 ps | met | sign-off run 15 |
-| static IR drop | 2% per rail | 0.52% on VPWR and on VGND | sign-off run 15 |
-| DRC, LVS | clean | LVS 4 shorts, the router's; DRC not finished at this commit | sign-off run 15 |
+| static IR drop | 2% per rail | 0.52% on VPWR and on VGND, at 119.6 mW | sign-off run 15 |
+| DRC, LVS | clean | DRC 6 m4.2 spacing faults, LVS 4 shorts, the router's | sign-off run 15 |
 | gate-level simulation | pass | pass, synthesized and final netlists | sign-off run 15 |
 | antennas | none | 98 nets over | sign-off run 15 |
 | electrical (slew, capacitance) | SDC and Liberty limits | 173 pins over 0.75 ns at ss: 31 clock tap inputs of the far branches and 134 antenna diodes whose slews match theirs, and 8 signal buffer inputs up to 0.82 ns; capacitance met | sign-off run 15 |
