@@ -174,7 +174,10 @@ oregano_dfr (not signed off): 19 passed; failed: gatesim, power, ir; open: routi
 antenna, drc, lvs, slack, clocks, electrical``. The recorded figures are in
 runs/signoff.csv (setup slack -0.534 ns, hold and removal slack -0.015 ns, power
 119.6 mW), and runs/15_reports/ holds excerpts: the sign-off summary, the worst setup
-path at ss, the global route's congestion, the clock report and the rules report.
+path at ss, the global route's congestion, the clock report and the rules report. They
+were cut from the run's logs and reports by grep and awk (the check lines of the sign-off
+log, the first path of timing/func/ss_100C_1v60/setup.rpt, the global route log's final
+congestion table, and the summary lines of the two own reports).
 
 Next
 ----
