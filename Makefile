@@ -99,6 +99,7 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt
 	ROUTE_STEP=global $(OPENROAD) flow/lib/route.tcl > $(LOGS)/5_1_grt.log 2>&1 || (tail -20 $(LOGS)/5_1_grt.log; exit 1)
 	grep -A9 "Final congestion report" $(LOGS)/5_1_grt.log | tail -10
+	ROUTE_STEP=repair $(OPENROAD) flow/lib/route.tcl > $(LOGS)/5_1_grt_repair.log 2>&1 || (tail -20 $(LOGS)/5_1_grt_repair.log; exit 1)
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	ROUTE_STEP=detailed $(OPENROAD) flow/lib/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)

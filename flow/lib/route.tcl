@@ -13,13 +13,41 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $kit_dir/$master.lib
   }
 }
-read_db $out/[dict get {global 4_cts detailed 5_1_grt} $step].odb
+read_db $out/[dict get {global 4_cts repair 5_1_grt_diodes detailed 5_1_grt} $step].odb
 
 source flow/lib/rules.tcl
 set ::clock_tree_built 1
 read_constraints func
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Slew, capacitance and timing repairs on global route parasitics. Each repair runs outside the
+# incremental router, which would otherwise reroute every net the repair touches as it goes; only the
+# legalization runs inside it. Sign-off's extraction at ss gave up to twice the flow's slew on long nets
+# (run 13: 1.4 ns at an SRAM address pin 1.3 mm from its buf_12, with 55 antenna diodes on the net), so
+# slew and capacitance keep a margin. Shift mode has hold and removal checks of its own at the scan and
+# reset ports, which the func repair never sees (run 17: removal -0.014 ns at ff from ctl_rst_n to
+# ring_out_valid).
+proc repairs {label} {
+  global reports
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 30 -cap_margin 25
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/${label}_congestion_design.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/${label}_congestion_timing.rpt
+  read_constraints shift
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 0.05
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/${label}_congestion_shift.rpt
+  read_constraints func
+}
 
 if {$step eq "global"} {
 
@@ -47,12 +75,9 @@ if {$step eq "global"} {
   }
   full_route 5_1_grt
 
-  # Timing on global route parasitics. Each repair runs outside the incremental router, which would
-  # otherwise reroute every net the repair touches as it goes; only the legalization runs inside it.
-  # Sign-off's extraction at ss gave up to twice the flow's slew on long nets (run 13: 1.4 ns at an SRAM
-  # address pin 1.3 mm from its buf_12, with 55 antenna diodes on the net), so slew and capacitance keep
-  # a margin. Repeaters every 500 um cost a placement 1 ns of setup on the demapper's paths, which
-  # cross the block three times.
+  # Timing on global route parasitics; the slew repair keeps the margin that the repairs below give
+  # their reasons for. Repeaters every 500 um cost a placement 1 ns of setup on the demapper's paths,
+  # which cross the block three times.
   estimate_parasitics -global_routing
   report_stage 5_1_grt_before_repair
   repair_design -slew_margin 30 -cap_margin 25
@@ -68,26 +93,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_antennas.rpt
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 30 -cap_margin 25
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_final.rpt
-  estimate_parasitics -global_routing
-  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
-
-  # Shift mode has hold and removal checks of its own at the scan and reset ports, which the func
-  # repair never sees (run 17: removal -0.014 ns at ff from ctl_rst_n to ring_out_valid).
-  read_constraints shift
-  estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 0.05
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_shift.rpt
-  read_constraints func
+  repairs 5_1_grt_repair
   check_placement -verbose
 
   # The incremental routes after each repair route the nets they touch without the clock layers: in run 24
@@ -103,6 +109,24 @@ if {$step eq "global"} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_final_antennas.rpt
+  check_placement -verbose
+  check_antennas -report_file $reports/5_1_grt_diodes_antennas.rpt
+  global_connect
+  check_supplies
+  estimate_parasitics -global_routing
+  report_stage 5_1_grt_diodes
+  save_stage 5_1_grt_diodes
+
+} elseif {$step eq "repair"} {
+
+  # The diodes load their nets and their legalization moves cells, so the slew and timing repairs run
+  # again after them (run 26, without them: a buffer's 2.2 mm net with diodes at 2.03 ns of slew at ss
+  # and a hold miss of 0.023 ns at ff). They run in a session of their own, on the routes that the saved
+  # guides give back: in the session that placed the diodes, the first repair stopped with EST-0104
+  # (inconsistent parasitics state) in all three versions that run 27 tried.
+  source flow/lib/groute.tcl
+  global_route_settings
+  repairs 5_1_grt_last
   check_placement -verbose
   check_antennas -report_file $reports/5_1_grt_antennas.rpt
   global_connect
