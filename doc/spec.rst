@@ -1441,17 +1441,43 @@ Coverage and mutants
 --------------------
 
 ``signoff run signoff/oregano_dfr.toml --only coverage`` at commit ce6feb1 measures 99.3%
-of lines and 98.8% of branches. The mutant check (``signoff run signoff/oregano_dfr.toml --only mutants -j 3``
-at commit d6d51a0) passes. It catches 28 of 30 mutants of the ``all`` class (93.3% against
-at least 85%) and 17 of 20 of the ``control`` class (85% against at least 70%). One mutant
-of each class was proved equivalent, and one of the ``all`` class was set aside. The
-counter mutant that survived the earlier bench (bit 12 of ``CRC_ERRORS`` of path 1 stuck at
-0 in its increment) is caught by the second session of ``rs_errors``.
+of lines and 98.8% of branches. The mutant check, ``signoff run signoff/oregano_dfr.toml
+--only mutants -j 4`` at commit 121dc16, passes in 7 minutes.
+
+.. list-table:: Mutant check at commit 121dc16
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Class
+     - Caught
+     - Proved equivalent
+     - Set aside
+     - Survived
+     - Result
+   * - ``all``
+     - 28 of 30
+     - 1
+     - 1
+     - 2
+     - 93.3% against at least 85%
+   * - ``control``
+     - 17 of 20
+     - 1
+     - 0
+     - 3
+     - 85% against at least 70%
+
+One of the 17 ``control`` mutants counts as caught because ``ctl_reset`` hangs on it. The
+counter mutant that survived an earlier bench (bit 12 of ``CRC_ERRORS`` of path 1 stuck at 0
+in its increment) is caught by the second session of ``rs_errors``.
 
 The five mutants below survived every run, and sign-off's proof showed none of them
 equivalent. The two of the ``all`` class show only under a reset shorter than section Clocks
-and resets allows. No sequence of inputs after a reset shows the three of the ``control``
-class at an output, for the reasons given, so no bench run can catch them.
+and resets allows. The three of the ``control`` class were examined again against
+*oregano_dfr interface*, for the outputs while a reset is asserted, the ring commands and
+the hold registers, and the order of the decode queue. None of them changes an output for
+any inputs after a reset, including the time between the assertion of a reset and the next
+edge, so no bench run can catch them and none was added for them.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1476,30 +1502,48 @@ class at an output, for the reasons given, so no bench run can catch them.
    * - ptm_out
      - control
      - ``out_valid_q`` never reset
-     - The flop loads ``ptm_valid``, which the reset holds at 0, and the reset synchronizer
-       keeps the core in reset over two edges even for a pulse between two edges.
-       With ``test_mode`` at 1 such a pulse leaves the old value, but ``offer_valid_q`` is
-       reset, so the queue ignores ``out_valid_q`` until it has loaded ``ptm_valid`` at the
-       first edge after the release.
+     - With the change the flop loads ``ptm_valid`` at every edge, in reset too. Its only
+       reader is the check of whether the pins took the previous offer, which also needs
+       ``offer_valid_q``, and the reset clears that flop at once. From the assertion to the
+       next edge the stale value therefore reaches nothing, and no output reads it without
+       a flop in between. The first edge in reset loads the 0 of ``ptm_valid``. Even
+       without one, the flop loads ``ptm_valid`` at the first edge after the release, before
+       ``offer_valid_q`` can be 1.
    * - slot_buffer
      - control
      - ``stage_valid && tail`` stuck at 1 in the slot field of the decode queue
-     - In the mutated netlist the change loads the staging register's slot into the fourth
-       queue entry in every cycle, while the entry's valid bit is kept right. That entry
-       is never valid. Every path always owns a filling slot, so at most four slots are in
-       the staging register, the queue or the decoder, and the syndrome stage takes the
-       head of the queue whenever it holds none of them. The queue therefore never holds
-       more than three codewords.
+     - The change loads the staging register's slot into the fourth queue entry in every
+       cycle, while the entry's valid bit stays right. An entry takes a slot only with its
+       valid bit, from the staging register or from the entry behind it, so a slot written
+       into an empty entry is never read. The four slots that no path owns are shared by
+       the staging register, the queue and the decoder. A fourth entry could therefore
+       join only while the decoder holds no slot, and then the syndrome stage takes the
+       head of the queue in the same cycle. An idle syndrome stage refuses a codeword only
+       in the first cycle after reset, when the queue is empty. The queue never holds more
+       than three codewords, and they keep the order of their swaps.
    * - ring_node
      - control
      - ``!command_byte`` stuck at 1 in the enable of the hold-register clock gate
-     - The command byte is shifted into the hold registers as well. An access starts only
-       when the last byte of the packet is taken, which needs the six bytes after the
-       command byte taken without a gap, and these shift it out again. The core copies the
-       hold registers only while the request is up, and they do not shift then.
+     - The command byte is shifted into the address and data hold registers as well. An
+       access starts only when the last byte of the packet is taken, which needs the six
+       bytes after the command byte taken in consecutive cycles, and these shift it out
+       again. A cut or discarded packet leaves other contents, but it starts no access,
+       and the next access shifts in six bytes again. The write flag has its own register,
+       loaded from the command byte in either case. The node reads the hold registers only
+       after the last byte, and the core copies them only while the request is up, when
+       they do not load. They have no reset, so a reset changes nothing between the two.
 
 With ``test_mode`` at 0 the reset synchronizer keeps the core in reset over at least two
 edges for any pulse on ``core_rst_n``, so the two mutants of the ``all`` class also need
 ``test_mode`` at 1. The ``core_reset`` run's reset of a full decoder was seen to fail on a
 copy of the RTL in which ``holding`` keeps its value through the reset, but the mutant above
 clears it at the first edge in reset and survives it.
+
+The reasons for the three ``control`` mutants were checked on copies of the RTL that the
+repository does not keep. SymbiYosys (``abc pdr``) proved ptm_out equal at every port to a
+copy that loads ``out_valid_q`` at every edge, after a reset of any length. With
+``scan_en`` at 0 it proved ring_node equal to a copy with the changed enable at
+``ring_out_valid``, at ``ring_out_first`` and ``ring_out_data`` while valid, at
+``hs_req``, and at ``hs_write``, ``hs_addr`` and ``hs_wdata`` while the request is up. A
+copy of slot_buffer that records the decode queue's depth saw at most three entries in the
+nine runs, and three only in ``rs_errors``.
