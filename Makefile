@@ -12,6 +12,7 @@ export DESIGN BUILD_DIR GPL_TIMING ALLOW_GRT_OVERFLOW
 RTL := $(wildcard rtl/*.sv)
 SETUP := flow/$(DESIGN)/setup.tcl
 KIT := build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+KIT_FILL := build/kit/fill.json
 SDC := constraints/func.sdc constraints/shift.sdc
 CHECK_DB ?= $(BUILD_DIR)/3_place.odb
 EARLY_DB ?= $(BUILD_DIR)/3_place.odb
@@ -37,6 +38,9 @@ finish: $(BUILD_DIR)/6_final.gds
 # run-time copies of the sram views
 $(KIT): flow/lib/kit.tcl $(SETUP)
 	tclsh flow/lib/kit.tcl
+
+$(KIT_FILL): $(KIT)
+	@test -f $@
 
 # A stage runs again when the content of its inputs changes, not their dates: it depends on
 # a stamp that is rewritten only when the hash of those inputs differs.
@@ -76,7 +80,7 @@ $(STAMPS)/route: $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl FORCE
 $(STAMPS)/eco: $(BUILD_DIR)/5_route.odb flow/$(DESIGN)/eco.tcl FORCE
 	$(content_stamp)
 
-$(STAMPS)/finish: $(BUILD_DIR)/5_2_eco.odb flow/lib/finish.tcl FORCE
+$(STAMPS)/finish: $(BUILD_DIR)/5_2_eco.odb flow/lib/finish.tcl $(KIT_FILL) FORCE
 	$(content_stamp)
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth

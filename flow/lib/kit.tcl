@@ -34,3 +34,16 @@ foreach master $sram_masters {
   puts -nonewline $out [string trimright $result \n]\n
   close $out
 }
+
+# Metal fill rules: the platform's, on met1 to met3 only. met4 is left to the chip, whose routes use every
+# fourth track over the block and whose own fill sees them (the platform's met4 rules put 446,050 of
+# 670,252 fill shapes within 0.45 um of a reserved track's centre, make fill-trial on the floorplan), and
+# met5 carries only the supply straps.
+exec python3 -c {
+import json, sys
+rules = json.load(open(sys.argv[1]))
+dropped = [layer for layer in ("met4", "met5") if rules["layers"].pop(layer, None) is not None]
+if dropped != ["met4", "met5"] or not rules["layers"]:
+    sys.exit("fill rules: met4 or met5 missing in " + sys.argv[1])
+json.dump(rules, open(sys.argv[2], "w"), indent=2)
+} $::env(FLOW_HOME)/platforms/sky130hd/fill.json $kit_dir/fill.json
