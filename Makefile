@@ -77,10 +77,10 @@ $(STAMPS)/route: private STAMP_VARS = ROUTE_STEP=detailed
 $(STAMPS)/route: $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl FORCE
 	$(content_stamp)
 
-$(STAMPS)/eco: $(BUILD_DIR)/5_route.odb flow/$(DESIGN)/eco.tcl FORCE
+$(STAMPS)/eco: $(BUILD_DIR)/5_route.odb flow/$(DESIGN)/eco.tcl flow/lib/eco_antenna.tcl FORCE
 	$(content_stamp)
 
-$(STAMPS)/finish: $(BUILD_DIR)/5_2_eco.odb flow/lib/finish.tcl $(KIT_FILL) FORCE
+$(STAMPS)/finish: $(BUILD_DIR)/5_2_eco.odb flow/lib/finish.tcl flow/lib/gds_fill.py $(KIT_FILL) FORCE
 	$(content_stamp)
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth
