@@ -11,8 +11,9 @@ options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
-# the supply grid would cover everything at this scale
+# the supply grid and the metal fill would cover everything at this scale
 options.lefdef_config.produce_special_routing = False
+options.lefdef_config.produce_fills = False
 
 layout = db.Layout()
 layout.read(def_file, options)
