@@ -30,12 +30,12 @@ against each other. Both are part of ``make signoff``.
      - Content
    * - ``oregano_dfr.gds``
      - The layout, streamed from the final database with the filler and tap cells of the
-       placement. It carries no metal density fill. The platform's fill rules, tried on
-       the floorplan database of run 24 (``make fill-trial``), put 446,050 of their 670,252
-       met4 fill shapes within 0.45 um of a reserved track's centre, where the chip's
-       wires run, and a fill set that keeps off the reserved tracks has not been built.
-       The chip's fill must cover the block's area on met1 to met3 and met5, and keep
-       met4 fill off the reserved tracks.
+       placement and metal fill on met1 to met3 (the platform's fill rules, on each
+       metal's mask layer in datatype 28). The block has no met4 or met5 fill: the
+       chip's fill must cover the block's area on met5 and on met4 off the reserved
+       tracks, where the chip's wires run. The platform's met4 rules, tried on the
+       floorplan database of run 24 (``make fill-trial``), put 446,050 of their 670,252
+       met4 fill shapes within 0.45 um of a reserved track's centre.
    * - ``oregano_dfr.lef``
      - Abstract with the outline, the signal pins as placed with their antenna areas, the
        supplies as their met5 straps and the obstructions (section Routing over the

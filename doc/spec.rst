@@ -1134,6 +1134,42 @@ balanced against the flops. The budgets of the ports count from the mean clock a
 the port registers, so the insertion delay does not consume them, but the port registers
 must stay close to the mean.
 
+Routing
+-------
+
+Signals route on met1 to met4 and the clock nets above the leaves on met3 and met4. The
+global route stage routes the placed block, repairs slew, capacitance, setup and hold on
+its parasitics, places diodes on the nets over the antenna ratio and repairs again after
+them. It then routes the repaired block again in full, because an incremental route gives
+the clock nets that it touches the signal layers, and places diodes again on that final
+route, which the detailed router follows. The diodes load their nets and move their
+neighbours, so the repairs run once more after them, in a session of their own that reads
+the saved routes back. Without them, the release run of release 1.0 (run 26) left a hold
+miss of 0.023 ns at ff and a 2.2 mm net with diodes at 2.03 ns of slew at ss. In the
+session that placed the diodes, the first repair stopped on an inconsistent parasitics
+state (EST-0104, run 27). Every repair keeps a margin of 30% on slew, 25% on capacitance
+and 0.05 ns on setup and hold, since sign-off's extraction reads long nets slower than the
+global route's estimate. Shift mode gets a hold repair of its own, for its checks at the
+scan and reset ports.
+
+The detailed router runs eight iterations on 14 threads. Its nets over the antenna ratio
+are mostly long met3 and met4 runs into SRAM inputs and repair buffers that the global
+route's guides did not show (run 28: 147 nets). The engineering-change stage places diodes
+on them in up to two rounds and routes the block again incrementally after each. Every
+other cell is locked while the diodes are legalized, and the diodes take one site of
+padding each side for that step, so the padding of their neighbours holds. A second
+detailed route on the routed block stops at pins that it finds without an access point
+(DRT-1231), the dout1[27] pins of table banks 0 and 2 in run 28, on nets that no diode
+touched. Those nets lose their wires and the round starts again in a new session. A round
+is kept only if it lowers the antenna count without adding router markers.
+
+The final database carries metal fill on met1 to met3 from the platform's fill rules, on
+each metal's mask layer in datatype 28. The chip keeps met4 for its routes on the reserved
+tracks, so the block leaves met4 fill to the chip, and met5 carries only the supply
+straps. The platform's met4 rules would put two thirds of their fill on or beside the
+reserved tracks (``make fill-trial``: 446,050 of 670,252 shapes within 0.45 um of a track's
+centre on run 24's floorplan).
+
 
 Timing budgets
 ==============

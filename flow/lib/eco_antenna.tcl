@@ -33,7 +33,9 @@ if {$::env(ECO_DIODES)} {
       $inst setPlacementStatus LOCKED
     }
   }
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
+  # one iteration a round: with three, the rounds put 33 diodes on bank 6's addr0[5], which diodes
+  # cannot clear, and its slew at ss rose to 0.93 ns (run 28's trial)
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   foreach inst [$block getInsts] {
     if {![dict exists $statuses [$inst getName]]} {
       $inst setPlacementStatus PLACED

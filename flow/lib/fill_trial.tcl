@@ -1,6 +1,6 @@
-# Trial of the platform's metal fill rules on a copy of a database: counts the fill shapes by layer and
-# the met4 fill within a minimum wire and its spacing (0.45 um) of a reserved track's centre. It writes
-# nothing back; the flow puts no fill in the block (integration notes, section Hand-off views).
+# Trial of the platform's full metal fill rules on a copy of a database: counts the fill shapes by layer
+# and the met4 fill within a minimum wire and its spacing (0.45 um) of a reserved track's centre. It
+# writes nothing back; the flow's own fill leaves met4 and met5 out (flow/lib/kit.tcl).
 source flow/lib/common.tcl
 read_views
 read_db $::env(FILL_DB)

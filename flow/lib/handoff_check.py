@@ -283,6 +283,19 @@ placed = {}
 for instance in top[0].each_inst():
     name = layout.cell(instance.cell_index).name
     placed[name] = placed.get(name, 0) + instance.size()
+
+# the DEF reader puts the metal fill in one cell of its own, on the fill datatype 28
+metal_fill = placed.pop(f"{design}_DEF_FILL", 0)
+fill_layers = {}
+if metal_fill:
+    fill_cell = layout.cell(f"{design}_DEF_FILL")
+    for index in layout.layer_indexes():
+        shapes = fill_cell.shapes(index).size()
+        if shapes:
+            info = layout.get_info(index)
+            fill_layers[f"{info.layer}/{info.datatype}"] = shapes
+check("GDS metal fill", metal_fill == 1 and fill_layers and all(key.endswith("/28") for key in fill_layers),
+      f"{metal_fill} fill cell instances, shapes by layer {fill_layers}")
 # def2stream writes the vias of the routing as cells of their own
 differ = sorted(name for name in set(counts) | set(placed)
                 if counts.get(name, 0) != placed.get(name, 0) and not (name.startswith("VIA") and name not in counts))

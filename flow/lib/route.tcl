@@ -25,8 +25,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # incremental router, which would otherwise reroute every net the repair touches as it goes; only the
 # legalization runs inside it. Sign-off's extraction at ss gave up to twice the flow's slew on long nets
 # (run 13: 1.4 ns at an SRAM address pin 1.3 mm from its buf_12, with 55 antenna diodes on the net), so
-# slew and capacitance keep a margin. Shift mode has hold and removal checks of its own at the scan and
-# reset ports, which the func repair never sees (run 17: removal -0.014 ns at ff from ctl_rst_n to
+# slew and capacitance keep a margin. Hold keeps 0.1 ns: with 0.05 ns, the scan input of
+# u_lookup.bank_entry[44] from u_demapper.s4_bits[10] missed by 0.012 ns at ff in sign-off (run 28's
+# trial; run 26: 0.023 ns). Shift mode has hold and removal checks of its own at the scan and reset
+# ports, which the func repair never sees (run 17: removal -0.014 ns at ff from ctl_rst_n to
 # ring_out_valid).
 proc repairs {label} {
   global reports
@@ -36,13 +38,13 @@ proc repairs {label} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/${label}_congestion_design.rpt
   estimate_parasitics -global_routing
-  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
+  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1 -repair_tns 100
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/${label}_congestion_timing.rpt
   read_constraints shift
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin 0.1
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/${label}_congestion_shift.rpt
