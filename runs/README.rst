@@ -36,6 +36,7 @@ run  netlist                          stage reached                   WNS (ns)  
 25   47,359 cells, clock balance      detailed route, trial           +0.466    0.000     +0.032     0         518   7,110,663
 26   47,359 cells, release 1.0        routed, GDS, sign-off run       +0.441    0.000     -0.023     0         506   7,110,663
 27   47,359 cells, repairs (trial)    global route, stopped           --        --        --         --        --    7,110,663
+28   47,359 cells, repairs, diodes    routed, GDS, sign-off run       +0.741    0.000     -0.012     0         504   7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -56,6 +57,9 @@ clock balance on global-route parasitics and a final full global route to the de
 route; its WNS and hold are the global route stage's. Run 26 is the release run of release 1.0,
 one ``make signoff`` from a clean checkout of commit 3de8b4a; its WNS, TNS and hold are
 sign-off's. Run 27 tried repairs after the final diodes and stopped in the global route
+stage. Run 28 took run 27's clock tree database through the repairs after the final diodes,
+the diodes on the routed block and the metal fill to the whole sign-off run; its WNS, TNS
+and hold are sign-off's, and its DRC count is the router's after the engineering-change
 stage. Runs 18 to
 20 are the rotated floorplan: run 18 and run 19 stopped on the overflow of their first
 global route, and their WNS and hold are the clock tree stage's. Run 20 was routed to GDS
