@@ -17,9 +17,10 @@ R6, R8 and R12 to R17 are therefore covered as planned.
 
 The physical work has reached a routed block with GDS and a whole sign-off run (runs 13
 and 15 to 17 in ``runs/``), and the rotated floorplan of the revision below routed blocks
-with whole sign-off runs: run 24 and the release run of release 1.0, run 26. R7, R9 and
+with whole sign-off runs: run 24 and the release runs of release 1.0 and 1.1, runs 26 and
+29. R7, R9 and
 R11 are covered there, and R10 is covered but its insertion and skew limits are missed at
-ss. LVS passes on runs 24 and 26.
+ss. LVS passes on runs 24, 26 and 29.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +156,8 @@ ss. LVS passes on runs 24 and 26.
        skew at ss, 0.405 ns at tt and 0.285 ns at ff, and sign-off's port skew passes. On
        the rotated floorplan the balance measures on global-route parasitics (run 25):
        run 26 gives 3.564 ns insertion and 0.678 ns skew at ss, 0.379 ns at tt and
-       0.260 ns at ff. The ss figures still miss; see signoff/pending.
+       0.260 ns at ff, and run 29 3.543 and 0.636 ns at ss, 0.370 ns at tt and 0.260 ns at
+       ff. The ss figures still miss; see signoff/pending.
    * - R11
      - Port 1 of the 512x32 has five address bits and its select on the right edge and
        two address bits on the bottom edge. With rows alternating N and FS and the lookup
@@ -280,8 +282,8 @@ ss. LVS passes on runs 24 and 26.
        0.55 um inside the edge and the 35-pin edge's 0.15 um (trial, run 22) 539 remain,
        about 390 of them at the 35-pin edges. A changed run-time abstract for those edges
        (run 23, SRAM nets only) left more. With that depth rule in the floorplan script
-       (runs 24 and 26) 507 and 506 remain, about 375 at the 35-pin edges, and they give
-       the DRC faults (23 in run 26); LVS passes. Open.
+       (runs 24, 26 and 29) 507, 506 and 510 remain, about 375 at the 35-pin edges, and
+       they give the DRC faults (23 in runs 26 and 29); LVS passes. Open.
    * - R19
      - The router's sideways pin exit is a stub one met4 pitch (0.92 um) long, whose end
        must stay 0.45 um from a reserved track's centre. With less free met4 outside the
@@ -295,7 +297,7 @@ ss. LVS passes on runs 24 and 26.
      - The floorplan check on every macro's pin edges, seen to fail on a bank moved
        1 um east (``make floorplan-fault``), and the pin access above.
      - The floorplan check passes on run 20's placement (9,095 checks) and on those of
-       runs 24 and 26 (9,105 checks), and fails on the moved bank. Since commit d25194c
+       runs 24, 26 and 29 (9,105 checks), and fails on the moved bank. Since commit d25194c
        the inside track lies at least a half wire (0.15 um) in, and the 72-pin edge's
        in-pin track 0.47 to 0.91 um in (R18).
    * - R20
@@ -334,7 +336,8 @@ ss. LVS passes on runs 24 and 26.
      - First placement of the rotated floorplan (run 18): address slack 2.33 to 3.06 ns,
        return 5.16 to 7.95 ns at ss (estimated wires). Run 20 after the global route's
        repairs: address 1.67 to 2.70 ns, return 5.26 to 7.58 ns (global route estimate);
-       run 26: address 1.08 to 2.79 ns, return 5.07 to 6.97 ns.
+       run 26: address 1.08 to 2.79 ns, return 5.07 to 6.97 ns; run 29: address 1.13 to
+       2.81 ns, return 5.05 to 6.97 ns.
    * - R23
      - A macro's horizontal pin edge cuts a routing cell, and the router gives that cell
        no track across the edge. On the first rotated placement (run 18) the first global

@@ -1039,7 +1039,7 @@ footprint.
 
 Static drop must stay within 2% per rail with 3 mW assumed for each SRAM. Sign-off
 computes the drop at the typical corner, where the limit is 36 mV per rail at 1.80 V. The
-ten SRAMs draw 1.67 mA each, 16.7 mA in all. Sign-off of run 26 gives 0.63% on VPWR and
+ten SRAMs draw 1.67 mA each, 16.7 mA in all. Sign-off of run 29 gives 0.63% on VPWR and
 0.83% on VGND at 117.08 mW from the workload's activity (estimates, since the SRAMs' power
 is assumed).
 
@@ -1118,8 +1118,9 @@ The balance measures each area on global-route parasitics of the whole block, ro
 again in full after each round of edits. On placement estimates, which see neither the
 macros that a net goes round nor its layers, run 24's balance was off by -0.27 to +0.22 ns
 per area and its extracted skew at ss came out at 0.865 ns; measured on the global route,
-run 25 came out at 0.718 ns and the release run (run 26) at 0.678 ns with 3.564 ns of
-insertion, both still over the limits at ss. An incremental global route gives the clock nets that it
+run 25 came out at 0.718 ns, the release run of release 1.0 (run 26) at 0.678 ns with
+3.564 ns of insertion, and that of release 1.1 (run 29) at 0.636 ns with 3.543 ns, still
+over the limits at ss. An incremental global route gives the clock nets that it
 touches the signal layers, so the global route stage also ends with a full route, which
 keeps the trunk on met4 (run 24: 1,125 um of the trunk on met2).
 
@@ -1147,9 +1148,10 @@ neighbours, so the repairs run once more after them, in a session of their own t
 the saved routes back. Without them, the release run of release 1.0 (run 26) left a hold
 miss of 0.023 ns at ff and a 2.2 mm net with diodes at 2.03 ns of slew at ss. In the
 session that placed the diodes, the first repair stopped on an inconsistent parasitics
-state (EST-0104, run 27). Every repair keeps a margin of 30% on slew, 25% on capacitance
-and 0.05 ns on setup and hold, since sign-off's extraction reads long nets slower than the
-global route's estimate. Shift mode gets a hold repair of its own, for its checks at the
+state (EST-0104, run 27). Every repair keeps a margin of 30% on slew, 25% on capacitance,
+0.05 ns on setup and 0.1 ns on hold, since sign-off's extraction reads long nets slower
+than the global route's estimate (run 28: a scan input at +0.059 ns on global-route
+parasitics came out at -0.012 ns at ff). Shift mode gets a hold repair of its own, for its checks at the
 scan and reset ports.
 
 The detailed router runs eight iterations on 14 threads. Its nets over the antenna ratio
@@ -1161,7 +1163,11 @@ padding each side for that step, so the padding of their neighbours holds. A sec
 detailed route on the routed block stops at pins that it finds without an access point
 (DRT-1231), the dout1[27] pins of table banks 0 and 2 in run 28, on nets that no diode
 touched. Those nets lose their wires and the round starts again in a new session. A round
-is kept only if it lowers the antenna count without adding router markers.
+is kept only if it lowers the antenna count without adding router markers. In the release
+run of release 1.1 (run 29), 130 nets were over the ratio after detailed routing, 31 after
+the first round and 22 after the second, with 510, 508 and 507 router markers. Of the 22,
+21 are SRAM inputs that the router reaches over up to about 900 um of met4, more than
+diodes allow for.
 
 The final database carries metal fill on met1 to met3 from the platform's fill rules, on
 each metal's mask layer in datatype 28. The chip keeps met4 for its routes on the reserved
@@ -1241,10 +1247,10 @@ SRAM input pins
 The SRAMs' view limits the input slew at their address, write-mask and data pins to
 40 ps, which no cell meets at ss over the wires of this floorplan. Sign-off therefore holds
 these pins to the SDC's 0.75 ns, with that reason in the sign-off configuration. On the
-hand-off netlist and the ss parasitics of run 26 (``make sram-pins``), the worst figures
+hand-off netlist and the ss parasitics of run 29 (``make sram-pins``), the worst figures
 are these. They rest on the SRAMs' typical-only view and are estimates.
 
-.. list-table:: SRAM input pins at ss (run 26, estimates)
+.. list-table:: SRAM input pins at ss (run 29, estimates)
    :header-rows: 1
    :widths: 16 8 16 30 14 16
 
@@ -1256,27 +1262,27 @@ are these. They rest on the SRAMs' typical-only view and are estimates.
      - At
    * - address
      - 182
-     - 0.848
-     - bank 0 ``addr0[6]``
-     - +1.318
+     - 0.845
+     - bank 1 ``addr0[3]``
+     - +1.281
      - bank 7 ``addr1[8]``
    * - write mask
      - 37
-     - 0.516
-     - 512x32 ``wmask0[2]``
-     - +9.667
+     - 0.548
+     - 512x32 ``wmask0[1]``
+     - +9.679
      - 512x32 ``wmask0[1]``
    * - data in
      - 296
-     - 0.739
-     - bank 3 ``din0[9]``
-     - +5.745
-     - bank 3 ``din0[15]``
+     - 0.848
+     - bank 5 ``din0[4]``
+     - +5.707
+     - bank 3 ``din0[8]``
    * - select and write enable
      - 30
-     - 0.797
+     - 0.706
      - bank 6 ``web0``
-     - +1.795
+     - +1.791
      - bank 0 ``csb0``
 
 Two of the worst slews lie over 0.75 ns in this report, whose extraction is the hand-off's

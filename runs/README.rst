@@ -37,6 +37,8 @@ run  netlist                          stage reached                   WNS (ns)  
 26   47,359 cells, release 1.0        routed, GDS, sign-off run       +0.441    0.000     -0.023     0         506   7,110,663
 27   47,359 cells, repairs (trial)    global route, stopped           --        --        --         --        --    7,110,663
 28   47,359 cells, repairs, diodes    routed, GDS, sign-off run       +0.741    0.000     -0.012     0         504   7,110,663
+29   47,359 cells, release 1.1        routed, GDS, sign-off run       +0.847    0.000     +0.042     0         507   7,110,663
+30   47,359 cells, taps clkbuf_8      routed, GDS, clock report       --        --        --         0         508   7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -60,7 +62,11 @@ sign-off's. Run 27 tried repairs after the final diodes and stopped in the globa
 stage. Run 28 took run 27's clock tree database through the repairs after the final diodes,
 the diodes on the routed block and the metal fill to the whole sign-off run; its WNS, TNS
 and hold are sign-off's, and its DRC count is the router's after the engineering-change
-stage. Runs 18 to
+stage. Run 29 is the release run of release 1.1, one ``make signoff`` from a clean checkout
+of commit f11e414; its WNS, TNS and hold are sign-off's and its DRC count is the router's
+after the engineering-change stage. Run 30 built the clock tree of run 29's placement again
+with no tap weaker than a clkbuf_8 and took it to GDS and the clock report, without
+sign-off. Runs 18 to
 20 are the rotated floorplan: run 18 and run 19 stopped on the overflow of their first
 global route, and their WNS and hold are the clock tree stage's. Run 20 was routed to GDS
 and went through every layout and timing check of sign-off but drc and lvs; its WNS and

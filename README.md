@@ -10,59 +10,60 @@ and reads status. The block is one flat level in sky130hd with ten SRAM macros, 
 
 ![routed block](runs/layout.png)
 
-The picture shows the routed block of the release run, run 26 (runs/26_release_1_0.rst):
-every SRAM in the R90 family, the eight table banks in four columns and two rows in the
-west with the band of logic between the rows, the two slot memories in one column in the
-east part, and the standard cells and their wiring.
+The picture shows the routed block of the release run of release 1.1, run 29
+(runs/29_release_1_1.rst): every SRAM in the R90 family, the eight table banks in four
+columns and two rows in the west with the band of logic between the rows, the two slot
+memories in one column in the east part, and the standard cells and their wiring (the
+metal fill and the supply grid are left out of the picture).
 
 ## Status
 
-The design is not signed off. Release 1.0 (section Release) is the block of run 26, one
-`make signoff` from a clean checkout of commit 3de8b4a with an empty build folder,
+The design is not signed off. Release 1.1 (section Release) is the block of run 29, one
+`make signoff` from a clean checkout of commit f11e414 with an empty build folder,
 followed by `signoff run signoff/oregano_dfr.toml --release`. Every figure below names its
-run; those of run 26 come from the scripts of commit 3de8b4a. runs/signoff.csv holds the
-figures that sign-off recorded on run 26's block, and signoff/pending holds each open
+run; those of run 29 come from the scripts of commit f11e414. runs/signoff.csv holds the
+figures that sign-off recorded on run 29's block, and signoff/pending holds each open
 class with its latest figure.
 
-Met on run 26: the function checks (bench, coverage, mutants, gate-level simulation,
-equivalence, crossings), setup in both modes at every corner, LVS, clocks, port skew,
-power, static IR drop, the power grid, macros, placement, parasitics, the hand-off views
-and their checks, the floorplan check, the scan shift simulation and the four-state reset
-check.
+Met on run 29: the function checks (bench, coverage, mutants, gate-level simulation,
+equivalence, crossings), setup, hold, recovery and removal in both modes at every corner,
+LVS, clocks, port skew, power, static IR drop, the power grid, macros, placement,
+parasitics, the floorplan check, the scan shift simulation, the four-state reset check,
+and every hand-off check but one figure of the typical timing model.
 
-Open on run 26: routing and DRC at the SRAM pin edges, antennas, slew and one capacitance,
-hold at ff by 0.023 ns at one endpoint, the clock's insertion delay and skew at ss, the
-rules report's trunk class, metal fill, and the cell count against the plan (section Open
-items).
+Open on run 29: routing and DRC at the SRAM pin edges, 22 nets over the antenna ratio, slew
+at 10 SRAM input pins at ss, the clock's insertion delay and skew at ss, the rules
+report's trunk class, one figure of the typical timing model against the block, and the
+cell count against the plan (section Open items).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| bench, all nine runs (RTL) | pass | pass | sign-off run 26 |
-| throughput (workload, with a bit-swap on every line and an SRA) | at least 300 bytes per 1,000 cycles | 319.9 on the RTL; the workload run passes on the synthesized and final netlists (run 17's netlists gave 319.9 too, at commit ce6feb1) | sign-off run 26 (bench and gatesim) |
-| line and branch coverage | 90% | 99.3% lines, 98.8% branches | sign-off coverage check at commit ce6feb1; pass in run 26 |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 17 of 20 | sign-off run 26 |
-| lookup latency at the pins | 4 cycles | 4 cycles, asserted in every bench run | sign-off run 26 (bench) |
-| cells | about 34,000 (estimate) | 47,349 synthesized, as sign-off counts them (RS_LANES = 1) | sign-off run 26 |
-| utilization at start of placement | 46% | 45.98% | run 26, floorplan check |
-| core / die | 1.6 to 1, die at most 7,227,200 um2 | core 3,373.18 x 2,108.00 um, die 3,393.42 x 2,129.76 um (7,227,200 um2) | sign-off run 26 |
-| global route overflow | 0 | 0, first and final route | run 26 |
-| detailed route | no violation | 506 left, every one at an SRAM pin edge, about 375 of them at the 512x32s' 35-pin edges | run 26 |
-| setup, ss 1.60 V 100 C, 5% OCV, 375 ps | 0 | +0.441 ns | sign-off run 26 |
-| hold, recovery and removal, every mode and corner | 0 | -0.023 ns (hold at ff, one endpoint, both modes) | sign-off run 26 |
-| lookup address and return, farthest bank | met | +1.08 ns and +5.07 ns at ss (global route estimate) | run 26 |
-| clock insertion / skew, ss | 3.5 ns / 0.6 ns | 3.564 ns / 0.678 ns (extracted) | run 26, clock report |
-| clock skew, tt and ff | 0.6 ns | 0.379 ns and 0.260 ns | run 26, clock report |
-| clock slew at the registers, tt; port skew, ss | 150 ps; 0.5 ns | 103.2 ps; 0.278 ns | sign-off run 26 |
-| static IR drop | 2% per rail | 0.63% on VPWR, 0.83% on VGND, at 117.08 mW from the workload's activity | sign-off run 26 |
-| DRC | clean | 23 faults (20 m4.1, 3 m4.2) at SRAM pin edges; density not checked | sign-off run 26 |
-| LVS | clean | clean | sign-off run 26 |
-| gate-level simulation | pass | pass, synthesized and final netlists | sign-off run 26 |
-| antennas | none | 127 nets over | sign-off run 26 |
-| electrical (slew, capacitance) | SDC and Liberty limits | slew over 0.75 ns at 34 pins at ss (worst 2.032 ns), 23 at tt, 18 at ff; one pin over its capacitance limit | sign-off run 26 |
-| manufacturability rules report | clean | trunk class: 3,590 met1 or met2 shapes on clock nets above the leaves; no shape on an open reserved track; padding intact | run 26, rules report |
-| scan shift, eight chains | pass | pass on the routed netlist | run 26 |
-| four-state reset | pass | pass | run 26 |
-| hand-off views and their checks | pass | pass; GDS without metal fill | run 26 |
+| bench, all nine runs (RTL) | pass | pass | sign-off run 29 |
+| throughput (workload, with a bit-swap on every line and an SRA) | at least 300 bytes per 1,000 cycles | 319.9 on the RTL; the workload run passes on the synthesized and final netlists (run 17's netlists gave 319.9 too, at commit ce6feb1) | sign-off run 29 (bench and gatesim) |
+| line and branch coverage | 90% | 99.3% lines, 98.8% branches | sign-off coverage check at commit ce6feb1; pass in run 29 |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 17 of 20 | sign-off run 29 |
+| lookup latency at the pins | 4 cycles | 4 cycles, asserted in every bench run | sign-off run 29 (bench) |
+| cells | about 34,000 (estimate) | 47,349 synthesized, as sign-off counts them (RS_LANES = 1) | sign-off run 29 |
+| utilization at start of placement | 46% | 45.98% | run 29, floorplan check |
+| core / die | 1.6 to 1, die at most 7,227,200 um2 | core 3,373.18 x 2,108.00 um, die 3,393.42 x 2,129.76 um (7,227,200 um2) | sign-off run 29 |
+| global route overflow | 0 | 0, first and final route | run 29 |
+| detailed route | no violation | 510 left, 507 after the engineering-change stage, every one at an SRAM pin edge, about 377 of them at the 512x32s' 35-pin edges | run 29 |
+| setup, ss 1.60 V 100 C, 5% OCV, 375 ps | 0 | +0.847 ns | sign-off run 29 |
+| hold, recovery and removal, every mode and corner | 0 | +0.042 ns (shift, ff) | sign-off run 29 |
+| lookup address and return, farthest bank | met | +1.13 ns and +5.05 ns at ss (global route estimate) | run 29 |
+| clock insertion / skew, ss | 3.5 ns / 0.6 ns | 3.543 ns / 0.636 ns (extracted) | run 29, clock report |
+| clock skew, tt and ff | 0.6 ns | 0.370 ns and 0.260 ns | run 29, clock report |
+| clock slew at the registers, tt; port skew, ss | 150 ps; 0.5 ns | 103.5 ps; 0.272 ns | sign-off run 29 |
+| static IR drop | 2% per rail | 0.63% on VPWR, 0.83% on VGND, at 117.1 mW from the workload's activity | sign-off run 29 |
+| DRC | clean | 23 faults (20 m4.1, 3 m4.2) at SRAM pin edges; density not checked | sign-off run 29 |
+| LVS | clean | clean | sign-off run 29 |
+| gate-level simulation | pass | pass, synthesized and final netlists | sign-off run 29 |
+| antennas | none | 22 nets over (130 after detailed routing, before the engineering-change stage) | sign-off run 29 |
+| electrical (slew, capacitance) | SDC and Liberty limits | slew over 0.75 ns at 10 SRAM input pins at ss (worst 0.848 ns); none at tt or ff; capacitance met | sign-off run 29 |
+| manufacturability rules report | clean | trunk class: 3,556 met1 or met2 shapes on clock nets above the leaves; no shape on an open reserved track; padding intact | run 29, rules report |
+| scan shift, eight chains | pass | pass on the routed netlist | run 29 |
+| four-state reset | pass | pass | run 29 |
+| hand-off views and their checks | pass | every view; the checks pass but for the typical model's earliest core clock arrival, 1.618 ns against the block's 1.625 ns (bound 5 ps); GDS with metal fill on met1 to met3 | run 29 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 
@@ -71,36 +72,38 @@ Figures that rest on the SRAMs' typical-only timing view are estimates.
 In order of the work they need:
 
 - Routing, DRC: detailed routing leaves about 500 violations, every one at an SRAM pin edge,
-  about 375 of them 0.5 to 0.7 um inside the 35-pin (west) edges of the nine 512x32s (run
-  26), and they give the DRC faults. The SRAMs keep met3 and met4 free of obstruction only
+  about 377 of them 0.5 to 0.7 um inside the 35-pin (west) edges of the nine 512x32s (run
+  29), and they give the DRC faults. The SRAMs keep met3 and met4 free of obstruction only
   in a 0.62 um strip inside each edge. Where the only met4 track in a pin lies 0.15 um
   inside the edge, the router still puts access points deeper in the pin and drops via3s
   there, against the obstruction. Four attempts missed: the rotation (run 20, 1,257),
   blockages over the strip (run 21, 5,288 after five iterations), the 72-pin edges' track
-  kept 0.55 um deep by the floorplan script (runs 22, 24 and 26: 539, 507, 506, which
-  cleared most of the 72-pin edges), and a run-time abstract with the pins cut to their
-  outer 0.3 um (run 23, 1,740 after three iterations). The class stays open in the
+  kept 0.55 um deep by the floorplan script (runs 22, 24, 26 and 29: 539, 507, 506, 510,
+  which cleared most of the 72-pin edges), and a run-time abstract with the pins cut to
+  their outer 0.3 um (run 23, 1,740 after three iterations). The class stays open in the
   pending list with this cause.
-- Slack and electrical: the diodes that the global route stage places on its final route
-  have no slew or timing repair after them, which left a hold miss of 0.023 ns at ff and a
-  2.2 mm net with diodes at 2.03 ns of slew (run 26). Running the repairs again
-  after the diodes stopped at the first parasitics estimate with EST-0104 in three
-  versions (run 27), so the flow keeps run 26's order.
-- Antennas: 127 nets over the ratio (run 26). The flow has no diode pass after detailed
-  routing. An engineering-change stage with diodes, slew, setup and hold repair and an
-  incremental route was written (branch eco-stage, not merged) and tried on run 17's block,
-  where every incremental route stopped on SRAM pins without a stored access point
-  (DRT-1231); it has not been tried on the rotated floorplan.
-- Clock tree: insertion 3.564 ns and skew 0.678 ns at ss (limits 3.5 and 0.6 ns, run 26).
-  Measuring the balance on global-route parasitics (run 25) took the skew from 0.865 ns;
-  the latest area, east of the slot memories, sets the aim, since its repeater's net goes
-  round the memories. An H-tree from the clock pin (branch clock-htree, not merged)
-  reached 3.71 ns of insertion at ss on run 18's placement (estimate).
-- Rules report: 3,590 met1 or met2 shapes on clock nets above the leaves (run 26), short
-  pieces at the clock buffers' pins; the trunk itself now runs on met4.
-- Metal fill: the hand-off GDS carries none. The platform's fill rules put two thirds of
-  their met4 fill on the chip's reserved tracks (``make fill-trial``), and a fill set that
-  keeps off them has not been built.
+- Antennas: 22 nets over the ratio (run 29). The engineering-change stage places diodes on
+  the routed block in two rounds (130 nets after detailed routing, 31 after the first
+  round, 22 after the second). 21 of the 22 are SRAM inputs that the router reaches over
+  up to about 900 um of met4, beyond what diodes allow; they need a route that changes
+  layer near the pin.
+- Slew: 10 SRAM input pins over 0.75 ns at ss, worst 0.848 ns (run 29; run 26: 34 pins,
+  worst 2.032 ns). The same long met4 runs, and the diodes on them, are not in the global
+  route's estimate that the repairs use. The flow has no repair on extracted parasitics
+  yet.
+- Clock tree: insertion 3.543 ns and skew 0.636 ns at ss (limits 3.5 and 0.6 ns, run 29).
+  The latest registers sit behind taps that the balance weakened to clkbuf_4 on
+  global-route parasitics, and whose extracted stages take 0.45 to 0.55 ns. With no tap
+  below clkbuf_8 (run 30, a trial on branch clock-taps), insertion fell to 3.465 ns but
+  skew rose to 0.655 ns, from early registers that the balance's aim leaves behind. An
+  H-tree from the clock pin (branch clock-htree, not merged) reached 3.71 ns of insertion
+  at ss on run 18's placement (estimate).
+- Rules report: 3,556 met1 or met2 shapes on clock nets above the leaves (run 29), short
+  pieces at the clock buffers' pins; the trunk itself runs on met4.
+- Hand-off check: the typical timing model's earliest core clock arrival lies 7 ps below
+  the block's own (1.618 against 1.625 ns, bound 5 ps; at that corner the earliest sink
+  is the 1024x8's clock pin). The cause was not looked into; the slow and fast models
+  agree in all 214 figures.
 - Two mutants (11 and 25 of the 'all' class) can be caught only by a reset shorter than the
   specification allows, and three control mutants (91, 96 and 107) show at no output
   after a reset (specification, section Coverage and mutants). They stay listed.
@@ -108,19 +111,24 @@ In order of the work they need:
 
 ## Release
 
-Release 1.0 is commit 3de8b4a, built by run 26 (runs/26_release_1_0.rst): one `make signoff
+Release 1.1 is commit f11e414, built by run 29 (runs/29_release_1_1.rst): one `make signoff
 SIGNOFF_FLAGS="--record -j 8"` from a fresh clone with an empty build folder, followed by
 `signoff run signoff/oregano_dfr.toml --release -j 8 --out build/signoff/release`. Every
 hand-off view (`make handoff`: GDS, abstract, reserved-track blockages, timing models at
 ss, tt and ff, netlists, SPEF, SDC, pin order and rules report) comes from that run's final
 database, and doc/integration.rst gives their figures.
 
-**Release 1.0 is not signed off.** The release run of sign-off ended with "SIGNOFF FAIL oregano_dfr (not signed off): 25
-passed; failed: routing, antenna, drc, slack, electrical" (with `--release` the pending
-rows do not count, and the record check passed). The open items are listed above and in
-signoff/pending. The commits after 3de8b4a add the records and documents of this release and
-`make fill-trial`, a report outside the flow; they change neither the design nor a stage
-of the flow.
+**Release 1.1 is not signed off.** The release run of sign-off ended with "SIGNOFF FAIL
+oregano_dfr (not signed off): 25 passed; failed: routing, antenna, drc, slack, electrical"
+(with `--release` the pending rows do not count, and the record check passed). Every
+timing item passes; slack fails only because the release commit still carried the pending
+row for it, which nothing fails under, and the commit that records the run removes that
+row. The open items are listed above and in
+signoff/pending. The commits after f11e414 add the records and documents of runs 28 to 30
+and remove the stale pending row; they change neither the design nor a stage of the flow.
+
+Release 1.0 was commit 3de8b4a, built by run 26 (runs/26_release_1_0.rst), with hold
+-0.023 ns at ff, 34 slew misses and 127 nets over the antenna ratio, and no metal fill.
 
 ## RTL freeze
 
