@@ -216,7 +216,12 @@ foreach box [[[ord::get_db_tech] findVia M3M4_PR] getBoxes] {
 set exit_room [expr {([lindex $tracks 1] - [lindex $tracks 0]) + $via_pad + [$met4 getWidth] / 2 + [$met4 getSpacing]}]
 source flow/lib/sram_edges.tcl
 lassign [deep_track_window $sram_masters $met4] deep_low deep_high
+set via_high [via_track_depth $sram_masters]
 set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+# met5 tracks on the met3 grid, so that met4 has a wrong-way track on every pin's centre line
+set met5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer met5]]
+expect {$met5_grid ne "NULL" && [lindex [$met5_grid getGridY] 0] % $met3_pitch == $met3_origin % $met3_pitch && \
+  [lindex [$met5_grid getGridY] 1] - [lindex [$met5_grid getGridY] 0] == $met3_pitch} "met5's tracks are not on the met3 grid"
 foreach inst $macros {
   set box [$inst getBBox]
   set west [expr {([$box xMin] - [lindex $tracks 0]) % $pitch}]
@@ -242,11 +247,22 @@ foreach inst $macros {
     expect {$east >= $exit_room} [format "%s: east pin edge %.3f um from a reserved track, needs %.3f" [$inst getName] [um $east] [um $exit_room]]
   }
   expect {$off_track == 0} "[$inst getName] has $off_track met4 pins off the met3 tracks"
-  # the in-pin met4 track of the edge with more pins lies deeper than the unobstructed strip allows a wire
+  # the in-pin met4 track of the edge with fewer pins lies no deeper than a via3 may stand in the pin, and
+  # that of the other edge there too or deeper than the unobstructed strip allows a wire
   set major [expr {[dict exists $edges E] && (![dict exists $edges W] || [dict get $edges E] >= [dict get $edges W]) ? "E" : "W"}]
-  set depth [in_pin_track_depth [expr {$major eq "E" ? [$box xMax] : [$box xMin]}] $major [lindex $tracks 0] $track_pitch]
-  expect {$depth > $deep_low && $depth <= $deep_high} [format "%s: in-pin met4 track %.3f um inside the %s pin edge, outside %.3f to %.3f um" \
-    [$inst getName] [um $depth] $major [um $deep_low] [um $deep_high]]
+  foreach side {W E} {
+    if {![dict exists $edges $side]} continue
+    set depth [in_pin_track_depth [expr {$side eq "E" ? [$box xMax] : [$box xMin]}] $side [lindex $tracks 0] $track_pitch]
+    set in_via [expr {$depth >= 0 && $depth <= $via_high}]
+    set in_deep [expr {$depth > $deep_low && $depth <= $deep_high}]
+    if {$side eq $major} {
+      expect {$in_via || $in_deep} [format "%s: in-pin met4 track %.3f um inside the %s pin edge, outside 0 to %.3f and %.3f to %.3f um" \
+        [$inst getName] [um $depth] $side [um $via_high] [um $deep_low] [um $deep_high]]
+    } else {
+      expect {$in_via} [format "%s: in-pin met4 track %.3f um inside the %s pin edge, outside 0 to %.3f um" \
+        [$inst getName] [um $depth] $side [um $via_high]]
+    }
+  }
   foreach net_name $power_nets {
     set joined 0
     foreach swire [[$block findNet $net_name] getSWires] {

@@ -63,3 +63,42 @@ proc deep_track_window {masters met4} {
   set half [expr {[$met4 getWidth] / 2}]
   return [list [expr {$strip - $half}] [expr {$pin - $half}]]
 }
+
+# The deepest that a via3 may stand inside a met4 pin edge, in database units: the least depth of the
+# macros' met3 obstruction along those edges, less the met3 spacing and the half extent across the edge
+# of the default via3's met3 pad, which is not turned with the macro (0.62 - 0.3 - 0.19 = 0.13 um in the
+# kit's views). A pin whose met4 track lies within it can be left through a via3 inside the pin and on
+# along the pin's met3 track.
+proc via_track_depth {masters} {
+  set tech [ord::get_db_tech]
+  set met3 [$tech findLayer met3]
+  set strip {}
+  foreach name $masters {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      error "no view of $name is loaded"
+    }
+    set height [$master getHeight]
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] ne $met3} continue
+      foreach depth [list [$box yMin] [expr {$height - [$box yMax]}]] {
+        if {$depth > 0} {
+          lappend strip $depth
+        }
+      }
+    }
+  }
+  if {![llength $strip]} {
+    error "no met3 obstruction in $masters"
+  }
+  set pad {}
+  foreach box [[$tech findVia M3M4_PR] getBoxes] {
+    if {[$box getTechLayer] eq $met3} {
+      set pad [$box xMax]
+    }
+  }
+  if {$pad eq ""} {
+    error "no met3 pad in M3M4_PR"
+  }
+  return [expr {[tcl::mathfunc::min {*}$strip] - [$met3 getSpacing] - $pad}]
+}

@@ -26,14 +26,27 @@ foreach box [[$tech findVia M3M4_PR] getBoxes] {
   }
 }
 set exit_room [expr {$met4_pitch + $via_pad + ([$met4 getWidth] / 2.0 + [$met4 getSpacing]) / $dbu}]
-set inside_clearance [expr {[$met4 getWidth] / 2.0 / $dbu}]
 
-# The met4 track inside each pin of the edge with more pins lies deeper than the macros' unobstructed
-# strip less a wire's half width (flow/lib/sram_edges.tcl).
+# The in-pin met4 track of the edge with fewer pins lies no deeper than a via3 may stand in the pin
+# (via_track_depth), and that of the other edge either there too or deeper than the macros' unobstructed
+# strip allows a wire along the edge (deep_track_window), both in flow/lib/sram_edges.tcl.
 source flow/lib/sram_edges.tcl
 set deep_window [deep_track_window $sram_masters $met4]
+set via_window [list 0 [via_track_depth $sram_masters]]
 set track_origin [lindex $met4_tracks 0]
 set track_pitch [expr {[lindex $met4_tracks 1] - [lindex $met4_tracks 0]}]
+
+# The detailed router runs met4 the wrong way (east and west) only on the tracks of the layer above, and
+# the platform's met5 tracks lie 3.4 um apart, so a met4 pin whose centre misses them was left along the
+# in-pin track, up or down the edge to the nearest met5 track, and met the macro's obstruction there (run
+# 32: 377 of 507 markers, at the 512x32s' 35-pin edges). Every met4 pin centre lies on a met3 track (the
+# y phase below), so met5 gets tracks on the met3 grid: each pin then has a wrong-way track on its centre
+# line. No signal routes on met5 (signal_layers), whose straps the power grid places by its own offsets.
+set met5 [$tech findLayer met5]
+odb::dbTrackGrid_destroy [$block findTrackGrid $met5]
+set met3_grid [[$block findTrackGrid [$tech findLayer met3]] getGridY]
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 \
+  -y_offset [expr {double([lindex $met3_grid 0]) / $dbu}] -y_pitch [expr {double([lindex $met3_grid 1] - [lindex $met3_grid 0]) / $dbu}]
 
 set met3_tracks [[$block findTrackGrid [$tech findLayer met3]] getGridY]
 set met3_origin [expr {double([lindex $met3_tracks 0]) / $dbu}]
@@ -139,22 +152,30 @@ proc edge_room {x width} {
 }
 
 # The x origin near a target where both met4 pin edges keep the exit room to the nearest reserved track
-# outside them. A track runs just inside each edge instead, where the macro's footprint closes it: with
-# a track outside each edge the 512x32's west edge could lie only 1.37 to 1.61 um east of one (0.70 um
-# modulo 3.68 um), short of the 1.535 um to the centre of the router's via3, and the 1024x8 could not
-# give both edges the room. The inside track's blockage must end at least a half wire width inside the
-# edge, so that none of it is left beside the pins when it is clipped at the footprint. The in-pin met4
-# track of the edge with more pins lies in the deep window of flow/lib/sram_edges.tcl, as far from its
-# ends as the other rules allow (for the 512x32 0.55 um, where run 22 left about 150 violations at
-# those edges). Among equal places, the edge with more pins should lie 0.05 to 0.45 um past a
-# routing-cell boundary, so that the cell outside it is hardly cut (run 12: 177 global-route markers at
-# that phase against 509 at 0.8 um and 880 at 5.5 um). A column only moves east, so that no channel ends
-# narrower than derived.
+# outside them and the in-pin met4 track of each edge lies in its window: that of the edge with fewer pins
+# in the via window, that of the other in the via window or the deep window, as far from the windows' ends
+# as the widths allow. Run 32 kept the 512x32's 72-pin edge's track 0.55 um deep and its 35-pin edge's
+# 0.15 um deep, 0.02 um deeper than a via3 may stand; the trial on run 32's routes with the 512x32s'
+# tracks 0.065 and 0.635 um deep, the 1024x8's 0.13 um deep on both edges and met5's tracks on the met3
+# grid left no router marker (runs/33_sram_edges.rst). A track runs just inside each edge, where the macro's
+# footprint closes it, and the reserved-track blockages leave the macro's y span free wherever a track's
+# wire touches the footprint (flow/lib/rules.tcl). Among equal places, the edge with more pins should
+# lie 0.05 to 0.45 um past a routing-cell boundary, so that the cell outside it is hardly cut (run 12: 177
+# global-route markers at that phase against 509 at 0.8 um and 880 at 5.5 um). A column only moves east,
+# so that no channel ends narrower than derived.
+proc window_margin {depth window} {
+  lassign $window low high
+  if {$depth < $low || $depth > $high} {
+    return -1
+  }
+  return [expr {min($depth - $low, $high - $depth)}]
+}
 proc column_x {target width pins {direction both}} {
-  global grid exit_room gcell_size reserved_pitch inside_clearance deep_window track_origin track_pitch dbu
+  global grid exit_room gcell_size reserved_pitch deep_window via_window track_origin track_pitch dbu
   set west_pins [expr {[count_pins $pins * met4 W]}]
   set east_pins [expr {[count_pins $pins * met4 E]}]
   set major [expr {$east_pins >= $west_pins ? "E" : "W"}]
+  set minor [expr {$major eq "E" ? "W" : "E"}]
   set best {}
   set span [expr {round(15 * $reserved_pitch / $grid)}]
   set first [expr {$direction eq "east" ? 0 : -$span}]
@@ -162,12 +183,13 @@ proc column_x {target width pins {direction both}} {
     set x [expr {$target + $step * $grid}]
     lassign [edge_room $x $width] west east
     if {min($west, $east) < $exit_room - 1e-6} continue
-    set edge_x [expr {round(($major eq "E" ? $x + $width : $x) * $dbu)}]
-    set depth [in_pin_track_depth $edge_x $major $track_origin $track_pitch]
-    if {$depth <= [lindex $deep_window 0] || $depth > [lindex $deep_window 1]} continue
-    set inside [expr {min($reserved_pitch - $west, $reserved_pitch - $east)}]
-    if {$inside < $inside_clearance - 1e-6} continue
-    set margin [expr {min($depth - [lindex $deep_window 0], [lindex $deep_window 1] - $depth)}]
+    foreach side {W E} {
+      set depth($side) [in_pin_track_depth [expr {round(($side eq "E" ? $x + $width : $x) * $dbu)}] $side $track_origin $track_pitch]
+    }
+    set minor_margin [window_margin $depth($minor) $via_window]
+    set major_margin [expr {max([window_margin $depth($major) $via_window], [window_margin $depth($major) $deep_window])}]
+    if {$minor_margin < 0 || $major_margin < 0} continue
+    set margin [expr {min($minor_margin, $major_margin)}]
     if {$major eq "E"} {
       set phase [expr {fmod($x + $width, $gcell_size)}]
     } else {
@@ -176,11 +198,11 @@ proc column_x {target width pins {direction both}} {
     set off_phase [expr {$phase < 0.05 || $phase > 0.45}]
     set cost [expr {-1000.0 * $margin / $dbu + 20 * $off_phase + abs($x - $target)}]
     if {$best eq {} || $cost < [lindex $best 1] - 1e-9} {
-      set best [list $x $cost $west $east $phase $inside [expr {double($depth) / $dbu}]]
+      set best [list $x $cost $west $east $phase [expr {double($depth(W)) / $dbu}] [expr {double($depth(E)) / $dbu}]]
     }
   }
   if {$best eq {}} {
-    error "no x origin near $target gives both pin edges the exit room"
+    error "no x origin near $target gives both pin edges the exit room and their in-pin tracks' windows"
   }
   return $best
 }
@@ -303,15 +325,15 @@ for {set step 0} {$step < round($strap_pitch / $met3_pitch)} {incr step} {
 lassign $best y_base least_free
 set rows_y [list [macro_y [expr {$core_y + $row_margin}] above] [macro_y [expr {$core_y + $core_h - $row_margin - $bank_h}] below]]
 for {set column 0} {$column < 4} {incr column} {
-  lassign [column_x $x $bank_w $row_pins(0) east] column_x($column) cost west east phase inside depth
+  lassign [column_x $x $bank_w $row_pins(0) east] column_x($column) cost west east phase west_depth east_depth
   for {set row 0} {$row < 2} {incr row} {
     set bank [expr {2 * $column + $row}]
     set inst [dict get $banks $bank]
     place_at $inst $column_x($column) [lindex $rows_y $row] $row_orient($row)
     lappend floorplan_report [format "bank %d %s at %.3f %.3f %s" $bank [$inst getName] $column_x($column) [lindex $rows_y $row] $row_orient($row)]
   }
-  lappend floorplan_report [format "column %d: pin edges %.3f um (west) and %.3f um (east) from the nearest reserved track outside, %.3f um from the nearest inside, east edge %.2f um into its routing cell, its in-pin met4 track %.3f um deep" \
-    $column $west $east $inside $phase $depth]
+  lappend floorplan_report [format "column %d: pin edges %.3f um (west) and %.3f um (east) from the nearest reserved track outside, east edge %.2f um into its routing cell, in-pin met4 tracks %.3f um (west) and %.3f um (east) deep" \
+    $column $west $east $phase $west_depth $east_depth]
   set x [expr {$column_x($column) + $bank_w + [lindex $channels [expr {$column + 1}]]}]
 }
 set table_east [expr {$column_x(3) + $bank_w}]
@@ -338,10 +360,10 @@ foreach inst [list $lower $upper] orient [list $lower_orient $upper_orient] pins
     size [list $lower_size $upper_size] {
   lassign $size width height
   set y [macro_y $y above]
-  lassign [column_x [expr {$column_centre - $width / 2}] $width $pins] x cost west east phase inside depth
+  lassign [column_x [expr {$column_centre - $width / 2}] $width $pins] x cost west east phase west_depth east_depth
   place_at $inst $x $y $orient
-  lappend floorplan_report [format "slot memory %s at %.3f %.3f %s: pin edges %.3f um (west) and %.3f um (east) from the nearest reserved track outside, %.3f um from the nearest inside, in-pin met4 track of the edge with more pins %.3f um deep" \
-    [$inst getName] $x $y $orient $west $east $inside $depth]
+  lappend floorplan_report [format "slot memory %s at %.3f %.3f %s: pin edges %.3f um (west) and %.3f um (east) from the nearest reserved track outside, in-pin met4 tracks %.3f um (west) and %.3f um (east) deep" \
+    [$inst getName] $x $y $orient $west $east $west_depth $east_depth]
   set y [expr {$y + $height + $slot_channel}]
 }
 lappend floorplan_report [format "macro y origins on %.3f um modulo %.2f um, at least %.2f um of each routing cell at a horizontal pin edge free" \

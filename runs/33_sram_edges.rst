@@ -1,0 +1,79 @@
+Run 33: SRAM pin edges, detailed-route trials on run 32's global route
+=====================================================================
+
+Run 33 is a set of detailed-route trials, not a build. Each trial read run 32's saved
+global route (``5_1_grt.odb`` of the release 1.2 build at commit c5e897a), moved the SRAMs
+by a fixed step in x, made the reserved-track blockages again with flow/lib/rules.tcl, and
+ran the flow's detailed route (``detailed_route -droute_end_iter 8``) on 7 threads. Two
+trials ran side by side each time. The global route was not redone for the moved macros
+(0.07 to 0.36 um).
+
+Diagnosis
+---------
+
+Run 32 left 507 router markers, 377 of them 0.5 to 0.7 um inside the 512x32s' 35-pin
+(west) edges, about 42 at each. The routed block (DEF of run 32) shows how the router
+leaves such a pin, here bank 0's ``dout1[29]`` (pin at y 569.99 to 570.37 um, west edge at
+x = 66.55 um)::
+
+    NEW met4 ( 65780 569500 ) ( 66700 * )
+    NEW met4 ( 66700 569500 ) ( * 570180 0 )
+    NEW met4 ( 65780 569500 ) ( * 613020 )
+
+From the access point on the in-pin track (x = 66.70 um, 0.15 um deep) it runs 0.68 um
+down the edge and turns west at y = 569.50 um, which is a met5 track (1.70 + 3.40 n um). Its
+marker::
+
+    violation type: Metal Spacing
+      srcs: net:u_table_mgr.g_bank\[0\].u_bank.dout1\[29\] inst:u_table_mgr.g_bank\[0\].u_bank.u_macro
+      bbox = (66.8500, 569.3500) - (67.1700, 569.3900) on Layer met4
+
+is the spacing to the macro's met4 obstruction beside the pin. The detailed router's grid
+has wrong-way (east-west) met4 edges only on the tracks of the layer above. The platform
+gives met5 a track every 3.4 um, so a pin whose centre misses them goes up or down the edge
+first and meets the obstruction. OpenROAD's pin access on the placed block reports
+``#macroValidViaAp = 0`` and ``#macroValidPlanarAp = 888``. It tests only vias up from a
+pin (via4), so every SRAM pin is left sideways. A via3 down at the in-pin track (0.15 um
+deep) fails too: the met3 pad of ``M3M4_PR`` reaches 0.19 um across the edge, and the
+macro's met3 obstruction starts 0.62 um inside it, which leaves 0.28 um against the met3
+spacing of 0.3 um. At the 72-pin (east) edges the router mostly drops a via3 on the half
+track 0.09 um inside the edge (48 of bank 0's 72 pins), which fits. That is why those
+edges had few markers.
+
+Trials
+------
+
+=====  ==================================  ==================  =================
+trial  512x32 in-pin tracks, west / east   1024x8, west / east  router markers
+=====  ==================================  ==================  =================
+32     0.15 / 0.55 um (run 32 as built)    0.49 / 0.69 um      507
+e1     0.08 / 0.62 um                      0.13 / 0.13 um      1,110
+e3     0.065 / 0.635 um, met5 tracks       0.13 / 0.13 um      0
+       on the met3 grid
+=====  ==================================  ==================  =================
+
+- e1: 43,261, 23,340, 21,836, 3,967, 1,500, 1,257, 1,198, 1,117, 1,110 violations by
+  iteration. By edge: banks' east 755, west 226; 512x32 slot memory's east 88, west 30;
+  1024x8 east 6, west 5 (run 32: 28 and 10). At 0.62 um the 512x32's east half track lies
+  0.16 um deep, where the via3 no longer fits. The west pins still went down the edge to a
+  met5 track.
+- e3: 41,515, 21,632, 19,947, 2,248, 137, 36, 21, 21, 0 violations by iteration; 20 min 41 s
+  on 7 threads. Wire per layer within 0.5% of run 32's (met4 215,367 um against 214,647
+  um).
+- e2 (0.10 / 0.60 um, the 1024x8 as built, no track change) was stopped after its first
+  iteration (42,711) to make room for e3. e4 (0.12 / 0.58 um, the 1024x8 at 0.13 / 0.13 um,
+  no track change) was stopped after its first iteration (42,029) once e3 had finished.
+  Neither gives a final figure.
+
+Fix
+---
+
+The floorplan gives met5 tracks on the met3 grid. Every met4 pin centre lies on a met3
+track (the floorplan's y phase), so each pin has a wrong-way met4 track on its centre line.
+No signal routes on met5, and the power grid places its straps by its own offsets. The
+x origin of each SRAM is chosen so that the in-pin track of its edge with fewer pins lies no
+deeper than a via3 may stand (0.13 um, from the macros' met3 obstruction, the met3 spacing
+and the via's pad), and that of the other edge there too or in the deep window. This gives
+e3's depths for the 512x32s. The 1024x8 gets 0.13 um on both edges, 6.8 um east of e3's
+place, for the routing-cell phase of its edge with more pins. The floorplan check tests both depths
+and the met5 tracks. Run 34 builds it.
