@@ -179,7 +179,7 @@ fault, the abstract closes that shape as well.
 
 In run 32 no block shape lies within a wire and its spacing of a reserved track where the
 track is open to the chip, and the rules report finds none (it fails on its trunk class
-only). A reserved track lies 0.15 um inside the west edge of every bank;
+only). A reserved track lies 0.065 um inside the west edge of every bank;
 the footprint covers it there, and the pins' exits that cross it within the bank's y span
 are not on the chip's track. The chip can check its track plan against the blockage view,
 which shows the tracks as planned, and against the abstract, which shows them as built.

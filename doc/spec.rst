@@ -983,36 +983,50 @@ modulo 3.68 um, and the 1024x8 446.46 um, 1.18 um modulo 3.68 um. With a reserve
 outside each edge, the 512x32 could give its west edge at most 1.61 um and its east edge
 then 1.37 um, and the 1024x8 could not give both edges 1.37 um. With a track just inside
 each edge, where the footprint closes it, both edges of either macro get about 3 um. The
-inside track's centre must lie at least a half wire (0.15 um) in, so that its blockage
-ends inside the edge and none of it is left beside the pins where it is clipped at the
-footprint.
+reserved-track blockages and the rules report treat a track as closed over a macro's y span
+wherever its 0.3 um wire touches the footprint, so no part of a blockage is left beside the
+pins, however little inside the edge the track lies.
 
 The SRAMs keep met3 and met4 free of obstruction only in a strip 0.62 um deep along each
 met4 pin edge, and their met4 pins reach 1.06 um in (both read from the macros' views by
-``flow/lib/sram_edges.tcl``). The router puts a pin's access point on a met4 track within
-the pin. In run 20 that track lay 0.30 um inside the 72-pin edges and 0.40 um inside the
-35-pin edges; from there the router ran met4 along the strip and dropped via3s into it,
-within spacing of the obstruction beyond, and left 1,257 violations. In run 22, with the
-track 0.55 um inside the 512x32s' 72-pin edges, a wire along the edge on it would have
-lain in the obstruction, the router left those pins sideways, and their violations fell
-from about 880 to about 150; the 35-pin edges, with the track 0.15 um in, kept about 390.
-The in-pin met4 track of the edge with more pins must therefore lie deeper than the strip
-less a half wire (0.47 um) and within the pin less a half wire (0.91 um). For the 512x32
-the width leaves the other edge's track at 0.70 um less that depth modulo 0.92 um, so
-both edges cannot be deep together; the 35-pin edges keep an open item.
+``flow/lib/sram_edges.tcl``). The router puts a pin's access points on the met4 tracks and
+half tracks that cross the pin. It tests only vias up from a pin, so a met4 pin is left
+sideways on met4 or by a via3 down to met3 inside it. The via3's met3 pad (``M3M4_PR``)
+reaches 0.19 um across the edge and must keep the met3 spacing (0.3 um) from the macro's
+met3 obstruction 0.62 um in, so a via3 may stand at most 0.13 um inside the edge. In run
+20 the in-pin track lay 0.30 um inside the 72-pin edges and 0.40 um inside the 35-pin edges;
+from there the router ran met4 along the strip and dropped via3s into it, and left 1,257
+violations. From run 22 to run 32 the 512x32's 72-pin edge kept its track 0.55 um in, where
+a wire along the edge would lie in the obstruction; the router left most of those pins by a
+via3 on the half track 0.09 um in. The 35-pin edges, with the track 0.15 um in, kept about
+390 violations, 0.02 um too deep for the via3.
+
+The detailed router runs met4 the wrong way (east and west) only on the tracks of the layer
+above. The platform gives met5 a track every 3.4 um, so a pin whose centre missed them was
+left along the in-pin track, up or down the edge to the nearest met5 track, and met the
+macro's obstruction there: 377 of run 32's 507 markers (runs/33_sram_edges.rst). The
+floorplan therefore gives met5 tracks on the met3 grid. Every met4 pin centre lies on a met3
+track, so each pin has a wrong-way met4 track along its centre line. No signal routes on
+met5, and the power grid places its met5 straps by its own offsets.
+
+The in-pin met4 track of the edge with fewer pins must lie within 0.13 um of the edge, where
+a via3 fits. That of the other edge must lie there too, or deeper than the strip less a half
+wire (0.47 um) and within the pin less a half wire (0.91 um). The 512x32's width leaves the
+two depths adding to 0.70 um modulo 0.92 um; the 1024x8's to 0.26 um, so both of its
+edges lie 0.13 um in.
 
 The floorplan script searches the x origins near each planned place, in steps of the
 manufacturing grid and in database units, for one that meets these rules, and takes the
-one whose 72-pin edge track lies farthest inside the depth window that they leave. Among
-equal ones it prefers the phase that puts the edge with more pins 0.05 to 0.45 um past a
-boundary of the global router's routing cells (run 12: 177 global-route markers at that
-phase against 509 at 0.8 um and 880 at 5.5 um), for up to 20 um of travel. In the
-floorplan of commit d25194c (run 24) every bank edge keeps 3.53 um (west) and
-3.13 um (east) to the nearest reserved track outside, the reserved track inside the west
-edge lies 0.15 um in, and the 72-pin edge's in-pin track 0.55 um in; the 1024x8's edges
-keep 3.19 and 2.99 um with its 20-pin edge track 0.69 um in. The 72-pin edges of columns 0
-and 2 lie 0.09 um into their routing cells, those of columns 1 and 3 1.47 um (they would
-have moved too far).
+one whose tracks lie farthest inside their windows. Among equal ones it prefers the phase
+that puts the edge with more pins 0.05 to 0.45 um past a boundary of the global router's
+routing cells (run 12: 177 global-route markers at that phase against 509 at 0.8 um and
+880 at 5.5 um), for up to 20 um of travel. In the floorplan of commit 779eb80 (run 34)
+every bank edge keeps 3.615 um (west) and 3.045 um (east) to the nearest reserved track
+outside, with the in-pin tracks 0.065 um (west, 35 pins; the reserved track) and 0.635 um
+(east, 72 pins) in. The 1024x8 keeps 2.63 and 3.55 um, with both in-pin tracks 0.13 um in.
+The 72-pin edges of columns 0 and 2 lie 0.17 and 0.18 um into their routing cells, those
+of columns 1 and 3 1.56 um (they would have moved too far). The trial on run 32's global
+route with these depths and tracks left no router marker (run 33).
 
 The router's pin access on the floorplan of run 20 (every macro pin, standard cells left
 out, reserved-track blockages in) left no SRAM pin without an access point

@@ -1,5 +1,6 @@
 # One round of the engineering-change stage on the routed block, in a session of its own: with ECO_MODE
-# diodes, diodes on the nets over the antenna ratio; with ECO_MODE clock, delay buffers ahead of the
+# diodes, diodes on the nets over the antenna ratio; with ECO_MODE gates, a buffer ahead of each gate
+# that is still over the ratio; with ECO_MODE clock, delay buffers ahead of the
 # clock leaves whose registers arrive early on extracted wires. Then an incremental detailed route.
 source flow/lib/common.tcl
 
@@ -121,6 +122,10 @@ if {$::env(ECO_MODE) in {extract extract_max}} {
   exit
 }
 
+if {$::env(ECO_MODE) eq "gates" && $::env(ECO_EDIT)} {
+  puts "eco: [antenna_nets $::env(ECO_REPORT)_before.rpt] nets over the antenna ratio"
+}
+
 if {$::env(ECO_MODE) eq "diodes" && $::env(ECO_EDIT)} {
   set before [antenna_nets $::env(ECO_REPORT)_before.rpt]
   puts "eco: $before nets over the antenna ratio"
@@ -129,6 +134,70 @@ if {$::env(ECO_MODE) eq "diodes" && $::env(ECO_EDIT)} {
   # cannot clear, and its slew at ss rose to 0.93 ns (run 28's trial)
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   legalize_new $statuses sky130_fd_sc_hd__diode_2
+}
+
+# Gate pins over the antenna ratio in a report of check_antennas: a list of {net pin}, pin as the report
+# names it (instance/terminal).
+proc violating_gates {report} {
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set found {}
+  set net ""
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} {
+        error "a violation in $report names no net or pin: $line"
+      }
+      if {[list $net $pin] ni $found} {
+        lappend found [list $net $pin]
+      }
+    }
+  }
+  return $found
+}
+
+# Gate round, after the diode rounds: a diode that the router joins to its net above the layer that is
+# over the ratio does not help that layer. In run 32 and in the trial of run 33 one flop's data input
+# kept 417.93 against 400 on met1 with three diodes beside it. Each gate still over the ratio gets a
+# buf_8 beside it, whose input has five times the gate area of a flop's data input (0.7425 against
+# 0.144 um2), so that the long wire now ends at that input; both nets are routed again.
+if {$::env(ECO_MODE) eq "gates" && $::env(ECO_EDIT)} {
+  set gates [violating_gates $::env(ECO_REPORT)_before.rpt]
+  if {![llength $gates]} {
+    error "no gate over the antenna ratio in $::env(ECO_REPORT)_before.rpt"
+  }
+  set statuses [lock_cells]
+  set dbu [$block getDbUnitsPerMicron]
+  global_route -start_incremental
+  set touched {}
+  foreach item $gates {
+    lassign $item net_name pin_name
+    set pin [get_pins $pin_name]
+    if {![llength $pin]} {
+      error "no pin $pin_name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    lassign [$inst getOrigin] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name antenna_gate -net_name antenna_gate_net
+    lappend touched $net [$iterm getNet]
+    puts "eco: buf_8 ahead of $pin_name on $net_name"
+  }
+  legalize_new $statuses sky130_fd_sc_hd__buf_8
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
 }
 
 # Latency at ss in ns of a pin of the clock network, on the parasitics read.

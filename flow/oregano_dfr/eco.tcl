@@ -3,7 +3,8 @@ set eco $out/eco
 file mkdir $eco
 
 # Rounds of changes on the routed block, each a session of flow/lib/eco_round.tcl: first the clock
-# round on extracted wires, then diodes, and last the electrical round. The diodes that the global route stage
+# round on extracted wires, then the electrical round, then diodes, and last a buffer ahead of each gate
+# that the diodes left over the antenna ratio. The diodes that the global route stage
 # places leave nets over the ratio once routed (run 26: 127, mostly long met3 and met4 runs into SRAM
 # inputs and repair buffers), and a second detailed route in the routing session stops at pins without
 # an access point (DRT-1231).
@@ -85,6 +86,30 @@ if {$kept} {
   set antennas [read_count $reports/5_2_eco_clock_counts.txt antenna_nets]
 }
 
+# The electrical round is kept only if it lowers the number of pins over their slew limit at ss without
+# adding router markers. It comes before the diode rounds, which take up any antenna net that its
+# repeaters' new wires leave: in the trial of run 33, after them, it took the slew misses from 7 to 0
+# and added one antenna net, and its guard refused it.
+session ECO_MODE extract_max ECO_IN $current ECO_SPEF $eco/electrical.spef
+round electrical electrical $current
+set file [open $reports/5_2_eco_electrical_repairs.txt]
+set found [regexp {before: (\d+) pins} [read $file] -> slew_before]
+close $file
+if {!$found} {
+  error "no slew count before the electrical round in $reports/5_2_eco_electrical_repairs.txt"
+}
+set electrical_markers [count_markers $reports/5_2_eco_electrical_drc.rpt]
+set electrical_antennas [read_count $reports/5_2_eco_electrical_counts.txt antenna_nets]
+set slew_after [read_count $reports/5_2_eco_electrical_counts.txt slew_violations]
+set kept [expr {$slew_after < $slew_before && $electrical_markers <= $markers}]
+puts $result "electrical round: $slew_before to $slew_after pins over their slew limit at ss, $electrical_markers router markers,\
+  $electrical_antennas nets over the antenna ratio, [expr {$kept ? "kept" : "refused"}]"
+if {$kept} {
+  set current $eco/electrical.odb
+  set markers $electrical_markers
+  set antennas $electrical_antennas
+}
+
 # A diode round is kept only if it lowers the antenna count without adding router markers. Three
 # rounds: in run 31 the first two took the count from 65 to 6 and 1.
 for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
@@ -100,24 +125,17 @@ for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
   set antennas $round_antennas
 }
 
-# The electrical round is kept only if it lowers the number of pins over their slew limit at ss without
-# adding router markers or antenna nets.
-session ECO_MODE extract_max ECO_IN $current ECO_SPEF $eco/electrical.spef
-round electrical electrical $current
-set file [open $reports/5_2_eco_electrical_repairs.txt]
-set found [regexp {before: (\d+) pins} [read $file] -> slew_before]
-close $file
-if {!$found} {
-  error "no slew count before the electrical round in $reports/5_2_eco_electrical_repairs.txt"
-}
-set electrical_markers [count_markers $reports/5_2_eco_electrical_drc.rpt]
-set electrical_antennas [read_count $reports/5_2_eco_electrical_counts.txt antenna_nets]
-set slew_after [read_count $reports/5_2_eco_electrical_counts.txt slew_violations]
-set kept [expr {$slew_after < $slew_before && $electrical_markers <= $markers && $electrical_antennas <= $antennas}]
-puts $result "electrical round: $slew_before to $slew_after pins over their slew limit at ss, $electrical_markers router markers,\
-  $electrical_antennas nets over the antenna ratio, [expr {$kept ? "kept" : "refused"}]"
-if {$kept} {
-  set current $eco/electrical.odb
+# The gate round is kept only if it lowers the antenna count without adding router markers.
+if {$antennas > 0} {
+  round gates gates $current
+  set gate_markers [count_markers $reports/5_2_eco_gates_drc.rpt]
+  set gate_antennas [read_count $reports/5_2_eco_gates_counts.txt antenna_nets]
+  set kept [expr {$gate_antennas < $antennas && $gate_markers <= $markers}]
+  puts $result "gate round: $gate_markers router markers, $gate_antennas nets over the antenna ratio, [expr {$kept ? "kept" : "refused"}]"
+  if {$kept} {
+    set current $eco/gates.odb
+    set antennas $gate_antennas
+  }
 }
 close $result
 puts [exec cat $reports/5_2_eco.txt]
