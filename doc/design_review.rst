@@ -286,7 +286,12 @@ before). LVS passes on runs 24, 26, 29 and 32.
        about 390 of them at the 35-pin edges. A changed run-time abstract for those edges
        (run 23, SRAM nets only) left more. With that depth rule in the floorplan script
        (runs 24, 26 and 29) 507, 506 and 510 remain, about 375 at the 35-pin edges, and
-       they give the DRC faults (23 in runs 26 and 29); LVS passes. Open.
+       they give the DRC faults (23 in runs 26 and 29); LVS passes. Cause (run 33): the
+       detailed router runs met4 the wrong way only on met5's tracks, 3.4 um apart, so a
+       pin whose centre misses them went up or down the edge first, into the obstruction;
+       and the 35-pin edges' track lay 0.02 um deeper than a via3 may stand. With met5's
+       tracks on the met3 grid and the tracks of the edge with fewer pins at most 0.13 um
+       in, the trial on run 32's global route left no router marker. RUN35_R18
    * - R19
      - The router's sideways pin exit is a stub one met4 pitch (0.92 um) long, whose end
        must stay 0.45 um from a reserved track's centre. With less free met4 outside the
@@ -300,9 +305,13 @@ before). LVS passes on runs 24, 26, 29 and 32.
      - The floorplan check on every macro's pin edges, seen to fail on a bank moved
        1 um east (``make floorplan-fault``), and the pin access above.
      - The floorplan check passes on run 20's placement (9,095 checks) and on those of
-       runs 24, 26 and 29 (9,105 checks), and fails on the moved bank. Since commit d25194c
-       the inside track lies at least a half wire (0.15 um) in, and the 72-pin edge's
-       in-pin track 0.47 to 0.91 um in (R18).
+       runs 24, 26 and 29 (9,105 checks), and fails on the moved bank. From commit d25194c
+       to run 32 the inside track lay at least a half wire (0.15 um) in, and the 72-pin
+       edge's in-pin track 0.47 to 0.91 um in (R18). Since commit 779eb80 the in-pin track
+       of the edge with fewer pins lies at most 0.13 um in (the reserved track, 0.065 um in
+       on the banks), which the blockages allow since they leave a macro's whole y span
+       free wherever a track's wire touches the footprint; CI's floorplan check at commit
+       2c4ce8d: 9,116 checks, none failed, and the fault fails.
    * - R20
      - Rotated, the supply rings run on met4 along the top and bottom edges, parallel to
        the met5 straps, and met4 is closed over the rest of the macro. The grid then
@@ -366,7 +375,10 @@ before). LVS passes on runs 24, 26, 29 and 32.
        0.3 um inside the edge, and the need includes the via3 pad (1.535 um).
      - The floorplan check on every pin edge.
      - Fixed from run 19: in run 20 the memory stands at 2,336.86 um with 3.28 and 3.38 um
-       of room and its inside track 0.3 um in.
+       of room and its inside track 0.3 um in. Since commit 779eb80 the depth rule is gone:
+       the blockages and the rules report close a track over a macro's whole y span
+       wherever its wire touches the footprint (flow/lib/rules.tcl), so none is left beside
+       the pins; the 512x32s' inside track lies 0.065 um in. RUN35_R24
    * - R25
      - (Independent review.) The placed channels were 80.3 to 87.6 um against 89.5 um
        derived, since a column could move west, and the derivation left out each bank's

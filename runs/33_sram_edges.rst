@@ -77,3 +77,37 @@ and the via's pad), and that of the other edge there too or in the deep window. 
 e3's depths for the 512x32s. The 1024x8 gets 0.13 um on both edges, 6.8 um east of e3's
 place, for the routing-cell phase of its edge with more pins. The floorplan check tests both depths
 and the met5 tracks. Run 34 builds it.
+
+Engineering-change stage on e3's routed block
+---------------------------------------------
+
+The stage (flow/oregano_dfr/eco.tcl) ran on e3's routed block, first as built at commit
+779eb80 (clock round, three diode rounds, electrical round), then at commit 12faa6b
+(clock round, electrical round, diode rounds, gate round). Its summaries
+(``reports/5_2_eco.txt``)::
+
+    779eb80
+    routed block: 0 router markers, 64 nets over the antenna ratio
+    clock round: latest at ss 3.470 to 3.428 ns, skew 0.699 to 0.586 ns, 0 router markers, kept
+    round 1: 0 router markers, 6 nets over the antenna ratio, kept
+    round 2: 0 router markers, 1 nets over the antenna ratio, kept
+    round 3: 0 router markers, 1 nets over the antenna ratio, refused
+    electrical round: 7 to 0 pins over their slew limit at ss, 0 router markers, 2 nets over the antenna ratio, refused
+
+    12faa6b
+    routed block: 0 router markers, 64 nets over the antenna ratio
+    clock round: latest at ss 3.470 to 3.428 ns, skew 0.699 to 0.586 ns, 0 router markers, kept
+    electrical round: 6 to 0 pins over their slew limit at ss, 0 router markers, 63 nets over the antenna ratio, kept
+    round 1: 0 router markers, 6 nets over the antenna ratio, kept
+    round 2: 0 router markers, 2 nets over the antenna ratio, kept
+    round 3: 0 router markers, 2 nets over the antenna ratio, refused
+    gate round: 0 router markers, 0 nets over the antenna ratio, kept
+
+The net left at 779eb80 is run 32's: net28445 at a control register's data input, 417.93
+against 400 on met1, with three diodes within 5 um of the pin. The router joins a diode to
+its net, but not always on the layer that is over the ratio. A session of the gate round
+alone on the block after round 2 put a buf_8 ahead of that input and left no net over the
+ratio, with no router marker. At commit 12faa6b the gate round took the two gates that the
+diode rounds left: that flop's data input, and the scan input of
+``u_table_mgr.g_line[0].rd_data[31]``. The slew count after the diode rounds was not
+measured in the trial; sign-off's electrical check judges it in run 35.

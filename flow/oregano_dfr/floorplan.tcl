@@ -159,10 +159,13 @@ proc edge_room {x width} {
 # tracks 0.065 and 0.635 um deep, the 1024x8's 0.13 um deep on both edges and met5's tracks on the met3
 # grid left no router marker (runs/33_sram_edges.rst). A track runs just inside each edge, where the macro's
 # footprint closes it, and the reserved-track blockages leave the macro's y span free wherever a track's
-# wire touches the footprint (flow/lib/rules.tcl). Among equal places, the edge with more pins should
-# lie 0.05 to 0.45 um past a routing-cell boundary, so that the cell outside it is hardly cut (run 12: 177
-# global-route markers at that phase against 509 at 0.8 um and 880 at 5.5 um). A column only moves east,
-# so that no channel ends narrower than derived.
+# wire touches the footprint (flow/lib/rules.tcl). Among equal places, an edge with more pins that is
+# left sideways (its track in the deep window) should lie 0.05 to 0.45 um past a routing-cell boundary, so
+# that the cell outside it is hardly cut (run 12: 177 global-route markers at that phase against 509 at
+# 0.8 um and 880 at 5.5 um). An edge left by via3s inside its pins asks no phase: the first build of
+# commit 779eb80 moved the 1024x8 6.8 um east of its place for the phase, and its first global route
+# overflowed by 7 on met2 at that macro's top edge (run 35), where run 32's had none. A column only moves
+# east, so that no channel ends narrower than derived.
 proc window_margin {depth window} {
   lassign $window low high
   if {$depth < $low || $depth > $high} {
@@ -195,7 +198,7 @@ proc column_x {target width pins {direction both}} {
     } else {
       set phase [expr {$gcell_size - fmod($x, $gcell_size)}]
     }
-    set off_phase [expr {$phase < 0.05 || $phase > 0.45}]
+    set off_phase [expr {($phase < 0.05 || $phase > 0.45) && [window_margin $depth($major) $deep_window] >= 0}]
     set cost [expr {-1000.0 * $margin / $dbu + 20 * $off_phase + abs($x - $target)}]
     if {$best eq {} || $cost < [lindex $best 1] - 1e-9} {
       set best [list $x $cost $west $east $phase [expr {double($depth(W)) / $dbu}] [expr {double($depth(E)) / $dbu}]]
