@@ -111,3 +111,25 @@ ratio, with no router marker. At commit 12faa6b the gate round took the two gate
 diode rounds left: that flop's data input, and the scan input of
 ``u_table_mgr.g_line[0].rd_data[31]``. The slew count after the diode rounds was not
 measured in the trial; sign-off's electrical check judges it in run 35.
+
+Rules report's trunk class
+--------------------------
+
+Two more trials on e3's setup looked at the rules report's trunk class (met1 or met2 shapes
+on clock nets above the leaves, beyond 1.5 um of a pin; run 32: 3,500 on 947 nets).
+
+- Run 32's global route gives those nets met1 and met2 guides only in the routing cells of
+  their pins (``core_tap_1124_clk``: met1 and met2 in 10 cells, met3 in 19, met4 in 7). The
+  pieces lie inside those cells: the detailed router runs up to a cell (6.9 um) of met2 from a
+  pin before it climbs, or joins two pins of the net in one cell on met1 or met2
+  (``core_tap_1124_clk`` met2 from (610.12, 1056.14) to (610.26, 1076.00) um).
+- e5: the global route stage's wide-spacing rule on met1 and met2 (``trunk_layers``) kept on
+  all 905 such nets through the detailed route. The router tapers a rule near pins, and the
+  route ended with 0 markers and 3,519 shapes in the class (``make rules-report`` on e5's
+  block), no fewer than before.
+- e6: the met1 and met2 guides of those nets cut to 1 um around their pins (10,153 guides).
+  The detailed router refused them before routing (``[ERROR DRT-0218] Guide is not connected
+  to design``, ``[ERROR DRT-0229] genGuides_split split_indices is empty on met1``): it
+  wants guides on whole routing cells.
+
+The class stays open; the pending list gives its figure and cause.

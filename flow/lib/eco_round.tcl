@@ -117,6 +117,21 @@ proc clock_skew {leaves} {
   return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
 }
 
+# The electrical round repairs to 90% of the SDC's slew limit, since the diode rounds after it load the
+# nets again: in run 36 the round took 3 pins to 0, and after the diodes sign-off found 9 diode pins of
+# nets it had left alone at 0.7507 ns against 0.75 at ss. The round's counts before and after use the
+# same tighter limit.
+if {$::env(ECO_MODE) eq "electrical"} {
+  set file [open $sdc(func)]
+  set found [regexp -line {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $file] -> sdc_slew]
+  close $file
+  if {!$found} {
+    error "no design slew limit in $sdc(func)"
+  }
+  set_max_transition [expr {0.9 * $sdc_slew}] [current_design]
+  puts "eco: slew limit [expr {0.9 * $sdc_slew}] ns for this round"
+}
+
 if {$::env(ECO_MODE) in {extract extract_max}} {
   extract $::env(ECO_SPEF) [expr {$::env(ECO_MODE) eq "extract_max" ? $max_rules : ""}]
   exit

@@ -86,7 +86,7 @@ if {$kept} {
   set antennas [read_count $reports/5_2_eco_clock_counts.txt antenna_nets]
 }
 
-# The electrical round is kept only if it lowers the number of pins over their slew limit at ss without
+# The electrical round is kept only if it lowers the number of pins over 90% of their slew limit at ss without
 # adding router markers. It comes before the diode rounds, which take up any antenna net that its
 # repeaters' new wires leave: in the trial of run 33, after them, it took the slew misses from 7 to 0
 # and added one antenna net, and its guard refused it.
@@ -102,7 +102,7 @@ set electrical_markers [count_markers $reports/5_2_eco_electrical_drc.rpt]
 set electrical_antennas [read_count $reports/5_2_eco_electrical_counts.txt antenna_nets]
 set slew_after [read_count $reports/5_2_eco_electrical_counts.txt slew_violations]
 set kept [expr {$slew_after < $slew_before && $electrical_markers <= $markers}]
-puts $result "electrical round: $slew_before to $slew_after pins over their slew limit at ss, $electrical_markers router markers,\
+puts $result "electrical round: $slew_before to $slew_after pins over 90% of their slew limit at ss, $electrical_markers router markers,\
   $electrical_antennas nets over the antenna ratio, [expr {$kept ? "kept" : "refused"}]"
 if {$kept} {
   set current $eco/electrical.odb
