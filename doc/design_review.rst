@@ -291,7 +291,9 @@ before). LVS passes on runs 24, 26, 29 and 32.
        pin whose centre misses them went up or down the edge first, into the obstruction;
        and the 35-pin edges' track lay 0.02 um deeper than a via3 may stand. With met5's
        tracks on the met3 grid and the tracks of the edge with fewer pins at most 0.13 um
-       in, the trial on run 32's global route left no router marker. RUN35_R18
+       in, the trial on run 32's global route left no router marker.
+       The clean build of run 36 left no router marker after detailed routing, and
+       sign-off's routing, drc (236 KLayout rules) and lvs pass (run 36). Closed.
    * - R19
      - The router's sideways pin exit is a stub one met4 pitch (0.92 um) long, whose end
        must stay 0.45 um from a reserved track's centre. With less free met4 outside the
@@ -378,7 +380,8 @@ before). LVS passes on runs 24, 26, 29 and 32.
        of room and its inside track 0.3 um in. Since commit 779eb80 the depth rule is gone:
        the blockages and the rules report close a track over a macro's whole y span
        wherever its wire touches the footprint (flow/lib/rules.tcl), so none is left beside
-       the pins; the 512x32s' inside track lies 0.065 um in. RUN35_R24
+       the pins; the 512x32s' inside track lies 0.065 um in.
+       Run 36's rules report: 42,020 met4 shapes, none on an open reserved track.
    * - R25
      - (Independent review.) The placed channels were 80.3 to 87.6 um against 89.5 um
        derived, since a column could move west, and the derivation left out each bank's

@@ -1017,13 +1017,17 @@ edges lie 0.13 um in.
 
 The floorplan script searches the x origins near each planned place, in steps of the
 manufacturing grid and in database units, for one that meets these rules, and takes the
-one whose tracks lie farthest inside their windows. Among equal ones it prefers the phase
-that puts the edge with more pins 0.05 to 0.45 um past a boundary of the global router's
-routing cells (run 12: 177 global-route markers at that phase against 509 at 0.8 um and
-880 at 5.5 um), for up to 20 um of travel. In the floorplan of commit 779eb80 (run 34)
+one whose tracks lie farthest inside their windows. Among equal ones it prefers, for an edge
+with more pins that is left sideways (its track in the deep window), the phase that puts
+that edge 0.05 to 0.45 um past a boundary of the global router's routing cells (run 12: 177
+global-route markers at that phase against 509 at 0.8 um and 880 at 5.5 um), for up to 20
+um of travel. An edge left by via3s asks no phase: moved 6.8 um for it, the 1024x8 left an
+overflow of 7 at its top edge in run 35's global route. In the floorplan of commit a133909
+(runs 36 and 37)
 every bank edge keeps 3.615 um (west) and 3.045 um (east) to the nearest reserved track
 outside, with the in-pin tracks 0.065 um (west, 35 pins; the reserved track) and 0.635 um
-(east, 72 pins) in. The 1024x8 keeps 2.63 and 3.55 um, with both in-pin tracks 0.13 um in.
+(east, 72 pins) in. The 1024x8 stands at its planned place (x = 2,317.81 um) and keeps 2.63 and 3.55 um, with
+both in-pin tracks 0.13 um in.
 The 72-pin edges of columns 0 and 2 lie 0.17 and 0.18 um into their routing cells, those
 of columns 1 and 3 1.56 um (they would have moved too far). The trial on run 32's global
 route with these depths and tracks left no router marker (run 33).
@@ -1204,35 +1208,42 @@ scan and reset ports.
 
 The detailed router runs eight iterations on 14 threads. Its nets over the antenna ratio
 are mostly long met3 and met4 runs into SRAM inputs and repair buffers that the global
-route's guides did not show (run 28: 147 nets). After its clock round (section Clock tree)
-the engineering-change stage places diodes on them in up to three rounds and routes the
-block again incrementally after each. Every
-other cell is locked while the diodes are legalized, and the diodes take one site of
-padding each side for that step, so the padding of their neighbours holds. A second
-detailed route on the routed block stops at pins that it finds without an access point
-(DRT-1231), the dout1[27] pins of table banks 0 and 2 in run 28, on nets that no diode
-touched. Those nets lose their wires and the round starts again in a new session. A round
-is kept only if it lowers the antenna count without adding router markers. In run 32,
-65 nets were over the ratio after detailed routing, 6 after the first round and 1 after
-the second, with 507 router markers after detailed routing and 505 after each round; the
-third round left 1 and was refused. The net left is a flop's data input on met1 (417.93
-against 400). Before the SRAM input buffers, in the release run of release 1.1 (run 29),
-22 nets were left, 21 of them SRAM inputs reached over up to about 900 um of met4, more
-than diodes allow for.
+route's guides did not show (run 28: 147 nets; run 36: 68). The engineering-change stage
+works on the routed block in rounds, each in a session of its own and routed again
+incrementally: the clock round (section Clock tree), the electrical round, up to three
+diode rounds and a gate round. Every other cell is locked while a round's new cells are
+legalized, and they take one site of padding each side for that step, so the padding of
+their neighbours holds. A second detailed route on the routed block stops at pins that it
+finds without an access point (DRT-1231), the dout1[27] pins of table banks 0 and 2 in run
+28, on nets that no edit touched. Those nets lose their wires and the round starts again in
+a new session. Each round has a guard and is refused when it misses it.
 
-The stage ends with an electrical round. It extracts the block with the kit's maximum rules,
-as the hand-off views do at ss, and finds the signal nets with a load over its slew limit.
-Each such net gets a buf_12 halfway along its routed wire, which then drives all its loads,
-and the split net is routed again. The global route stage repairs with its margin on its
-own estimate, but the diodes placed afterwards load long nets, and repair_design on the
-routed block ignores read parasitics and falls back to wire load models (EST-0027). In run
-31, two mux selects and three SRAM input buffers' inputs came out at 0.757 to 0.820 ns at
-ss in sign-off. They were buf_12 nets of 0.7 to 1.3 mm that go round the SRAMs, and a
-buf_16 in place of the mux selects' driver, timed on the same extracted wires, gave
-0.78 ns. On run 31's block after the engineering-change stage the round took the count
-from 33 to 28 pins, the trunk's loads being the rest, without new router markers, and in
-run 32, with the trunk on met4, from 7 to 0. The round is kept only if it lowers the count
-without adding router markers or antenna nets.
+The electrical round extracts the block with the kit's maximum rules, as the hand-off views
+do at ss, and finds the signal nets with a load over 90% of its slew limit. Each such net
+gets a buf_12 halfway along its routed wire, which then drives all its loads, and the split
+net is routed again. The global route stage repairs with its margin on its own estimate,
+but repair_design on the routed block ignores read parasitics and falls back to wire load
+models (EST-0027). In run 31, two mux selects and three SRAM input buffers' inputs came out
+at 0.757 to 0.820 ns at ss in sign-off, on buf_12 nets of 0.7 to 1.3 mm that go round the
+SRAMs; a buf_16 in place of the mux selects' driver gave 0.78 ns. The round comes before the
+diode rounds, which take up the antenna nets that its repeaters' new wires leave: placed
+after them, in the trial on run 33's routed block, it took the pins over the limit from 7 to
+0 and added one antenna net, and its guard refused it. It repairs to 90% of the limit since
+the diodes load the nets afterwards: run 36's round repaired to the limit itself (3 pins to
+0), and sign-off then found 9 diode pins at 0.7507 ns against 0.75. The round is kept only
+if it lowers its count without adding router markers.
+
+A diode round places diodes on the nets over the antenna ratio (``repair_antennas`` with
+one iteration and a margin of 10%) and is kept only if it lowers the antenna count without
+adding router markers. The router joins a diode to its net, but not always on the layer
+that is over the ratio: in run 32, and in the trial of run 33, a flop's data input kept
+417.93 against 400 on met1 with three diodes within 5 um. The gate round therefore puts a
+buf_8 ahead of each gate still over the ratio, beside it. The buf_8's input has five times
+the gate area of a flop's data input (0.7425 against 0.144 um2), and the long wire now ends
+there. It is kept on the same guard. In run 36 the diode rounds took 68 nets to 8, 5 and 4,
+and the gate round took the 4 to 0, with no router marker at any step. Before the SRAM input
+buffers, in the release run of release 1.1 (run 29), 22 nets were left, 21 of them SRAM
+inputs reached over up to about 900 um of met4, more than diodes allow for.
 
 The final database carries metal fill on met1 to met3 from the platform's fill rules, on
 each metal's mask layer in datatype 28. The chip keeps met4 for its routes on the reserved

@@ -119,8 +119,8 @@ Two more trials on e3's setup looked at the rules report's trunk class (met1 or 
 on clock nets above the leaves, beyond 1.5 um of a pin; run 32: 3,500 on 947 nets).
 
 - Run 32's global route gives those nets met1 and met2 guides only in the routing cells of
-  their pins (``core_tap_1124_clk``: met1 and met2 in 10 cells, met3 in 19, met4 in 7). The
-  pieces lie inside those cells: the detailed router runs up to a cell (6.9 um) of met2 from a
+  their pins (``core_tap_1124_clk``: met1 and met2 in 10 cells, met3 in 19, met4 in 7). That
+  net's pieces lie inside those cells (other nets were not examined): the detailed router runs up to a cell (6.9 um) of met2 from a
   pin before it climbs, or joins two pins of the net in one cell on met1 or met2
   (``core_tap_1124_clk`` met2 from (610.12, 1056.14) to (610.26, 1076.00) um).
 - e5: the global route stage's wide-spacing rule on met1 and met2 (``trunk_layers``) kept on

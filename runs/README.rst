@@ -41,6 +41,10 @@ run  netlist                          stage reached                   WNS (ns)  
 30   47,359 cells, taps clkbuf_8      routed, GDS, clock report       --        --        --         0         508   7,110,663
 31   47,359 cells, SRAM input bufs    routed, GDS, sign-off run       +0.788    0.000     +0.058     0         505   7,110,663
 32   47,359 cells, release 1.2        routed, GDS, sign-off run       +0.830    0.000     +0.034     0         505   7,110,663
+33   run 32's global route, trials   detailed route, trials          --        --        --         0         0     7,110,663
+34   47,359 cells, clean checkout     clock tree, stopped             --        --        --         --        --    7,110,663
+35   47,359 cells, clean checkout     clock tree, stopped             --        --        --         7         --    7,110,663
+36   47,359 cells, clean checkout     routed, GDS, sign-off run       +0.864    0.000     +0.077     0         0     7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -75,6 +79,13 @@ the engineering-change stage. Run 32 is the run of release 1.2, a ``make signoff
 fresh clone that ran to the detailed route at commit 84b23e9 and went on from there at
 commit c5e897a, whose change lies in the engineering-change stage only; its WNS, TNS and
 hold are sign-off's and its DRC count is the router's after the engineering-change stage.
+Run 33 routed run 32's global route again with the SRAMs moved and met5's tracks changed, as
+trials of the SRAM pin edges; its DRC count is trial e3's. Run 34 (commit 779eb80) was
+stopped in the clock tree stage when a trial showed that its engineering-change stage could
+not pass. Run 35 (commit 2c4ce8d) was stopped in the clock tree stage; its overflow is that
+of a global route of its placed block in a session of its own. Run 36 is a ``make signoff``
+from a clean checkout of commit a133909, nothing stopped or continued; its WNS, TNS and hold
+are sign-off's and its DRC count is the router's after the engineering-change stage.
 Runs 18 to
 20 are the rotated floorplan: run 18 and run 19 stopped on the overflow of their first
 global route, and their WNS and hold are the clock tree stage's. Run 20 was routed to GDS
