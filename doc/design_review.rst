@@ -292,8 +292,9 @@ before). LVS passes on runs 24, 26, 29 and 32.
        and the 35-pin edges' track lay 0.02 um deeper than a via3 may stand. With met5's
        tracks on the met3 grid and the tracks of the edge with fewer pins at most 0.13 um
        in, the trial on run 32's global route left no router marker.
-       The clean build of run 36 left no router marker after detailed routing, and
-       sign-off's routing, drc (236 KLayout rules) and lvs pass (run 36). Closed.
+       The clean builds of runs 36 and 37 left no router marker after detailed
+       routing, and sign-off's routing, drc (236 KLayout rules) and lvs pass on both.
+       Closed.
    * - R19
      - The router's sideways pin exit is a stub one met4 pitch (0.92 um) long, whose end
        must stay 0.45 um from a reserved track's centre. With less free met4 outside the

@@ -9,9 +9,10 @@ the control ring, clocks, resets and scan are on the south edge. Ports and regis
 specified in *oregano_dfr interface*, and the function in *oregano_dfr specification*.
 
 Figures that depend on the layout are quoted from a named run, and each table that holds
-them names it. They are taken from run 32, the run of release 1.2, unless a table says
-otherwise. The block is not signed off: the open classes are listed in the README's
-Status section and in ``signoff/pending``. The outline, the budgets, the latency and the
+them names it. Release 1.3 is the block of run 37, which sign-off passes; tables that still
+name run 32 (release 1.2) were not made again for run 37. The project's own rules report
+fails on its trunk class, which is listed in the README's Status section and in
+``signoff/pending``. The outline, the budgets, the latency and the
 behaviour of resets, scan and ring do not depend on the layout.
 
 
@@ -177,9 +178,10 @@ fault, the abstract closes that shape as well.
    * - block shapes on a reserved track, closed in the abstract
      - 0
 
-In run 32 no block shape lies within a wire and its spacing of a reserved track where the
-track is open to the chip, and the rules report finds none (it fails on its trunk class
-only). A reserved track lies 0.065 um inside the west edge of every bank;
+In run 37, as in run 32, no block shape lies within a wire and its spacing of a reserved
+track where the track is open to the chip: the rules report finds none among 42,011 met4
+shapes (it fails on its trunk class only). Since commit 779eb80 a reserved track lies
+0.065 um inside the west edge of every bank (0.15 um in run 32);
 the footprint covers it there, and the pins' exits that cross it within the bank's y span
 are not on the chip's track. The chip can check its track plan against the blockage view,
 which shows the tracks as planned, and against the abstract, which shows them as built.
@@ -244,7 +246,7 @@ to the block's pin against them, and adds the delay of its driver into the pin c
 that the model gives. The spread between the earliest and the latest register is the
 block's skew as the models see it.
 
-.. list-table:: Clock insertion from the pin (timing models, run 32)
+.. list-table:: Clock insertion from the pin (timing models, run 37)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -256,47 +258,47 @@ block's skew as the models see it.
      - Pin (pF)
    * - ``core_clk``
      - ss
-     - 2.765
-     - 3.343
-     - 0.578
-     - 0.0272
+     - 2.729
+     - 3.282
+     - 0.553
+     - 0.0269
    * - ``core_clk``
      - tt
-     - 1.573
-     - 1.843
-     - 0.270
-     - 0.0263
+     - 1.524
+     - 1.805
+     - 0.281
+     - 0.0260
    * - ``core_clk``
      - ff
-     - 1.048
-     - 1.213
-     - 0.165
-     - 0.0244
+     - 1.004
+     - 1.178
+     - 0.174
+     - 0.0241
    * - ``ctl_clk``
      - ss
-     - 0.935
-     - 1.678
-     - 0.743
-     - 0.0605
+     - 1.020
+     - 1.584
+     - 0.564
+     - 0.0629
    * - ``ctl_clk``
      - tt
-     - 0.514
-     - 0.921
-     - 0.407
-     - 0.0571
+     - 0.582
+     - 0.868
+     - 0.286
+     - 0.0606
    * - ``ctl_clk``
      - ff
-     - 0.338
-     - 0.593
-     - 0.255
-     - 0.0542
+     - 0.386
+     - 0.562
+     - 0.176
+     - 0.0575
 
 The figures cover the 8,244 registers and the twenty SRAM clock pins on ``core_clk`` and
 the 149 registers on ``ctl_clk``. The block's own clock report measures each sink midway
 between its early and late arrival under the sign-off constraints, which drive the clock
 pin from a ``sky130_fd_sc_hd__buf_4``, on the flow's extraction. For ``core_clk`` it gives
-an insertion delay of 3.420, 1.943 and 1.333 ns and a skew of 0.587, 0.291 and 0.193 ns at
-ss, tt and ff (run 32), within the limits of 3.5 and 0.6 ns at every corner. The SRAM clock
+an insertion delay of 3.366, 1.908 and 1.307 ns and a skew of 0.561, 0.302 and 0.214 ns at
+ss, tt and ff (run 37), within the limits of 3.5 and 0.6 ns at every corner. The SRAM clock
 pins arrive within the registers' range. The models count no driver at the clock pin and
 are extracted with the kit's rules for each corner, so their figures are lower.
 
@@ -370,10 +372,11 @@ The models are written from the extracted block without the derates, the clock
 uncertainty and the assumed port drivers, so that the chip applies its own. Each input has
 a setup and a hold constraint against its clock pin, and each output a clock to output
 delay against the load. The model comparison times the same paths on the hand-off netlist
-and parasitics. In run 32 inputs agree within 1 ps at every corner, and so do the clocks'
-earliest and latest arrivals, which count the SRAMs' clock pins as the model does (run 29's
+and parasitics. In run 32 inputs agreed within 1 ps at every corner, and so did the clocks'
+earliest and latest arrivals; in run 37 the comparison passes at every corner on all 210
+port and 4 clock figures (its tolerances were not read again for this note). The arrivals count the SRAMs' clock pins as the model does (run 29's
 comparison left them out and read the earliest ``core_clk`` arrival 7 ps late at tt and
-5 ps at ff). An output comes out later in the model by up to 0.073 ns at ss (0.044 ns at
+5 ps at ff). In run 32 an output came out later in the model by up to 0.073 ns at ss (0.044 ns at
 tt, 0.032 ns at ff), because the model lumps the load at the port's driver. The table quotes a few ports of each interface, setup and clock to
 output at ss and hold at ff, with the block's figure under its own 5% derates beside them.
 
@@ -384,7 +387,7 @@ figure means that the data may arrive after the edge at the pin, and the hold fi
 large because the clock reaches the registers later than the data does. A clock to output
 figure is the delay from the edge at the clock pin to the output pin with 20 fF on it.
 
-.. list-table:: Model against block (run 32)
+.. list-table:: Model against block (run 37)
    :header-rows: 1
    :widths: 17 16 8 11 11 12 25
 
@@ -398,93 +401,93 @@ figure is the delay from the edge at the clock pin to the output pin with 20 fF 
    * - ``tone_valid``
      - setup
      - ss
-     - -1.559
-     - -1.559
-     - -1.360
+     - -1.208
+     - -1.208
+     - -1.015
      - ``u_demapper.u_ingress.hold_valid``
    * - ``tone_valid``
      - hold
      - ff
-     - 0.838
-     - 0.838
-     - 0.909
+     - 0.718
+     - 0.718
+     - 0.789
      - ``u_demapper.u_ingress.hold_valid``
    * - ``tone_ready``
      - clock to output
      - ss
-     - 5.054
-     - 5.007
-     - 5.257
+     - 4.788
+     - 4.739
+     - 4.976
      - ``tone_ready``
    * - ``lkp_valid``
      - setup
      - ss
-     - -0.619
-     - -0.619
-     - -0.402
+     - -0.588
+     - -0.588
+     - -0.372
      - ``u_lookup.req_valid``
    * - ``lkp_valid``
      - hold
      - ff
-     - 0.465
-     - 0.465
-     - 0.546
+     - 0.455
+     - 0.455
+     - 0.535
      - ``u_lookup.req_valid``
    * - ``lkp_rsp_valid``
      - clock to output
      - ss
-     - 4.707
-     - 4.665
-     - 4.898
+     - 4.590
+     - 4.553
+     - 4.781
      - ``lkp_rsp_valid``
    * - ``ilv_req_ready``
      - setup
      - ss
-     - 1.382
-     - 1.382
-     - 1.721
+     - 1.494
+     - 1.494
+     - 1.823
      - ``u_deinterleaver.queue_committed[3]``
    * - ``ilv_req_valid``
      - clock to output
      - ss
-     - 4.807
-     - 4.754
-     - 4.991
+     - 4.673
+     - 4.621
+     - 4.852
      - ``ilv_req_valid``
    * - ``ptm_ready``
      - setup
      - ss
-     - 2.354
-     - 2.354
-     - 2.747
+     - 1.378
+     - 1.378
+     - 1.708
      - ``u_ptm_out.octets[2]``
    * - ``ptm_valid``
      - clock to output
      - ss
-     - 4.922
-     - 4.868
-     - 5.112
+     - 4.749
+     - 4.679
+     - 4.912
      - ``ptm_valid``
    * - ``ring_in_valid``
      - setup
      - ss
-     - -0.034
-     - -0.034
-     - 0.039
+     - -0.063
+     - -0.063
+     - 0.012
      - ``u_ring_node.in_valid``
    * - ``ring_in_valid``
      - hold
      - ff
-     - 0.198
-     - 0.198
-     - 0.227
+     - 0.203
+     - 0.203
+     - 0.233
      - ``u_ring_node.in_valid``
    * - ``ring_out_valid``
      - clock to output
      - ss
-     - 2.753
-     - 2.700
-     - 2.835
+     - 2.670
+     - 2.617
+     - 2.748
      - ``ring_out_valid``
 
 ``handoff_model_<corner>.txt`` holds every port at each corner.
@@ -616,8 +619,8 @@ the SRAMs' view and are estimates:
 
 - the timing of every path inside the block that starts or ends at an SRAM, at ss and ff,
   among them the lookup path between the request and response registers (section Lookup
-  latency), whose return from the banks had +5.03 ns of slack or more at the global route
-  stage of run 32 (bank 2), and whose address reached the banks with +1.04 ns or more
+  latency), whose return from the banks had +5.04 ns of slack or more at the global route
+  stage of run 37 (bank 4), and whose address reached the banks with +0.87 ns or more
   (bank 7),
 - the arrival of the twenty SRAM clock pins, which the clock tree balances against the
   registers,

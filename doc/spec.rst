@@ -1030,7 +1030,8 @@ outside, with the in-pin tracks 0.065 um (west, 35 pins; the reserved track) and
 both in-pin tracks 0.13 um in.
 The 72-pin edges of columns 0 and 2 lie 0.17 and 0.18 um into their routing cells, those
 of columns 1 and 3 1.56 um (they would have moved too far). The trial on run 32's global
-route with these depths and tracks left no router marker (run 33).
+route with these depths and tracks left no router marker (run 33), and so did the detailed
+routes of runs 36 and 37; sign-off's routing, drc and lvs pass on run 37's block.
 
 The router's pin access on the floorplan of run 20 (every macro pin, standard cells left
 out, reserved-track blockages in) left no SRAM pin without an access point

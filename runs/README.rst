@@ -45,6 +45,7 @@ run  netlist                          stage reached                   WNS (ns)  
 34   47,359 cells, clean checkout     clock tree, stopped             --        --        --         --        --    7,110,663
 35   47,359 cells, clean checkout     clock tree, stopped             --        --        --         7         --    7,110,663
 36   47,359 cells, clean checkout     routed, GDS, sign-off run       +0.864    0.000     +0.077     0         0     7,110,663
+37   47,359 cells, release 1.3        routed, GDS, sign-off run       +0.864    0.000     +0.077     0         0     7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -86,6 +87,9 @@ not pass. Run 35 (commit 2c4ce8d) was stopped in the clock tree stage; its overf
 of a global route of its placed block in a session of its own. Run 36 is a ``make signoff``
 from a clean checkout of commit a133909, nothing stopped or continued; its WNS, TNS and hold
 are sign-off's and its DRC count is the router's after the engineering-change stage.
+Run 37 is the run of release 1.3, a ``make signoff`` from a clean checkout of commit
+0e96c0f, nothing stopped or continued; its WNS, TNS and hold are sign-off's and its DRC
+count is the router's after the engineering-change stage.
 Runs 18 to
 20 are the rotated floorplan: run 18 and run 19 stopped on the overflow of their first
 global route, and their WNS and hold are the clock tree stage's. Run 20 was routed to GDS
