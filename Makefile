@@ -18,7 +18,7 @@ CHECK_DB ?= $(BUILD_DIR)/3_place.odb
 EARLY_DB ?= $(BUILD_DIR)/3_place.odb
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan gplace place cts grt route eco finish congestion early check-floorplan floorplan-fault ci-flow \
+.PHONY: all trunk-trial kit synth floorplan gplace place cts grt route eco finish congestion early check-floorplan floorplan-fault ci-flow \
 	clean ci ci-function model-check picture scan-shift clock-report rules-report rules-fault power-sources handoff \
 	handoff-check handoff-fault signoff sram-pins edge-markers fill-trial FORCE
 
@@ -299,6 +299,15 @@ edge-markers:
 	  || { tail -5 $(LOGS)/macro_boxes.log; exit 1; }
 	python3 flow/lib/edge_markers.py $(BUILD_DIR)/reports/5_route_drc.rpt $(BUILD_DIR)/reports/macro_boxes.txt \
 	  | tee $(BUILD_DIR)/reports/edge_markers.txt
+
+# Trial, not part of the flow: the trunk nets routed in a pass of their own on the global route
+# (flow/lib/trunk_route.tcl), and the rules report on the result (runs, run 38). TRUNK_REACH and
+# TRUNK_CLEAR set the pin windows; the trial fails where the rules report fails.
+trunk-trial: $(BUILD_DIR)/5_1_grt.odb flow/lib/trunk_route.tcl flow/lib/trunk_session.tcl
+	TRUNK_IN=$(BUILD_DIR)/5_1_grt.odb TRUNK_OUT=$(BUILD_DIR)/5_1_grt_trunks.odb TRUNK_LABEL=5_1_grt \
+	  $(OPENROAD) flow/lib/trunk_session.tcl > $(LOGS)/5_1_grt_trunks.log 2>&1 || { tail -20 $(LOGS)/5_1_grt_trunks.log; exit 1; }
+	grep "trunk route" $(LOGS)/5_1_grt_trunks.log
+	$(MAKE) rules-report RULES_DB=$(BUILD_DIR)/5_1_grt_trunks.odb
 
 # slew and setup slack at the SRAMs' address, write-mask and data pins on the hand-off views at ss (estimates)
 sram-pins:

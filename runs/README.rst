@@ -46,6 +46,7 @@ run  netlist                          stage reached                   WNS (ns)  
 35   47,359 cells, clean checkout     clock tree, stopped             --        --        --         7         --    7,110,663
 36   47,359 cells, clean checkout     routed, GDS, sign-off run       +0.864    0.000     +0.077     0         0     7,110,663
 37   47,359 cells, release 1.3        routed, GDS, sign-off run       +0.864    0.000     +0.077     0         0     7,110,663
+38   47,359 cells, trunk pass trials  global route, trunk nets only   --        --        --         0         2     7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -102,3 +103,7 @@ route alone, with the SRAMs at several phases and with a changed abstract; its D
 that of the floorplan rule of commit d25194c after five iterations. Run 24 is a ``make
 signoff`` from a clean checkout of commit 690eec3, whose sign-off run was started again in
 a run of its own; its WNS, TNS and hold are sign-off's.
+
+Run 38 rebuilt commit 1dae45b to the global route and routed the clock nets above the
+leaves alone, in trials of a pass of their own; its DRC count is the router's markers after
+that pass in its trial v2, with no other net routed.

@@ -1,0 +1,435 @@
+# Clock nets above the last buffer level (trunk nets) on met3 and met4 only, as the manufacturability
+# rules ask. The global router's clock layers hold for the guides, but the detailed router has no
+# layer range of its own for a net: it followed the met1 and met2 guides of the pins' routing cells
+# for up to a routing cell (run 37: 3,354 met1 and met2 shapes on 925 trunk nets beyond pin access,
+# one of them 30 um of met2), and a rule with wide met1 and met2 spacing kept through the detailed
+# route did not stop it (run 33: 3,519).
+#
+# So the trunk nets are routed in a pass of their own, ahead of the other nets: met1 and met2 are
+# closed by routing obstructions everywhere except within trunk_reach of each trunk pin, the other
+# nets are left out of the pass (unrouted ones made special for it, so that the router passes them
+# by; routed ones, as in an engineering change, held as fixed wires), and the routes of the trunk
+# nets are then kept as fixed wires, which the detailed router does not rip up when it routes the
+# rest. The obstructions and the other nets' state are restored after the pass.
+#
+# This is a trial (make trunk-trial; runs, run 38) and not yet part of the flow: on run 38's global
+# route the pass left 353 to 381 met1 and met2 shapes beyond pin access, where pin windows of
+# different trunk nets join (pins closer than wall_um + 2 clear_um) and where a net jogs on met2
+# inside another trunk net's window. TRUNK_REACH, TRUNK_CLEAR and TRUNK_HOLD (FIXED or ROUTED, the
+# wire type that the trunk nets keep) set the trial.
+#
+# A trunk net is a clock net none of whose loads is a register or macro clock pin, the test of the
+# project's rules report; trunk_reach stays under the report's 1.5 um of pin access by the router's
+# spacing to the obstruction's edge.
+
+namespace eval trunk_route {
+  variable reach_um 1.4
+  variable wall_um 0.1
+  variable clear_um 0.3
+  if {[info exists ::env(TRUNK_REACH)]} { set reach_um $::env(TRUNK_REACH) }
+  if {[info exists ::env(TRUNK_CLEAR)]} { set clear_um $::env(TRUNK_CLEAR) }
+  variable hold FIXED
+  if {[info exists ::env(TRUNK_HOLD)]} { set hold $::env(TRUNK_HOLD) }
+}
+
+# Trunk nets of the block: clock nets (by the constraints read) with no register or macro clock pin
+# among their loads.
+proc trunk_route::nets {block} {
+  set register_clock_pins [dict create]
+  foreach pin [get_pins -hierarchical -filter "is_register_clock" *] {
+    dict set register_clock_pins [sta::sta_to_db_pin $pin] 1
+  }
+  set clock_nets [sta::find_all_clk_nets]
+  if {![llength $clock_nets]} {
+    error "trunk route: no clock net found"
+  }
+  set trunks {}
+  foreach net $clock_nets {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $register_clock_pins $iterm] || ([$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock])} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} {
+      lappend trunks $net
+    }
+  }
+  if {![llength $trunks]} {
+    error "trunk route: no trunk net among [llength $clock_nets] clock nets"
+  }
+  return $trunks
+}
+
+# Writes the wire of net again with every path of wire type type (ROUTED or FIXED); the shapes,
+# vias, patches, junctions and rules are copied as they are.
+proc trunk_route::retype {net type} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return
+  }
+  # The decoder gives a patch rectangle only by reference, which the Tcl interface cannot pass, so
+  # the rectangles are read from the wire's data: an opcode 14 (in its low five bits) followed by
+  # three operands, the offsets from the path's last point.
+  set rects {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      lappend rects [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+      incr i 3
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  set rect_index 0
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $op \
+      $odb::dbWireDecoder_PATH {
+        lappend items [list path [$decoder getLayer]]
+      } $odb::dbWireDecoder_JUNCTION {
+        lappend items [list junction [$decoder getLayer] [$decoder getJunctionValue]]
+      } $odb::dbWireDecoder_SHORT {
+        lappend items [list short [$decoder getLayer] [$decoder getJunctionValue]]
+      } $odb::dbWireDecoder_VWIRE {
+        lappend items [list vwire [$decoder getLayer] [$decoder getJunctionValue]]
+      } $odb::dbWireDecoder_POINT {
+        lappend items [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
+      } $odb::dbWireDecoder_POINT_EXT {
+        lappend items [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
+      } $odb::dbWireDecoder_VIA {
+        lappend items [list via [$decoder getJunctionId] [$decoder getVia]]
+      } $odb::dbWireDecoder_TECH_VIA {
+        lappend items [list tech_via [$decoder getJunctionId] [$decoder getTechVia]]
+      } $odb::dbWireDecoder_RECT {
+        if {$rect_index >= [llength $rects]} {
+          error "trunk route: wire of [$net getName] has more patches than its data shows"
+        }
+        lappend items [list rect {*}[lindex $rects $rect_index]]
+        incr rect_index
+      } $odb::dbWireDecoder_ITERM {
+        lappend items [list iterm [$decoder getITerm]]
+      } $odb::dbWireDecoder_BTERM {
+        lappend items [list bterm [$decoder getBTerm]]
+      } $odb::dbWireDecoder_RULE {
+        lappend items [list rule [$decoder getRule]]
+      } default {
+        error "trunk route: wire of [$net getName] has opcode $op, which is not copied"
+      }
+  }
+  if {$rect_index != [llength $rects]} {
+    error "trunk route: wire of [$net getName] has [llength $rects] patches in its data, $rect_index decoded"
+  }
+  odb::dbWire_destroy $wire
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set ids [dict create]
+  set count [llength $items]
+  for {set i 0} {$i < $count} {incr i} {
+    set item [lindex $items $i]
+    set kind [lindex $item 0]
+    if {$kind in {path junction short vwire}} {
+      set rule ""
+      set next [lindex $items [expr {$i + 1}]]
+      if {[lindex $next 0] eq "rule"} {
+        set rule [lindex $next 1]
+        incr i
+      }
+      set layer [lindex $item 1]
+      switch $kind {
+        path {
+          if {$rule eq ""} { $encoder newPath $layer $type } else { $encoder newPath $layer $type $rule }
+        }
+        junction {
+          set jct [dict get $ids [lindex $item 2]]
+          if {$rule eq ""} { $encoder newPath $jct $type } else { $encoder newPath $jct $type $rule }
+        }
+        short {
+          set jct [dict get $ids [lindex $item 2]]
+          if {$rule eq ""} { $encoder newPathShort $jct $layer $type } else { $encoder newPathShort $jct $layer $type $rule }
+        }
+        vwire {
+          set jct [dict get $ids [lindex $item 2]]
+          if {$rule eq ""} { $encoder newPathVirtualWire $jct $layer $type } else { $encoder newPathVirtualWire $jct $layer $type $rule }
+        }
+      }
+      continue
+    }
+    switch $kind {
+      point {
+        lassign $item - old x y
+        dict set ids $old [$encoder addPoint $x $y]
+      }
+      point_ext {
+        lassign $item - old x y ext
+        dict set ids $old [$encoder addPoint $x $y $ext]
+      }
+      via {
+        dict set ids [lindex $item 1] [$encoder addVia [lindex $item 2]]
+      }
+      tech_via {
+        dict set ids [lindex $item 1] [$encoder addTechVia [lindex $item 2]]
+      }
+      rect {
+        lassign $item - x0 y0 x1 y1
+        $encoder addRect $x0 $y0 $x1 $y1
+      }
+      iterm {
+        $encoder addITerm [lindex $item 1]
+      }
+      bterm {
+        $encoder addBTerm [lindex $item 1]
+      }
+      rule {
+        error "trunk route: wire of [$net getName] has a rule outside a path"
+      }
+    }
+  }
+  $encoder end
+}
+
+# Pin windows that do not touch: items are {window pin}, each {x0 y0 x1 y1}. Where two windows
+# overlap, both are cut back from the middle of the gap between their pins, along the axis where that
+# gap is wider, to leave wall between them. Without the cut, the windows of neighbouring pins
+# (a balance chain's delay cells, a hub's buffers) joined into corridors, and the first trial of the
+# pass (on run 37's global route) routed 879 met1 and met2 shapes along them, up to 9.8 um long.
+proc trunk_route::separate {items wall clear} {
+  set count [llength $items]
+  set bucket_size 20000
+  set buckets [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $items $i] window pin_box
+    set win($i) $window
+    set pin($i) $pin_box
+    lassign $window x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+      for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
+        dict lappend buckets "$bx,$by" $i
+      }
+    }
+  }
+  set pairs [dict create]
+  dict for {key members} $buckets {
+    set n [llength $members]
+    for {set a 0} {$a < $n} {incr a} {
+      for {set b [expr {$a + 1}]} {$b < $n} {incr b} {
+        dict set pairs "[lindex $members $a] [lindex $members $b]" 1
+      }
+    }
+  }
+  set cut 0
+  set joined 0
+  foreach pair [lsort -dictionary [dict keys $pairs]] {
+    lassign $pair i j
+    lassign $win($i) ix0 iy0 ix1 iy1
+    lassign $win($j) jx0 jy0 jx1 jy1
+    if {$ix1 <= $jx0 || $jx1 <= $ix0 || $iy1 <= $jy0 || $jy1 <= $iy0} continue
+    lassign $pin($i) pix0 piy0 pix1 piy1
+    lassign $pin($j) pjx0 pjy0 pjx1 pjy1
+    set gx [expr {max($pjx0 - $pix1, $pix0 - $pjx1)}]
+    set gy [expr {max($pjy0 - $piy1, $piy0 - $pjy1)}]
+    if {max($gx, $gy) < $wall + 2 * $clear} {
+      incr joined
+      continue
+    }
+    if {$gx >= $gy} {
+      if {$pix1 <= $pjx0} {
+        set mid [expr {($pix1 + $pjx0) / 2}]
+        set ix1 [expr {min($ix1, $mid - $wall / 2)}]
+        set jx0 [expr {max($jx0, $mid + $wall / 2)}]
+      } else {
+        set mid [expr {($pjx1 + $pix0) / 2}]
+        set jx1 [expr {min($jx1, $mid - $wall / 2)}]
+        set ix0 [expr {max($ix0, $mid + $wall / 2)}]
+      }
+    } else {
+      if {$piy1 <= $pjy0} {
+        set mid [expr {($piy1 + $pjy0) / 2}]
+        set iy1 [expr {min($iy1, $mid - $wall / 2)}]
+        set jy0 [expr {max($jy0, $mid + $wall / 2)}]
+      } else {
+        set mid [expr {($pjy1 + $piy0) / 2}]
+        set jy1 [expr {min($jy1, $mid - $wall / 2)}]
+        set iy0 [expr {max($iy0, $mid + $wall / 2)}]
+      }
+    }
+    set win($i) [list $ix0 $iy0 $ix1 $iy1]
+    set win($j) [list $jx0 $jy0 $jx1 $jy1]
+    incr cut
+  }
+  puts "trunk route: $cut overlapping pin windows cut apart, $joined pairs of pins too close to cut"
+  set windows {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend windows $win($i)
+  }
+  return $windows
+}
+
+# Boxes that cover area less the union of windows, each box {x0 y0 x1 y1}: horizontal bands between
+# the windows' y edges, each cut at the windows that span it, and equal neighbouring bands merged.
+proc trunk_route::cover {area windows} {
+  lassign $area ax0 ay0 ax1 ay1
+  set starts [dict create]
+  set ends [dict create]
+  set edges [list $ay0 $ay1]
+  set index 0
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    set y0 [expr {max($y0, $ay0)}]
+    set y1 [expr {min($y1, $ay1)}]
+    if {$y1 <= $y0 || $x1 <= $ax0 || $x0 >= $ax1} continue
+    dict lappend starts $y0 $index
+    dict lappend ends $y1 $index
+    set box($index) [list [expr {max($x0, $ax0)}] [expr {min($x1, $ax1)}]]
+    lappend edges $y0 $y1
+    incr index
+  }
+  set edges [lsort -integer -unique $edges]
+  set active [dict create]
+  set open {}
+  set open_y $ay0
+  set boxes {}
+  for {set k 0} {$k < [llength $edges] - 1} {incr k} {
+    set y [lindex $edges $k]
+    set next_y [lindex $edges [expr {$k + 1}]]
+    if {[dict exists $ends $y]} {
+      foreach i [dict get $ends $y] { dict unset active $i }
+    }
+    if {[dict exists $starts $y]} {
+      foreach i [dict get $starts $y] { dict set active $i 1 }
+    }
+    set spans [lsort -integer -index 0 [lmap i [dict keys $active] {set box($i)}]]
+    set gaps {}
+    set x $ax0
+    foreach span $spans {
+      lassign $span s0 s1
+      if {$s0 > $x} {
+        lappend gaps [list $x $s0]
+      }
+      set x [expr {max($x, $s1)}]
+    }
+    if {$x < $ax1} {
+      lappend gaps [list $x $ax1]
+    }
+    if {$gaps ne $open} {
+      foreach gap $open {
+        lappend boxes [list [lindex $gap 0] $open_y [lindex $gap 1] $y]
+      }
+      set open $gaps
+      set open_y $y
+    }
+  }
+  foreach gap $open {
+    lappend boxes [list [lindex $gap 0] $open_y [lindex $gap 1] $ay1]
+  }
+  return $boxes
+}
+
+# Routes the trunk nets that have no wire in a pass of their own and leaves every trunk net's wire
+# fixed. label names the router's marker report. Returns the number of trunk nets routed.
+proc trunk_route::route {label} {
+  variable reach_um
+  variable wall_um
+  variable clear_um
+  global reports
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach_um * $dbu)}]
+  set trunks [nets $block]
+  set unrouted {}
+  foreach net $trunks {
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted $net
+    }
+  }
+  puts "trunk route: [llength $trunks] trunk nets, [llength $unrouted] without wires"
+  if {[llength $unrouted]} {
+    set items {}
+    foreach net $trunks {
+      foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set b [$term getBBox]
+        lappend items [list [list [expr {[$b xMin] - $reach}] [expr {[$b yMin] - $reach}] \
+          [expr {[$b xMax] + $reach}] [expr {[$b yMax] + $reach}]] \
+          [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]]
+      }
+    }
+    set windows [separate $items [expr {round($wall_um * $dbu)}] [expr {round($clear_um * $dbu)}]]
+    set die [$block getDieArea]
+    set boxes [cover [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $windows]
+    set obstructions {}
+    foreach name {met1 met2} {
+      set layer [$tech findLayer $name]
+      foreach b $boxes {
+        lappend obstructions [odb::dbObstruction_create $block $layer {*}$b]
+      }
+    }
+    puts "trunk route: met1 and met2 closed outside [llength $windows] pin windows by [llength $obstructions] obstructions"
+
+    set trunk_set [dict create]
+    foreach net $trunks {
+      dict set trunk_set $net 1
+    }
+    # The router reads the guides of special nets too (DRT-0218 on them), so the guides of the nets
+    # left out are taken off for the pass and put back after it.
+    set specials {}
+    set held {}
+    set guides {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $trunk_set $net]} continue
+      if {[$net getWire] eq "NULL"} {
+        foreach guide [$net getGuides] {
+          set b [$guide getBox]
+          lappend guides [list $net [$guide getLayer] [$guide getViaLayer] \
+            [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] [$guide isCongested] [$guide isJumper] \
+            [$guide isConnectedToTerm]]
+        }
+        $net clearGuides
+        $net setSpecial
+        lappend specials $net
+      } else {
+        retype $net FIXED
+        lappend held $net
+      }
+    }
+    puts "trunk route: [llength $specials] unrouted nets left out ([llength $guides] guides kept aside), [llength $held] routed nets held"
+    set failed [catch {
+      detailed_route -output_drc $reports/${label}_trunk_drc.rpt -droute_end_iter 8 -verbose 1
+    } message]
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    foreach net $specials {
+      $net clearSpecial
+    }
+    foreach item $guides {
+      lassign $item net layer via_layer box congested jumper connected
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $connected
+    }
+    foreach net $held {
+      retype $net ROUTED
+    }
+    if {$failed} {
+      error "trunk route: detailed route of the trunk nets failed: $message"
+    }
+    foreach net $unrouted {
+      if {[$net getWire] eq "NULL"} {
+        error "trunk route: [$net getName] has no wire after its pass"
+      }
+    }
+    set file [open $reports/${label}_trunk_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    puts "trunk route: $markers router markers left by the pass"
+  }
+  variable hold
+  foreach net $trunks {
+    retype $net $hold
+  }
+  return [llength $unrouted]
+}

@@ -78,12 +78,15 @@ In order of the work they need:
   the report's pin-access reach of 1.5 um. The global route gives those nets met1 and met2
   only in the routing cells of their pins, and for the net examined
   (`core_tap_1124_clk`, run 32) the pieces lie inside those cells, where the detailed
-  router follows the guides for up to a cell (6.9 um). Three attempts missed: the
+  router follows the guides for up to a cell (6.9 um). Four attempts missed: the
   wide-spacing rule on met1 and met2 through the global route (runs 32 to 37, which keeps
   the trunk on met4), the same rule kept through the detailed route (run 33: 3,519), and
   the guides cut to 1 um round the pins (run 33: the detailed router refuses guides that
-  are not whole routing cells, DRT-0218). The class stays open in the pending list. This
-  is the project's own report; sign-off does not judge it.
+  are not whole routing cells, DRT-0218). A fourth attempt (run 38, trials, not in the
+  flow: `make trunk-trial`) routed the trunk nets alone with met1 and met2 closed outside
+  windows round their pins: 353 shapes were left where windows of neighbouring pins join
+  and where a net jogs on met2 in another net's window (runs, run 38). The class stays
+  open in the pending list. This is the project's own report; sign-off does not judge it.
 - Two mutants (11 and 25 of the 'all' class) can be caught only by a reset shorter than the
   specification allows, and three control mutants (91, 96 and 107) show at no output
   after a reset (specification, section Coverage and mutants). They stay listed.
