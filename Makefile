@@ -18,7 +18,7 @@ CHECK_DB ?= $(BUILD_DIR)/3_place.odb
 EARLY_DB ?= $(BUILD_DIR)/3_place.odb
 
 .DELETE_ON_ERROR:
-.PHONY: all trunk-trial kit synth floorplan gplace place cts grt route eco finish congestion early check-floorplan floorplan-fault ci-flow \
+.PHONY: all kit synth floorplan gplace place cts grt route eco finish congestion early check-floorplan floorplan-fault ci-flow \
 	clean ci ci-function model-check picture scan-shift clock-report rules-report rules-fault power-sources handoff \
 	handoff-check handoff-fault signoff sram-pins edge-markers fill-trial FORCE
 
@@ -74,10 +74,11 @@ $(STAMPS)/grt: $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl flow/lib/groute.tcl FOR
 	$(content_stamp)
 
 $(STAMPS)/route: private STAMP_VARS = ROUTE_STEP=detailed
-$(STAMPS)/route: $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl FORCE
+TRUNK_FILES := flow/lib/net_shapes.tcl flow/lib/trunk_nets.tcl flow/lib/trunk_route.tcl flow/lib/trunk_session.tcl flow/lib/trunk_passes.tcl
+$(STAMPS)/route: $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl $(TRUNK_FILES) FORCE
 	$(content_stamp)
 
-$(STAMPS)/eco: $(BUILD_DIR)/5_route.odb flow/$(DESIGN)/eco.tcl flow/lib/eco_round.tcl FORCE
+$(STAMPS)/eco: $(BUILD_DIR)/5_route.odb flow/$(DESIGN)/eco.tcl flow/lib/eco_round.tcl $(TRUNK_FILES) FORCE
 	$(content_stamp)
 
 $(STAMPS)/finish: $(BUILD_DIR)/5_2_eco.odb flow/lib/finish.tcl flow/lib/gds_fill.py $(KIT_FILL) FORCE
@@ -105,8 +106,15 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt
 	grep -A9 "Final congestion report" $(LOGS)/5_1_grt.log | tail -10
 	ROUTE_STEP=repair $(OPENROAD) flow/lib/route.tcl > $(LOGS)/5_1_grt_repair.log 2>&1 || (tail -20 $(LOGS)/5_1_grt_repair.log; exit 1)
 
+# The trunk nets' passes (flow/lib/trunk_passes.tcl) ahead of the detailed route and after it, then the
+# antenna check on the result.
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
+	tclsh flow/lib/trunk_passes.tcl route $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt_trunks.odb 5_1_grt \
+	  > $(LOGS)/5_1_grt_trunks.log 2>&1 || (tail -20 $(LOGS)/5_1_grt_trunks.log; exit 1)
 	ROUTE_STEP=detailed $(OPENROAD) flow/lib/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+	tclsh flow/lib/trunk_passes.tcl clean $(BUILD_DIR)/5_route_detailed.odb $(BUILD_DIR)/5_route_trunks.odb 5_route \
+	  $(BUILD_DIR)/reports/5_route_drc.rpt > $(LOGS)/5_route_trunks.log 2>&1 || (tail -20 $(LOGS)/5_route_trunks.log; exit 1)
+	ROUTE_STEP=check $(OPENROAD) flow/lib/route.tcl > $(LOGS)/5_route_check.log 2>&1 || (tail -20 $(LOGS)/5_route_check.log; exit 1)
 
 $(BUILD_DIR)/5_2_eco.odb: $(STAMPS)/eco
 	$(OPENROAD) flow/$(DESIGN)/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || (tail -20 $(LOGS)/5_2_eco.log; exit 1)
@@ -136,7 +144,7 @@ HANDOFF_VIEWS := $(DESIGN).v $(DESIGN)_physical.v $(DESIGN)_func.sdc $(DESIGN)_s
 	$(DESIGN).lef $(DESIGN)_reserved_tracks.def $(DESIGN)_pins.txt $(DESIGN).gds $(DESIGN)_rules.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef $(DESIGN)_$(corner).lib)
 
-handoff: $(BUILD_DIR)/6_final.gds flow/lib/handoff.tcl flow/lib/handoff_corners.tcl flow/lib/handoff_sdc.tcl flow/lib/handoff_timing.tcl
+handoff: $(BUILD_DIR)/6_final.gds flow/lib/handoff.tcl flow/lib/net_shapes.tcl flow/lib/handoff_corners.tcl flow/lib/handoff_sdc.tcl flow/lib/handoff_timing.tcl
 	rm -rf $(HANDOFF_DIR) $(BUILD_DIR)/reports/rules_6_final.txt
 	mkdir -p $(HANDOFF_DIR)
 	$(OPENROAD) flow/lib/handoff.tcl > $(LOGS)/handoff.log 2>&1 || (tail -20 $(LOGS)/handoff.log; exit 1)
@@ -218,9 +226,11 @@ rules-fault:
 	RULES_DB=$(RULES_DB) FAULT_DB=$(BUILD_DIR)/rules_fault.odb $(OPENROAD) tests/rules_fault.tcl > $(LOGS)/rules_fault.log 2>&1 \
 	  || { tail -20 $(LOGS)/rules_fault.log; echo "RULES FAULT FAIL: the faulty database was not written"; exit 1; }
 	if $(MAKE) rules-report RULES_DB=$(BUILD_DIR)/rules_fault.odb > $(LOGS)/rules_fault_report.log 2>&1; then \
-	  echo "RULES FAULT FAIL: the rules report passed a wire on a reserved track"; exit 1; fi
+	  echo "RULES FAULT FAIL: the rules report passed a wire on a reserved track and a trunk wire beyond pin access"; exit 1; fi
 	grep -q "rules_fault" $(BUILD_DIR)/reports/rules_rules_fault.txt \
 	  || { echo "RULES FAULT FAIL: the report does not name the faulty wire"; exit 1; }
+	grep -q "^  clock_trunk_clk met2" $(BUILD_DIR)/reports/rules_rules_fault.txt \
+	  || { echo "RULES FAULT FAIL: the report does not name the trunk's met2 wire"; exit 1; }
 	@echo "RULES FAULT PASS: the rules report fails on the faulty database"
 
 # Everything from the sources to GDS, the full sign-off and the project's own checks. Every check runs
@@ -299,15 +309,6 @@ edge-markers:
 	  || { tail -5 $(LOGS)/macro_boxes.log; exit 1; }
 	python3 flow/lib/edge_markers.py $(BUILD_DIR)/reports/5_route_drc.rpt $(BUILD_DIR)/reports/macro_boxes.txt \
 	  | tee $(BUILD_DIR)/reports/edge_markers.txt
-
-# Trial, not part of the flow: the trunk nets routed in a pass of their own on the global route
-# (flow/lib/trunk_route.tcl), and the rules report on the result (runs, run 38). TRUNK_REACH and
-# TRUNK_CLEAR set the pin windows; the trial fails where the rules report fails.
-trunk-trial: $(BUILD_DIR)/5_1_grt.odb flow/lib/trunk_route.tcl flow/lib/trunk_session.tcl
-	TRUNK_IN=$(BUILD_DIR)/5_1_grt.odb TRUNK_OUT=$(BUILD_DIR)/5_1_grt_trunks.odb TRUNK_LABEL=5_1_grt \
-	  $(OPENROAD) flow/lib/trunk_session.tcl > $(LOGS)/5_1_grt_trunks.log 2>&1 || { tail -20 $(LOGS)/5_1_grt_trunks.log; exit 1; }
-	grep "trunk route" $(LOGS)/5_1_grt_trunks.log
-	$(MAKE) rules-report RULES_DB=$(BUILD_DIR)/5_1_grt_trunks.odb
 
 # slew and setup slack at the SRAMs' address, write-mask and data pins on the hand-off views at ss (estimates)
 sram-pins:

@@ -1,7 +1,8 @@
 source flow/lib/common.tcl
 
-# A copy of the routed database with one block wire on a reserved met4 track, away from the macros, for
-# the rules report to find.
+# A copy of the routed database with two faults for the rules report to find: one block wire on a reserved
+# met4 track, away from the macros, and a met2 wire on the clock trunk 20 um from its driver's pin,
+# beyond pin access.
 read_views
 read_db $::env(RULES_DB)
 set block [ord::get_db_block]
@@ -26,5 +27,21 @@ $encoder newPath $met4 ROUTED
 $encoder addPoint $x $y
 $encoder addPoint $x [expr {$y + 20 * [$block getDbUnitsPerMicron]}]
 $encoder end
+set trunk [$block findNet clock_trunk_clk]
+if {$trunk eq "NULL" || [$trunk getWire] eq "NULL"} {
+  error "no routed net clock_trunk_clk for the trunk fault"
+}
+set pin [[lindex [$trunk getITerms] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set fx [expr {[$pin xMin] + 20 * $dbu}]
+set fy [expr {[$pin yMin] + 20 * $dbu}]
+set encoder [odb::dbWireEncoder]
+$encoder append [$trunk getWire]
+$encoder newPath [$tech findLayer met2] ROUTED
+$encoder addPoint $fx $fy
+$encoder addPoint $fx [expr {$fy + 10 * $dbu}]
+$encoder end
+puts "fault: met2 wire of clock_trunk_clk at ([expr {double($fx) / $dbu}], [expr {double($fy) / $dbu}]) um"
+
 write_db $::env(FAULT_DB)
 puts "fault: met4 wire at x = [expr {double($x) / [$block getDbUnitsPerMicron]}] um on a reserved track in $::env(FAULT_DB)"

@@ -1,5 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/handoff_corners.tcl
+source flow/lib/net_shapes.tcl
+namespace import net_shapes::corners
 file mkdir $handoff
 
 read_stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "6_final"}]
@@ -42,10 +44,6 @@ proc um {value} {
 
 proc rect {box} {
   return "RECT [um [lindex $box 0]] [um [lindex $box 1]] [um [lindex $box 2]] [um [lindex $box 3]] ;"
-}
-
-proc corners {box} {
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # netlists, with and without fill, taps and decaps
@@ -135,50 +133,12 @@ proc margin_part {box} {
   return [list $x0 [expr {max($y0, $iy1)}] $x1 $y1]
 }
 
+# Every shape of a net, special wires first, as {layer_name {x0 y0 x1 y1}}.
 proc net_shapes {net} {
   set shapes {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        lappend shapes [list [[$box getTechLayer] getName] [corners $box]]
-        continue
-      }
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      lassign [$box getViaXY] x y
-      foreach part [$via getBoxes] {
-        lappend shapes [list [[$part getTechLayer] getName] [list [expr {[$part xMin] + $x}] [expr {[$part yMin] + $y}] \
-          [expr {[$part xMax] + $x}] [expr {[$part yMax] + $y}]]]
-      }
-    }
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $shapes
-  }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia]} {
-        lappend shapes [list [[$shape getTechLayer] getName] [corners $shape]]
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lassign [$shape getViaXY] x y
-      foreach box [$via getBoxes] {
-        lappend shapes [list [[$box getTechLayer] getName] [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-          [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]]
-      }
-    }
+  foreach item [concat [net_shapes::special_shapes $net] [net_shapes::wire_shapes $net]] {
+    lassign $item layer box
+    lappend shapes [list [$layer getName] $box]
   }
   return $shapes
 }

@@ -13,7 +13,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $kit_dir/$master.lib
   }
 }
-read_db $out/[dict get {global 4_cts repair 5_1_grt_diodes detailed 5_1_grt} $step].odb
+read_db $out/[dict get {global 4_cts repair 5_1_grt_diodes detailed 5_1_grt_trunks check 5_route_trunks} $step].odb
 
 source flow/lib/rules.tcl
 set ::clock_tree_built 1
@@ -162,14 +162,20 @@ if {$step eq "global"} {
   report_stage 5_1_grt
   save_stage 5_1_grt
 
-} else {
+} elseif {$step eq "detailed"} {
 
+  # The trunk nets come routed on met3 and met4 from their own passes (flow/lib/trunk_passes.tcl, on
+  # 5_1_grt), as wires that the router may still move where a signal pin's access needs it.
   # The violations that remain at the SRAM pins fall little after the sixth iteration (runs 13 and 14:
   # 598 and 749 after the sixth, 472 after the tenth), at five minutes an iteration on eight threads.
   set_thread_count 14
   detailed_route -output_drc $reports/5_route_drc.rpt \
     -droute_end_iter 8 -drc_report_iter_step 4 -verbose 1
+  save_stage 5_route_detailed
 
+} elseif {$step eq "check"} {
+
+  # After the trunk nets' cleaning passes on the detailed route (5_route_trunks).
   # No diode pass after detailed routing: in runs 14 and 15 its second routing pass stopped with SRAM
   # output pins left without an access point (DRT-1231), with and without legalizing the diodes'
   # neighbours again. The nets still over the limit stand in the antenna report.
@@ -178,4 +184,7 @@ if {$step eq "global"} {
     error "the design has unrouted nets"
   }
   save_stage 5_route
+
+} else {
+  error "ROUTE_STEP is $step, not global, repair, detailed or check"
 }

@@ -20,63 +20,8 @@ proc box_text {layer box} {
   return "[$layer getName] ([um $x0] [um $y0]) ([um $x1] [um $y1])"
 }
 
-proc corners {box} {
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-# Every shape of a routed net as {layer {x0 y0 x1 y1}}: wire segments, and each layer of every via.
-proc wire_shapes {net} {
-  set shapes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $shapes
-  }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia]} {
-        lappend shapes [list [$shape getTechLayer] [corners $shape]]
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lassign [$shape getViaXY] x y
-      foreach box [$via getBoxes] {
-        lappend shapes [list [$box getTechLayer] [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-          [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc special_shapes {net} {
-  set shapes {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        lappend shapes [list [$box getTechLayer] [corners $box]]
-        continue
-      }
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      lassign [$box getViaXY] x y
-      foreach part [$via getBoxes] {
-        lappend shapes [list [$part getTechLayer] [list [expr {[$part xMin] + $x}] [expr {[$part yMin] + $y}] \
-          [expr {[$part xMax] + $x}] [expr {[$part yMax] + $y}]]]
-      }
-    }
-  }
-  return $shapes
-}
+source flow/lib/trunk_nets.tcl
+namespace import net_shapes::corners net_shapes::wire_shapes net_shapes::special_shapes
 
 set routed 0
 foreach net [$block getNets] {
@@ -97,59 +42,23 @@ set report [open $reports/rules_$stage.txt w]
 puts $report "manufacturability rules on $stage, $routed routed nets"
 set failed {}
 
-# A trunk net is a clock net none of whose loads is a register or macro clock pin, which is the test the
-# global router applies to its clock layers. A met1 or met2 shape (wire, or via layer) on such a net is pin
-# access when it lies within 1.5 um of a pin of the net, and a fault anywhere else.
-set register_clock_pins [dict create]
-foreach pin [get_pins -hierarchical -filter "is_register_clock" *] {
-  dict set register_clock_pins [sta::sta_to_db_pin $pin] 1
-}
-set clock_nets [sta::find_all_clk_nets]
-if {![llength $clock_nets]} {
-  error "no clock net found"
-}
-set reach [expr {int(1.5 * $dbu)}]
-set trunk_nets 0
+# The trunk-net test (flow/lib/trunk_nets.tcl): met1 and met2 shapes of clock nets above the leaves
+# beyond 1.5 um of a pin of the net.
+lassign [trunk_nets::find] clock_count trunks
+set trunk_nets [llength $trunks]
 set trunk_faults {}
-foreach net $clock_nets {
-  set pin_boxes {}
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $register_clock_pins $iterm] || ([$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock])} {
-      set leaf 1
-      break
-    }
-    lappend pin_boxes [corners [$iterm getBBox]]
-  }
-  if {$leaf} continue
-  foreach bterm [$net getBTerms] {
-    lappend pin_boxes [corners [$bterm getBBox]]
-  }
-  incr trunk_nets
-  set wired 0
-  foreach item [wire_shapes $net] {
-    lassign $item layer box
-    set wired 1
-    if {[$layer getType] ne "ROUTING" || [$layer getName] ni {met1 met2}} continue
-    lassign $box x0 y0 x1 y1
-    set access 0
-    foreach pin $pin_boxes {
-      lassign $pin px0 py0 px1 py1
-      if {$x0 >= $px0 - $reach && $x1 <= $px1 + $reach && $y0 >= $py0 - $reach && $y1 <= $py1 + $reach} {
-        set access 1
-        break
-      }
-    }
-    if {!$access} {
-      lappend trunk_faults "[$net getName] [box_text $layer $box]"
-    }
-  }
-  if {!$wired} {
+foreach item $trunks {
+  lassign $item net pin_boxes
+  if {[$net getWire] eq "NULL"} {
     lappend trunk_faults "[$net getName] has no wire"
+    continue
+  }
+  foreach fault [trunk_nets::faults $net $pin_boxes] {
+    lappend trunk_faults "[$net getName] [box_text {*}$fault]"
   }
 }
 if {!$trunk_nets} {
-  error "no trunk net found among [llength $clock_nets] clock nets"
+  error "no trunk net found among $clock_count clock nets"
 }
 puts $report "trunk nets on met3 and met4: $trunk_nets nets, [llength $trunk_faults] met1 or met2 shapes beyond pin access"
 foreach fault [lrange $trunk_faults 0 49] {

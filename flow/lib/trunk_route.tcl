@@ -5,61 +5,39 @@
 # one of them 30 um of met2), and a rule with wide met1 and met2 spacing kept through the detailed
 # route did not stop it (run 33: 3,519).
 #
-# So the trunk nets are routed in a pass of their own, ahead of the other nets: met1 and met2 are
-# closed by routing obstructions everywhere except within trunk_reach of each trunk pin, the other
-# nets are left out of the pass (unrouted ones made special for it, so that the router passes them
-# by; routed ones, as in an engineering change, held as fixed wires), and the routes of the trunk
-# nets are then kept as fixed wires, which the detailed router does not rip up when it routes the
-# rest. The obstructions and the other nets' state are restored after the pass.
+# So the trunk nets are routed in passes of their own (flow/lib/trunk_passes.tcl runs them): met1 and
+# met2 are closed by routing obstructions everywhere except windows round trunk pins (the pin's box
+# grown by reach_um), the other nets are left out of the pass (unrouted ones made special for it, so
+# that the router passes them by; routed ones held as fixed wires), and the obstructions and the other
+# nets' state are restored after it.
+# - The shared pass routes all trunk nets at once, ahead of the detailed route, with every trunk pin's
+#   window open. On run 38's global route it left 353 to 381 shapes beyond pin access, where windows of
+#   different trunk nets join (pins closer than wall_um + 2 clear_um) and where a net jogs on met2
+#   inside another trunk net's window.
+# - A cleaning pass routes again a group of the trunk nets that still have such shapes, with only the
+#   group's own windows open; no window of a net in the group meets a guide or a window of another, so
+#   that no net can use another's window. It runs after the shared pass, after the detailed route and
+#   after the engineering-change rounds.
+# The trunk nets keep routed (not fixed) wires between the passes (hold; TRUNK_HOLD), so that the full
+# detailed route may still move one off a signal pin's access: with fixed trunk wires a trial left 29
+# markers there (runs, run 38). TRUNK_SHARED_REACH, TRUNK_REACH and TRUNK_CLEAR set the windows.
 #
-# This is a trial (make trunk-trial; runs, run 38) and not yet part of the flow: on run 38's global
-# route the pass left 353 to 381 met1 and met2 shapes beyond pin access, where pin windows of
-# different trunk nets join (pins closer than wall_um + 2 clear_um) and where a net jogs on met2
-# inside another trunk net's window. TRUNK_REACH, TRUNK_CLEAR and TRUNK_HOLD (FIXED or ROUTED, the
-# wire type that the trunk nets keep) set the trial.
-#
-# A trunk net is a clock net none of whose loads is a register or macro clock pin, the test of the
-# project's rules report; trunk_reach stays under the report's 1.5 um of pin access by the router's
-# spacing to the obstruction's edge.
+# The trunk nets and their shapes beyond pin access are the rules report's (flow/lib/trunk_nets.tcl);
+# reach_um stays under its 1.5 um of pin access by the router's spacing to the obstruction's edge.
 
 namespace eval trunk_route {
+  # The shared pass opens 1.0 um round each pin: on run 38's global route it left 353 shapes beyond pin
+  # access and 2 router markers, against 381 and 6 with 1.4 um. A cleaning pass, with only its group's
+  # windows open, gives each pin 1.4 um.
+  variable shared_reach_um 1.0
   variable reach_um 1.4
   variable wall_um 0.1
   variable clear_um 0.3
+  if {[info exists ::env(TRUNK_SHARED_REACH)]} { set shared_reach_um $::env(TRUNK_SHARED_REACH) }
   if {[info exists ::env(TRUNK_REACH)]} { set reach_um $::env(TRUNK_REACH) }
   if {[info exists ::env(TRUNK_CLEAR)]} { set clear_um $::env(TRUNK_CLEAR) }
-  variable hold FIXED
+  variable hold ROUTED
   if {[info exists ::env(TRUNK_HOLD)]} { set hold $::env(TRUNK_HOLD) }
-}
-
-# Trunk nets of the block: clock nets (by the constraints read) with no register or macro clock pin
-# among their loads.
-proc trunk_route::nets {block} {
-  set register_clock_pins [dict create]
-  foreach pin [get_pins -hierarchical -filter "is_register_clock" *] {
-    dict set register_clock_pins [sta::sta_to_db_pin $pin] 1
-  }
-  set clock_nets [sta::find_all_clk_nets]
-  if {![llength $clock_nets]} {
-    error "trunk route: no clock net found"
-  }
-  set trunks {}
-  foreach net $clock_nets {
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[dict exists $register_clock_pins $iterm] || ([$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock])} {
-        set leaf 1
-        break
-      }
-    }
-    if {!$leaf} {
-      lappend trunks $net
-    }
-  }
-  if {![llength $trunks]} {
-    error "trunk route: no trunk net among [llength $clock_nets] clock nets"
-  }
-  return $trunks
 }
 
 # Writes the wire of net again with every path of wire type type (ROUTED or FIXED); the shapes,
@@ -328,108 +306,264 @@ proc trunk_route::cover {area windows} {
   return $boxes
 }
 
-# Routes the trunk nets that have no wire in a pass of their own and leaves every trunk net's wire
-# fixed. label names the router's marker report. Returns the number of trunk nets routed.
-proc trunk_route::route {label} {
-  variable reach_um
-  variable wall_um
-  variable clear_um
+
+# Pin windows of trunk nets, each {window pin_box}, for every pin of each {net pin_boxes} given: the pin's
+# box grown by reach (dbu).
+proc trunk_route::items {trunks reach} {
+  set items {}
+  foreach item $trunks {
+    foreach pin [lindex $item 1] {
+      lassign $pin x0 y0 x1 y1
+      lappend items [list [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] \
+        [expr {$y1 + $reach}]] $pin]
+    }
+  }
+  return $items
+}
+
+# Routes route_nets (nets without wires) in a pass of their own, met1 and met2 closed by obstructions
+# outside windows: every other unrouted net is made special for the pass with its guides kept aside, so
+# that the router passes it by, and every routed net is held as a fixed wire, so that the router does not
+# rip it up where met1 and met2 are closed. Everything is restored after the pass. label names the
+# router's marker report. Returns the number of router markers left.
+proc trunk_route::pass {label route_nets windows} {
   global reports
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round($reach_um * $dbu)}]
-  set trunks [nets $block]
-  set unrouted {}
-  foreach net $trunks {
+  set die [$block getDieArea]
+  set boxes [cover [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $windows]
+  set obstructions {}
+  foreach name {met1 met2} {
+    set layer [$tech findLayer $name]
+    foreach b $boxes {
+      lappend obstructions [odb::dbObstruction_create $block $layer {*}$b]
+    }
+  }
+  puts "trunk route: met1 and met2 closed outside [llength $windows] pin windows by [llength $obstructions] obstructions"
+  set routing [dict create]
+  foreach net $route_nets {
+    dict set routing $net 1
+  }
+  # The router reads the guides of special nets too (DRT-0218 on them), so the guides of the nets
+  # left out are taken off for the pass and put back after it.
+  set specials {}
+  set held {}
+  set guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routing $net]} continue
     if {[$net getWire] eq "NULL"} {
-      lappend unrouted $net
+      foreach guide [$net getGuides] {
+        set b [$guide getBox]
+        lappend guides [list $net [$guide getLayer] [$guide getViaLayer] \
+          [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] [$guide isCongested] [$guide isJumper] \
+          [$guide isConnectedToTerm]]
+      }
+      $net clearGuides
+      $net setSpecial
+      lappend specials $net
+    } else {
+      retype $net FIXED
+      lappend held $net
+    }
+  }
+  puts "trunk route: [llength $route_nets] nets routed, [llength $specials] unrouted nets left out\
+    ([llength $guides] guides kept aside), [llength $held] routed nets held"
+  set failed [catch {
+    detailed_route -output_drc $reports/${label}_drc.rpt -droute_end_iter 8 -verbose 1
+  } message]
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach net $specials {
+    $net clearSpecial
+  }
+  foreach item $guides {
+    lassign $item net layer via_layer box congested jumper connected
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+  }
+  foreach net $held {
+    retype $net ROUTED
+  }
+  if {$failed} {
+    error "trunk route: detailed route of $label failed: $message"
+  }
+  foreach net $route_nets {
+    if {[$net getWire] eq "NULL"} {
+      error "trunk route: [$net getName] has no wire after its pass"
+    }
+  }
+  set file [open $reports/${label}_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  puts "trunk route: $markers router markers left by the pass"
+  return $markers
+}
+
+# The shared pass, ahead of the detailed route: the trunk nets that have no wire routed together, with
+# the windows of all trunk pins open (cut apart where they overlap). Returns the number of nets routed
+# and the router markers left.
+proc trunk_route::shared {label} {
+  variable shared_reach_um
+  variable wall_um
+  variable clear_um
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [trunk_nets::find] - trunks
+  set unrouted {}
+  foreach item $trunks {
+    if {[[lindex $item 0] getWire] eq "NULL"} {
+      lappend unrouted [lindex $item 0]
     }
   }
   puts "trunk route: [llength $trunks] trunk nets, [llength $unrouted] without wires"
-  if {[llength $unrouted]} {
-    set items {}
-    foreach net $trunks {
-      foreach term [concat [$net getITerms] [$net getBTerms]] {
-        set b [$term getBBox]
-        lappend items [list [list [expr {[$b xMin] - $reach}] [expr {[$b yMin] - $reach}] \
-          [expr {[$b xMax] + $reach}] [expr {[$b yMax] + $reach}]] \
-          [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]]
-      }
-    }
-    set windows [separate $items [expr {round($wall_um * $dbu)}] [expr {round($clear_um * $dbu)}]]
-    set die [$block getDieArea]
-    set boxes [cover [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $windows]
-    set obstructions {}
-    foreach name {met1 met2} {
-      set layer [$tech findLayer $name]
-      foreach b $boxes {
-        lappend obstructions [odb::dbObstruction_create $block $layer {*}$b]
-      }
-    }
-    puts "trunk route: met1 and met2 closed outside [llength $windows] pin windows by [llength $obstructions] obstructions"
+  if {![llength $unrouted]} {
+    return {0 0}
+  }
+  set windows [separate [items $trunks [expr {round($shared_reach_um * $dbu)}]] \
+    [expr {round($wall_um * $dbu)}] [expr {round($clear_um * $dbu)}]]
+  return [list [llength $unrouted] [pass $label $unrouted $windows]]
+}
 
-    set trunk_set [dict create]
-    foreach net $trunks {
-      dict set trunk_set $net 1
-    }
-    # The router reads the guides of special nets too (DRT-0218 on them), so the guides of the nets
-    # left out are taken off for the pass and put back after it.
-    set specials {}
-    set held {}
-    set guides {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [dict exists $trunk_set $net]} continue
-      if {[$net getWire] eq "NULL"} {
-        foreach guide [$net getGuides] {
-          set b [$guide getBox]
-          lappend guides [list $net [$guide getLayer] [$guide getViaLayer] \
-            [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] [$guide isCongested] [$guide isJumper] \
-            [$guide isConnectedToTerm]]
+# Trunk nets that may share a cleaning pass: no window of one (grown by the clearance) meets a guide or a
+# window of another, so that no net of the group can reach another's window. items are {net windows
+# guide_boxes}; returns the indices of the group, greedily in the order given.
+proc trunk_route::group {items clear} {
+  set bucket_size 20000
+  set buckets [dict create]
+  set count [llength $items]
+  for {set i 0} {$i < $count} {incr i} {
+    foreach window [lindex $items $i 1] {
+      lassign $window x0 y0 x1 y1
+      set grown [list [expr {$x0 - $clear}] [expr {$y0 - $clear}] [expr {$x1 + $clear}] [expr {$y1 + $clear}]]
+      lappend grown_windows($i) $grown
+      lassign $grown x0 y0 x1 y1
+      for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+        for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
+          dict lappend buckets "$bx,$by" [list $i $grown]
         }
-        $net clearGuides
-        $net setSpecial
-        lappend specials $net
-      } else {
-        retype $net FIXED
-        lappend held $net
       }
     }
-    puts "trunk route: [llength $specials] unrouted nets left out ([llength $guides] guides kept aside), [llength $held] routed nets held"
-    set failed [catch {
-      detailed_route -output_drc $reports/${label}_trunk_drc.rpt -droute_end_iter 8 -verbose 1
-    } message]
-    foreach obstruction $obstructions {
-      odb::dbObstruction_destroy $obstruction
-    }
-    foreach net $specials {
-      $net clearSpecial
-    }
-    foreach item $guides {
-      lassign $item net layer via_layer box congested jumper connected
-      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $connected
-    }
-    foreach net $held {
-      retype $net ROUTED
-    }
-    if {$failed} {
-      error "trunk route: detailed route of the trunk nets failed: $message"
-    }
-    foreach net $unrouted {
-      if {[$net getWire] eq "NULL"} {
-        error "trunk route: [$net getName] has no wire after its pass"
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set conflicts($i) [dict create]
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    foreach box [concat [lindex $items $i 1] [lindex $items $i 2]] {
+      lassign $box x0 y0 x1 y1
+      for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+        for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
+          if {![dict exists $buckets "$bx,$by"]} continue
+          foreach entry [dict get $buckets "$bx,$by"] {
+            lassign $entry j window
+            if {$j == $i} continue
+            lassign $window wx0 wy0 wx1 wy1
+            if {$x1 <= $wx0 || $wx1 <= $x0 || $y1 <= $wy0 || $wy1 <= $y0} continue
+            dict set conflicts($i) $j 1
+            dict set conflicts($j) $i 1
+          }
+        }
       }
     }
-    set file [open $reports/${label}_trunk_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  }
+  set members {}
+  for {set i 0} {$i < $count} {incr i} {
+    set free 1
+    foreach j $members {
+      if {[dict exists $conflicts($i) $j]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend members $i
+    }
+  }
+  return $members
+}
+
+# A cleaning pass: of the trunk nets with met1 or met2 shapes beyond pin access (the rules report's test)
+# and not named in the file tried, one group routed again with only its own pins' windows open (cut apart
+# between its own pins too), every other net held. The group's names are added to tried. Returns
+# {nets_with_faults group_size markers faults_before faults_left}, counting the group's shapes beyond pin
+# access before and after the pass.
+proc trunk_route::clean {label tried} {
+  variable reach_um
+  variable wall_um
+  variable clear_um
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set done [dict create]
+  if {[file exists $tried]} {
+    set file [open $tried]
+    foreach name [split [read $file] \n] {
+      if {$name ne ""} {
+        dict set done $name 1
+      }
+    }
     close $file
-    puts "trunk route: $markers router markers left by the pass"
   }
-  variable hold
-  foreach net $trunks {
-    retype $net $hold
+  lassign [trunk_nets::find] - trunks
+  set faulty {}
+  set candidates {}
+  foreach item $trunks {
+    lassign $item net pin_boxes
+    if {[$net getWire] eq "NULL"} {
+      error "trunk route: [$net getName] has no wire before its cleaning pass"
+    }
+    if {![llength [trunk_nets::faults $net $pin_boxes]]} continue
+    lappend faulty $item
+    if {![dict exists $done [$net getName]]} {
+      lappend candidates $item
+    }
   }
-  return [llength $unrouted]
+  puts "trunk route: [llength $faulty] trunk nets with shapes beyond pin access, [llength $candidates] not tried"
+  if {![llength $candidates]} {
+    return [list [llength $faulty] 0 0 0 0]
+  }
+  set reach [expr {round($reach_um * $dbu)}]
+  set wall [expr {round($wall_um * $dbu)}]
+  set clear [expr {round($clear_um * $dbu)}]
+  set items {}
+  foreach item $candidates {
+    lassign $item net pin_boxes
+    set guides {}
+    foreach guide [$net getGuides] {
+      set b [$guide getBox]
+      lappend guides [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    }
+    if {![llength $guides]} {
+      error "trunk route: [$net getName] has no routing guides for its cleaning pass"
+    }
+    lappend items [list $net [lmap pair [items [list $item] $reach] {lindex $pair 0}] $guides]
+  }
+  set members [group $items $clear]
+  set group {}
+  set group_nets {}
+  set file [open $tried a]
+  foreach i $members {
+    lappend group [lindex $candidates $i]
+    set net [lindex $candidates $i 0]
+    lappend group_nets $net
+    puts $file [$net getName]
+  }
+  close $file
+  set before 0
+  foreach item $group {
+    incr before [llength [trunk_nets::faults {*}$item]]
+  }
+  puts "trunk route: group of [llength $group] nets with $before shapes beyond pin access:\
+    [lmap net [lrange $group_nets 0 9] {$net getName}]"
+  foreach net $group_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set windows [separate [items $group $reach] $wall $clear]
+  set markers [pass $label $group_nets $windows]
+  set left 0
+  foreach item $group {
+    incr left [llength [trunk_nets::faults {*}$item]]
+  }
+  puts "trunk route: the group's shapes beyond pin access after the pass: $left"
+  return [list [llength $faulty] [llength $group] $markers $before $left]
 }
