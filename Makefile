@@ -78,7 +78,7 @@ TRUNK_FILES := flow/lib/net_shapes.tcl flow/lib/trunk_nets.tcl flow/lib/trunk_ro
 $(STAMPS)/route: $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl $(TRUNK_FILES) FORCE
 	$(content_stamp)
 
-$(STAMPS)/eco: $(BUILD_DIR)/5_route.odb flow/$(DESIGN)/eco.tcl flow/lib/eco_round.tcl $(TRUNK_FILES) FORCE
+$(STAMPS)/eco: $(BUILD_DIR)/5_route.odb flow/$(DESIGN)/eco.tcl flow/lib/eco_round.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/finish: $(BUILD_DIR)/5_2_eco.odb flow/lib/finish.tcl flow/lib/gds_fill.py $(KIT_FILL) FORCE
@@ -106,15 +106,11 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt
 	grep -A9 "Final congestion report" $(LOGS)/5_1_grt.log | tail -10
 	ROUTE_STEP=repair $(OPENROAD) flow/lib/route.tcl > $(LOGS)/5_1_grt_repair.log 2>&1 || (tail -20 $(LOGS)/5_1_grt_repair.log; exit 1)
 
-# The trunk nets' passes (flow/lib/trunk_passes.tcl) ahead of the detailed route and after it, then the
-# antenna check on the result.
+# The trunk nets' passes (flow/lib/trunk_passes.tcl) ahead of the detailed route.
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	tclsh flow/lib/trunk_passes.tcl route $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt_trunks.odb 5_1_grt \
 	  > $(LOGS)/5_1_grt_trunks.log 2>&1 || (tail -20 $(LOGS)/5_1_grt_trunks.log; exit 1)
 	ROUTE_STEP=detailed $(OPENROAD) flow/lib/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
-	tclsh flow/lib/trunk_passes.tcl clean $(BUILD_DIR)/5_route_detailed.odb $(BUILD_DIR)/5_route_trunks.odb 5_route \
-	  $(BUILD_DIR)/reports/5_route_drc.rpt > $(LOGS)/5_route_trunks.log 2>&1 || (tail -20 $(LOGS)/5_route_trunks.log; exit 1)
-	ROUTE_STEP=check $(OPENROAD) flow/lib/route.tcl > $(LOGS)/5_route_check.log 2>&1 || (tail -20 $(LOGS)/5_route_check.log; exit 1)
 
 $(BUILD_DIR)/5_2_eco.odb: $(STAMPS)/eco
 	$(OPENROAD) flow/$(DESIGN)/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || (tail -20 $(LOGS)/5_2_eco.log; exit 1)

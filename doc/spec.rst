@@ -1192,6 +1192,26 @@ to pin access, and on run 31's clock tree database the trunk took 1,159 um of me
 rule is taken off before the routes are saved, and the detailed router follows the guides
 with the default rule.
 
+The guides still give met1 and met2 in the routing cells of the clock nets' pins, and the
+detailed router has no layer range of its own for a net: it followed them for up to a
+routing cell (run 37: 3,354 met1 and met2 shapes beyond 1.5 um of a pin on 925 clock nets
+above the leaves). Those nets, the trunk nets, are therefore routed in passes of their own.
+Each pass closes met1 and met2 by routing obstructions everywhere except windows round
+trunk pins, leaves the unrouted nets out (made special for the pass) and holds the routed
+ones as fixed wires, and runs in a session of its own. The shared pass, ahead of the
+detailed route, routes all trunk nets with every trunk pin's window open (1.0 um round the
+pin, cut apart where the windows of two pins overlap). Where pins of different nets stand
+closer than 0.7 um, as in the balance chains' rows, their windows join and a net can use
+another's, so cleaning passes follow: a group of the nets still beyond pin access is routed
+again with only its own windows open (1.4 um round each pin), no window of one net in the
+group touching a guide or a window of another. A group is kept only if its shapes beyond
+pin access fall. The trunk nets then keep routed, not fixed, wires, so that the detailed
+route can still move one off a signal pin's access (a trial with fixed trunk wires left 29
+markers there); the wires that it moves may take met1 and met2 again. Cleaning passes on
+the routed block were tried (run 39) and are not in the flow: with the other nets held
+fixed the router stopped at a flop's RESET_B pin without an access point (DRT-1231), and
+with them left routed it read 1.6 million violations against the obstructions.
+
 The global route stage routes the placed block, repairs slew, capacitance, setup and hold
 on its parasitics, places diodes on the nets over the antenna ratio and repairs again after
 them. It then routes the repaired block again in full, because an incremental route gives

@@ -1,6 +1,8 @@
 # The trunk nets' routing passes (flow/lib/trunk_route.tcl), each a session of flow/lib/trunk_session.tcl,
 # from database in to database out; label names the reports. Mode route: the shared pass for the trunk
-# nets without wires, then cleaning passes; mode clean: cleaning passes only. Cleaning passes run until no
+# nets without wires, then cleaning passes (the flow's use, ahead of the detailed route); mode clean:
+# cleaning passes only (on the routed block of run 39 they stopped at a pin without an access point,
+# flow/lib/trunk_route.tcl gives the reason, and the flow does not use them there). Cleaning passes run until no
 # trunk net with met1 or met2 shapes beyond pin access is left untried, at most TRUNK_PASSES of them
 # (default 16); a group left with no fewer such shapes, or (below) with more router markers, is refused
 # and keeps its wires. The passes' figures go to reports/<label>_trunk_passes.txt.

@@ -16,8 +16,11 @@
 #   inside another trunk net's window.
 # - A cleaning pass routes again a group of the trunk nets that still have such shapes, with only the
 #   group's own windows open; no window of a net in the group meets a guide or a window of another, so
-#   that no net can use another's window. It runs after the shared pass, after the detailed route and
-#   after the engineering-change rounds.
+#   that no net can use another's window. It runs after the shared pass. On the routed block (after
+#   the detailed route, run 39) it stopped at a flop's RESET_B pin without an access point (DRT-1231),
+#   with the other nets held fixed and with that pin's net unrouted alike, and with the other nets
+#   left routed the router read 1.6 million violations against the obstructions; so the flow runs it
+#   only ahead of the detailed route, and the detailed route's changes to trunk nets stand.
 # The trunk nets keep routed (not fixed) wires between the passes (hold; TRUNK_HOLD), so that the full
 # detailed route may still move one off a signal pin's access: with fixed trunk wires a trial left 29
 # markers there (runs, run 38). TRUNK_SHARED_REACH, TRUNK_REACH and TRUNK_CLEAR set the windows.

@@ -54,7 +54,6 @@ set file [open $reports/5_route_antennas.rpt]
 set antennas [regexp -all {\nNet: [^\n]*\n(?:(?!\nNet: ).)*VIOLATED} "\n[read $file]"]
 close $file
 set current $out/5_route.odb
-set current_drc $reports/5_route_drc.rpt
 set result [open $reports/5_2_eco.txt w]
 puts $result "routed block: $markers router markers, $antennas nets over the antenna ratio"
 
@@ -83,7 +82,6 @@ puts $result [format "clock round: latest at ss %.3f to %.3f ns, skew %.3f to %.
   [expr {$clock_skew / 1000.0}] $clock_markers [expr {$kept ? "kept" : "refused"}]]
 if {$kept} {
   set current $eco/clock.odb
-  set current_drc $reports/5_2_eco_clock_drc.rpt
   set markers $clock_markers
   set antennas [read_count $reports/5_2_eco_clock_counts.txt antenna_nets]
 }
@@ -108,7 +106,6 @@ puts $result "electrical round: $slew_before to $slew_after pins over 90% of the
   $electrical_antennas nets over the antenna ratio, [expr {$kept ? "kept" : "refused"}]"
 if {$kept} {
   set current $eco/electrical.odb
-  set current_drc $reports/5_2_eco_electrical_drc.rpt
   set markers $electrical_markers
   set antennas $electrical_antennas
 }
@@ -125,7 +122,6 @@ for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
     break
   }
   set current $eco/round$round.odb
-  set current_drc $reports/5_2_eco_round${round}_drc.rpt
   set antennas $round_antennas
 }
 
@@ -138,15 +134,11 @@ if {$antennas > 0} {
   puts $result "gate round: $gate_markers router markers, $gate_antennas nets over the antenna ratio, [expr {$kept ? "kept" : "refused"}]"
   if {$kept} {
     set current $eco/gates.odb
-    set current_drc $reports/5_2_eco_gates_drc.rpt
     set antennas $gate_antennas
   }
 }
 close $result
 puts [exec cat $reports/5_2_eco.txt]
 
-# The rounds route the nets they change without the trunk nets' windows, so the trunk nets with met1 or
-# met2 shapes beyond pin access are routed again in their cleaning passes (flow/lib/trunk_passes.tcl).
-exec tclsh flow/lib/trunk_passes.tcl clean $current $out/5_2_eco_trunks.odb 5_2_eco $current_drc >@ stdout 2>@ stderr
-file copy -force $out/5_2_eco_trunks.odb $out/5_2_eco.odb
+file copy -force $current $out/5_2_eco.odb
 puts "saved $out/5_2_eco.odb"
