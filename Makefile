@@ -106,11 +106,16 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt
 	grep -A9 "Final congestion report" $(LOGS)/5_1_grt.log | tail -10
 	ROUTE_STEP=repair $(OPENROAD) flow/lib/route.tcl > $(LOGS)/5_1_grt_repair.log 2>&1 || (tail -20 $(LOGS)/5_1_grt_repair.log; exit 1)
 
-# The trunk nets' passes (flow/lib/trunk_passes.tcl) ahead of the detailed route.
+# The trunk nets' passes (flow/lib/trunk_passes.tcl) ahead of the detailed route, the detailed route, and
+# the antenna check on its result. The check step reads 5_route_trunks.odb, which is the detailed route as
+# it stands: the cleaning passes on the routed block are not run (flow/lib/trunk_route.tcl gives the
+# reason).
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	tclsh flow/lib/trunk_passes.tcl route $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt_trunks.odb 5_1_grt \
 	  > $(LOGS)/5_1_grt_trunks.log 2>&1 || (tail -20 $(LOGS)/5_1_grt_trunks.log; exit 1)
 	ROUTE_STEP=detailed $(OPENROAD) flow/lib/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+	cp $(BUILD_DIR)/5_route_detailed.odb $(BUILD_DIR)/5_route_trunks.odb
+	ROUTE_STEP=check $(OPENROAD) flow/lib/route.tcl > $(LOGS)/5_route_check.log 2>&1 || (tail -20 $(LOGS)/5_route_check.log; exit 1)
 
 $(BUILD_DIR)/5_2_eco.odb: $(STAMPS)/eco
 	$(OPENROAD) flow/$(DESIGN)/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || (tail -20 $(LOGS)/5_2_eco.log; exit 1)

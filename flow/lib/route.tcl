@@ -13,7 +13,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $kit_dir/$master.lib
   }
 }
-read_db $out/[dict get {global 4_cts repair 5_1_grt_diodes detailed 5_1_grt_trunks} $step].odb
+read_db $out/[dict get {global 4_cts repair 5_1_grt_diodes detailed 5_1_grt_trunks check 5_route_trunks} $step].odb
 
 source flow/lib/rules.tcl
 set ::clock_tree_built 1
@@ -171,7 +171,11 @@ if {$step eq "global"} {
   set_thread_count 14
   detailed_route -output_drc $reports/5_route_drc.rpt \
     -droute_end_iter 8 -drc_report_iter_step 4 -verbose 1
+  save_stage 5_route_detailed
 
+} elseif {$step eq "check"} {
+
+  # After the trunk nets' cleaning passes on the detailed route (5_route_trunks).
   # No diode pass after detailed routing: in runs 14 and 15 its second routing pass stopped with SRAM
   # output pins left without an access point (DRT-1231), with and without legalizing the diodes'
   # neighbours again. The nets still over the limit stand in the antenna report.
@@ -182,5 +186,5 @@ if {$step eq "global"} {
   save_stage 5_route
 
 } else {
-  error "ROUTE_STEP is $step, not global, repair or detailed"
+  error "ROUTE_STEP is $step, not global, repair, detailed or check"
 }
