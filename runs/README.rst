@@ -47,6 +47,7 @@ run  netlist                          stage reached                   WNS (ns)  
 36   47,359 cells, clean checkout     routed, GDS, sign-off run       +0.864    0.000     +0.077     0         0     7,110,663
 37   47,359 cells, release 1.3        routed, GDS, sign-off run       +0.864    0.000     +0.077     0         0     7,110,663
 38   47,359 cells, trunk pass trials  global route, trunk nets only   --        --        --         0         2     7,110,663
+39   47,359 cells, trunk passes       detailed route, trials          --        --        --         0         0     7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -107,3 +108,8 @@ a run of its own; its WNS, TNS and hold are sign-off's.
 Run 38 rebuilt commit 1dae45b to the global route and routed the clock nets above the
 leaves alone, in trials of a pass of their own; its DRC count is the router's markers after
 that pass in its trial v2, with no other net routed.
+
+Run 39 rebuilt the global route of commit bfe04b8 and ran its route stage, the trunk nets'
+passes ahead of the detailed route and the detailed route; its DRC count is the detailed
+router's after its last iteration. Cleaning passes on its routed block were trials.
+

@@ -74,19 +74,20 @@ Figures that rest on the SRAMs' typical-only timing view are estimates.
 
 In order of the work they need:
 
-- Rules report: 3,354 met1 or met2 shapes on 925 clock nets above the leaves (run 37), beyond
-  the report's pin-access reach of 1.5 um. The global route gives those nets met1 and met2
-  only in the routing cells of their pins, and for the net examined
-  (`core_tap_1124_clk`, run 32) the pieces lie inside those cells, where the detailed
-  router follows the guides for up to a cell (6.9 um). Four attempts missed: the
-  wide-spacing rule on met1 and met2 through the global route (runs 32 to 37, which keeps
-  the trunk on met4), the same rule kept through the detailed route (run 33: 3,519), and
-  the guides cut to 1 um round the pins (run 33: the detailed router refuses guides that
-  are not whole routing cells, DRT-0218). A fourth attempt (run 38, trials, not in the
-  flow: `make trunk-trial`) routed the trunk nets alone with met1 and met2 closed outside
-  windows round their pins: 353 shapes were left where windows of neighbouring pins join
-  and where a net jogs on met2 in another net's window (runs, run 38). The class stays
-  open in the pending list. This is the project's own report; sign-off does not judge it.
+- Rules report: trunk class, met1 or met2 shapes on clock nets above the leaves beyond the
+  report's pin-access reach of 1.5 um (run 37: 3,354 on 925 nets; run 39: 286 on 60). The
+  detailed router has no layer range of its own for a net and follows the met1 and met2
+  guides in the routing cells of the pins. Five attempts missed: the wide-spacing rule on
+  met1 and met2 through the global route (runs 32 to 37, which keeps the trunk on met4), the
+  same rule kept through the detailed route (run 33: 3,519), the guides cut to 1 um round
+  the pins (run 33: refused by the detailed router, DRT-0218), the trunk nets routed alone
+  with met1 and met2 closed outside windows round their pins (run 38, trials: 353), and
+  those passes with cleaning passes for the nets left, now in the flow ahead of the
+  detailed route (run 39: 37 shapes on 2 nets ahead of it, 286 on 60 after it, since the
+  detailed route may rip up a trunk wire and route it again from the guides; cleaning
+  passes on the routed block stopped at a pin without an access point, DRT-1231). The
+  class stays open in the pending list. This is the project's own report; sign-off does
+  not judge it.
 - Two mutants (11 and 25 of the 'all' class) can be caught only by a reset shorter than the
   specification allows, and three control mutants (91, 96 and 107) show at no output
   after a reset (specification, section Coverage and mutants). They stay listed.
