@@ -86,7 +86,9 @@ Ahead of the detailed route the windows work: 901 of 903 trunk nets end within p
 access, and each group of nets that was routed again came out clean. The misses come from
 the detailed route of the whole block, which may move trunk wires, and a pass after it
 cannot close met1 and met2 for the trunk nets alone: the router takes the obstructions as
-shapes for every net, and with the other nets' wires fixed it finds pins without access.
+shapes for every net. The stop at the RESET_B pin was read here as caused by the pass;
+run 41 shows the same stop in a plain second detailed route of this block, with no
+obstruction, so it comes from that pin on the routed block (run 41's record).
 What is left is therefore the router's freedom over the trunk wires during the full route.
 
 Outcome

@@ -48,6 +48,8 @@ run  netlist                          stage reached                   WNS (ns)  
 37   47,359 cells, release 1.3        routed, GDS, sign-off run       +0.864    0.000     +0.077     0         0     7,110,663
 38   47,359 cells, trunk pass trials  global route, trunk nets only   --        --        --         0         2     7,110,663
 39   47,359 cells, trunk passes       detailed route, trials          --        --        --         0         0     7,110,663
+40   47,359 cells, trunk passes       routed, GDS, sign-off run       +0.829    0.000     +0.050     0         0     7,110,663
+41   run 40's trunk passes, trial   detailed route, trunks fixed    --        --        --         --        0     7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -112,4 +114,9 @@ that pass in its trial v2, with no other net routed.
 Run 39 rebuilt the global route of commit bfe04b8 and ran its route stage, the trunk nets'
 passes ahead of the detailed route and the detailed route; its DRC count is the detailed
 router's after its last iteration. Cleaning passes on its routed block were trials.
+
+Run 40 is a ``make signoff`` in a fresh clone, stopped in its route stage and continued on
+a later commit with the same inputs before it (its record gives how); its WNS and hold are
+sign-off's. Run 41 routed run 40's trunk-pass database by hand with the trunk wires fixed
+and then again with them routed; its DRC count is the second route's.
 

@@ -175,7 +175,7 @@ if {$step eq "global"} {
 
 } elseif {$step eq "check"} {
 
-  # After the trunk nets' cleaning passes on the detailed route (5_route_trunks).
+  # On 5_route_trunks, the detailed route as it stands (the Makefile gives why no cleaning pass runs there).
   # No diode pass after detailed routing: in runs 14 and 15 its second routing pass stopped with SRAM
   # output pins left without an access point (DRT-1231), with and without legalizing the diodes'
   # neighbours again. The nets still over the limit stand in the antenna report.

@@ -61,7 +61,9 @@ if {!$trunk_nets} {
   error "no trunk net found among $clock_count clock nets"
 }
 puts $report "trunk nets on met3 and met4: $trunk_nets nets, [llength $trunk_faults] met1 or met2 shapes beyond pin access"
-foreach fault [lrange $trunk_faults 0 49] {
+# Every shape is listed, so that the rules fault finds its own trunk wire among the real ones (run 40:
+# with the first 50 of 493 listed, it was not among them).
+foreach fault $trunk_faults {
   puts $report "  $fault"
 }
 if {[llength $trunk_faults]} {

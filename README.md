@@ -32,6 +32,13 @@ Open items). `make signoff` therefore ends with an error although sign-off passe
 class stays in signoff/pending. Sign-off does not judge that report, so its pass does not
 cover that rule of the requirements.
 
+Since release 1.3 the route stage routes the clock nets above the leaves in passes of their
+own ahead of the detailed route (commit ef845e3). Run 40 (runs/40_trunk_passes_full_run.rst),
+a `make signoff` of that commit in a fresh clone that was stopped in its route stage and
+continued, ended with "SIGNOFF PASS oregano_dfr: 29 passed" (setup +0.829 ns, hold +0.050
+ns, every check as in run 37) and cut the rules report's trunk class from 3,354 to 493
+shapes; it is not a release, and the table below keeps run 37's figures.
+
 Met on run 37: every sign-off check (function, equivalence, crossings, placement, grid,
 routing, antennas, power, static IR drop, DRC, LVS, corners, parasitics, setup, hold,
 recovery and removal in both modes at every corner, clocks, slew, capacitance and fanout,
@@ -75,19 +82,21 @@ Figures that rest on the SRAMs' typical-only timing view are estimates.
 In order of the work they need:
 
 - Rules report: trunk class, met1 or met2 shapes on clock nets above the leaves beyond the
-  report's pin-access reach of 1.5 um (run 37: 3,354 on 925 nets; run 39: 286 on 60). The
-  detailed router has no layer range of its own for a net and follows the met1 and met2
-  guides in the routing cells of the pins. Five attempts missed: the wide-spacing rule on
-  met1 and met2 through the global route (runs 32 to 37, which keeps the trunk on met4), the
-  same rule kept through the detailed route (run 33: 3,519), the guides cut to 1 um round
-  the pins (run 33: refused by the detailed router, DRT-0218), the trunk nets routed alone
-  with met1 and met2 closed outside windows round their pins (run 38, trials: 353), and
-  those passes with cleaning passes for the nets left, now in the flow ahead of the
-  detailed route (run 39: 37 shapes on 2 nets ahead of it, 286 on 60 after it, since the
-  detailed route may rip up a trunk wire and route it again from the guides; cleaning
-  passes on the routed block stopped at a pin without an access point, DRT-1231). The
-  class stays open in the pending list. This is the project's own report; sign-off does
-  not judge it.
+  report's pin-access reach of 1.5 um (run 37: 3,354; run 40: 493 on the final database,
+  286 after the detailed route). The detailed router has no layer range of its own for a
+  net and follows the met1 and met2 guides in the routing cells of the pins. Five attempts
+  missed: the wide-spacing rule on met1 and met2 through the global route (runs 32 to 37,
+  which keeps the trunk on met4), the same rule kept through the detailed route (run 33:
+  3,519), the guides cut to 1 um round the pins (run 33: refused by the detailed router,
+  DRT-0218), the trunk nets routed alone with met1 and met2 closed outside windows round
+  their pins (run 38, trials: 353), and those passes with cleaning passes for the nets
+  left, now in the flow ahead of the detailed route (runs 39 and 40: no shape left ahead
+  of it; the detailed route rips up trunk wires and routes them again from the guides, and
+  the engineering-change rounds do the same). A sixth, run 41 by hand and not in the
+  flow, held the trunk wires fixed through the detailed route and routed them again
+  after it: 25 shapes, 0 router markers, before the engineering-change stage. The class
+  stays open in the pending list. This is the project's own report; sign-off does not
+  judge it.
 - Two mutants (11 and 25 of the 'all' class) can be caught only by a reset shorter than the
   specification allows, and three control mutants (91, 96 and 107) show at no output
   after a reset (specification, section Coverage and mutants). They stay listed.
@@ -128,8 +137,10 @@ final database, and doc/integration.rst gives their figures.
 
 The project's own rules report fails on its trunk class (section Open items), so
 `make signoff` exits with an error after sign-off's pass, and that rule of the
-requirements is not met in this release. The commits after cbf8943 add the release
-records, documents and the layout picture; they change no stage's inputs.
+requirements is not met in this release. The commits after cbf8943 up to 5f3140d add the
+release records, documents and the layout picture and change no stage's inputs; from
+bfe04b8 on, the route stage has the trunk nets' passes (run 40, not released); the commits
+after ef845e3 change only comments, the rules report's listing and the records.
 
 Release 1.2 was commit ea93b05, built by run 32 (runs/32_release_1_2.rst), in a build
 stopped and continued across two commits; sign-off failed there on routing, antennas and
