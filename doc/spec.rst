@@ -1210,7 +1210,12 @@ route can still move one off a signal pin's access (a trial with fixed trunk wir
 markers there); the wires that it moves may take met1 and met2 again. Cleaning passes on
 the routed block were tried (run 39) and are not in the flow: with the other nets held
 fixed the router stopped at a flop's RESET_B pin without an access point (DRT-1231), and
-with them left routed it read 1.6 million violations against the obstructions.
+with them left routed it read 1.6 million violations against the obstructions. The same
+stop came in a plain second detailed route of that block (run 41), so it belongs to that
+pin on the routed block, not to the passes. The detailed route and the
+engineering-change rounds still rip up trunk wires and route them again from the guides
+(run 40: 493 shapes beyond pin access on the final block); run 41, by hand, held them
+fixed through the detailed route and routed them again after it, and left 25.
 
 The global route stage routes the placed block, repairs slew, capacitance, setup and hold
 on its parasitics, places diodes on the nets over the antenna ratio and repairs again after

@@ -20,7 +20,9 @@
 #   the detailed route, run 39) it stopped at a flop's RESET_B pin without an access point (DRT-1231),
 #   with the other nets held fixed and with that pin's net unrouted alike, and with the other nets
 #   left routed the router read 1.6 million violations against the obstructions; so the flow runs it
-#   only ahead of the detailed route, and the detailed route's changes to trunk nets stand.
+#   only ahead of the detailed route, and the detailed route's changes to trunk nets stand. (Run 41
+#   met the same stop in a plain second detailed route of that block: it is that pin's, not the
+#   passes'.)
 # The trunk nets keep routed (not fixed) wires between the passes (hold; TRUNK_HOLD), so that the full
 # detailed route may still move one off a signal pin's access: with fixed trunk wires a trial left 29
 # markers there (runs, run 38). TRUNK_SHARED_REACH, TRUNK_REACH and TRUNK_CLEAR set the windows.
