@@ -78,7 +78,8 @@ TRUNK_FILES := flow/lib/net_shapes.tcl flow/lib/trunk_nets.tcl flow/lib/trunk_ro
 $(STAMPS)/route: $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl $(TRUNK_FILES) FORCE
 	$(content_stamp)
 
-$(STAMPS)/eco: $(BUILD_DIR)/5_route.odb flow/$(DESIGN)/eco.tcl flow/lib/eco_round.tcl FORCE
+$(STAMPS)/eco: $(BUILD_DIR)/5_route.odb flow/$(DESIGN)/eco.tcl flow/lib/eco_round.tcl \
+  flow/lib/net_shapes.tcl flow/lib/trunk_nets.tcl flow/lib/trunk_route.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/finish: $(BUILD_DIR)/5_2_eco.odb flow/lib/finish.tcl flow/lib/gds_fill.py $(KIT_FILL) FORCE

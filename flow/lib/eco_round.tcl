@@ -1,8 +1,11 @@
 # One round of the engineering-change stage on the routed block, in a session of its own: with ECO_MODE
 # diodes, diodes on the nets over the antenna ratio; with ECO_MODE gates, a buffer ahead of each gate
 # that is still over the ratio; with ECO_MODE clock, delay buffers ahead of the
-# clock leaves whose registers arrive early on extracted wires. Then an incremental detailed route.
+# clock leaves whose registers arrive early on extracted wires; with ECO_MODE trunks, no change. Then an
+# incremental detailed route, with the trunk nets' wires fixed (ECO_TRUNKS FIXED) or routed (ROUTED).
 source flow/lib/common.tcl
+source flow/lib/trunk_nets.tcl
+source flow/lib/trunk_route.tcl
 
 read_views
 read_db $::env(ECO_IN)
@@ -12,7 +15,8 @@ set ::clock_tree_built 1
 read_constraints func
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_thread_count 14
+# ECO_THREADS pins the thread count of a trial beside another run (default 14).
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 14}]
 
 proc antenna_nets {report} {
   utl::teeStringBegin
@@ -515,9 +519,17 @@ foreach pin $reroute {
   }
 }
 
+# The trunk nets' wires are fixed while the router works when ECO_TRUNKS is FIXED, so that it cannot
+# rip them up and route them again over met1 and met2 (flow/lib/trunk_route.tcl gives the runs); they
+# are saved as routed wires either way. A net whose wires were destroyed above is routed as any other.
+if {$::env(ECO_TRUNKS) ni {FIXED ROUTED}} {
+  error "ECO_TRUNKS is $::env(ECO_TRUNKS), not FIXED or ROUTED"
+}
+puts "eco: [trunk_route::retype_all $::env(ECO_TRUNKS)] trunk nets' wires $::env(ECO_TRUNKS) for the detailed route"
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $::env(ECO_REPORT)_drc.rpt -droute_end_iter 8 -drc_report_iter_step 4 -verbose 1} message]
 set text [utl::teeStringEnd]
+trunk_route::retype_all ROUTED
 if {$failed} {
   set pins [lsort -unique [regexp -all -inline {(?:\S+)(?= does not have access point)} $text]]
   if {![llength $pins]} {

@@ -165,12 +165,18 @@ if {$step eq "global"} {
 } elseif {$step eq "detailed"} {
 
   # The trunk nets come routed on met3 and met4 from their own passes (flow/lib/trunk_passes.tcl, on
-  # 5_1_grt), as wires that the router may still move where a signal pin's access needs it.
+  # 5_1_grt), and their wires are fixed through this route (flow/lib/trunk_route.tcl gives why). The few
+  # markers where a fixed trunk wire blocks a signal pin's access are the engineering-change stage's
+  # first round, which routes them with the trunk wires routed again (flow/oregano_dfr/eco.tcl).
   # The violations that remain at the SRAM pins fall little after the sixth iteration (runs 13 and 14:
   # 598 and 749 after the sixth, 472 after the tenth), at five minutes an iteration on eight threads.
+  source flow/lib/trunk_nets.tcl
+  source flow/lib/trunk_route.tcl
+  puts "route: [trunk_route::retype_all FIXED] trunk nets' wires fixed through the detailed route"
   set_thread_count 14
   detailed_route -output_drc $reports/5_route_drc.rpt \
     -droute_end_iter 8 -drc_report_iter_step 4 -verbose 1
+  puts "route: [trunk_route::retype_all ROUTED] trunk nets' wires routed again"
   save_stage 5_route_detailed
 
 } elseif {$step eq "check"} {

@@ -20,12 +20,16 @@
 #   the detailed route, run 39) it stopped at a flop's RESET_B pin without an access point (DRT-1231),
 #   with the other nets held fixed and with that pin's net unrouted alike, and with the other nets
 #   left routed the router read 1.6 million violations against the obstructions; so the flow runs it
-#   only ahead of the detailed route, and the detailed route's changes to trunk nets stand. (Run 41
-#   met the same stop in a plain second detailed route of that block: it is that pin's, not the
-#   passes'.)
-# The trunk nets keep routed (not fixed) wires between the passes (hold; TRUNK_HOLD), so that the full
-# detailed route may still move one off a signal pin's access: with fixed trunk wires a trial left 29
-# markers there (runs, run 38). TRUNK_SHARED_REACH, TRUNK_REACH and TRUNK_CLEAR set the windows.
+#   only ahead of the detailed route. (Run 41 met the same stop in a plain second detailed route of that
+#   block: it is that pin's, not the passes'.)
+# The trunk nets keep routed (not fixed) wires between the passes (hold; TRUNK_HOLD). The detailed route
+# that follows them holds their wires fixed (retype_all), and so does each engineering-change round: with
+# routed trunk wires, the detailed route ripped them up and routed them again from the guides (run 40:
+# 286 shapes beyond pin access after it, 493 after the rounds). Fixed, they block a signal pin's access
+# in a few places (run 41: 9 markers, each a delay-chain net against a signal net); a second detailed
+# route, in a session of its own with the trunk wires routed again, clears those and moves only the
+# trunk nets near them (run 41: 0 markers, 25 shapes beyond pin access). TRUNK_SHARED_REACH,
+# TRUNK_REACH and TRUNK_CLEAR set the windows.
 #
 # The trunk nets and their shapes beyond pin access are the rules report's (flow/lib/trunk_nets.tcl);
 # reach_um stays under its 1.5 um of pin access by the router's spacing to the obstruction's edge.
@@ -43,6 +47,22 @@ namespace eval trunk_route {
   if {[info exists ::env(TRUNK_CLEAR)]} { set clear_um $::env(TRUNK_CLEAR) }
   variable hold ROUTED
   if {[info exists ::env(TRUNK_HOLD)]} { set hold $::env(TRUNK_HOLD) }
+}
+
+# Writes the wires of every trunk net that has wires again with wire type type; returns their number.
+# The detailed route of the route stage and each engineering-change round run with the trunk wires
+# fixed, so that the router cannot move them onto met1 or met2 (run 41's trial: 0 trunk shapes beyond
+# pin access after a full detailed route with them fixed, 286 in run 40 with them routed).
+proc trunk_route::retype_all {type} {
+  set count 0
+  foreach item [lindex [trunk_nets::find] 1] {
+    set net [lindex $item 0]
+    if {[$net getWire] ne "NULL"} {
+      retype $net $type
+      incr count
+    }
+  }
+  return $count
 }
 
 # Writes the wire of net again with every path of wire type type (ROUTED or FIXED); the shapes,

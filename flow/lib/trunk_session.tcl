@@ -36,9 +36,7 @@ if {$mode eq "shared"} {
   error "trunk session: TRUNK_MODE is $mode, not shared or clean"
 }
 if {$keep} {
-  foreach item [lindex [trunk_nets::find] 1] {
-    trunk_route::retype [lindex $item 0] $trunk_route::hold
-  }
+  trunk_route::retype_all $trunk_route::hold
   write_db $::env(TRUNK_OUT)
   puts "saved $::env(TRUNK_OUT)"
 }

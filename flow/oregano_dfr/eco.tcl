@@ -2,7 +2,8 @@ source flow/lib/common.tcl
 set eco $out/eco
 file mkdir $eco
 
-# Rounds of changes on the routed block, each a session of flow/lib/eco_round.tcl: first the clock
+# Rounds of changes on the routed block, each a session of flow/lib/eco_round.tcl: first a round without
+# change that clears the markers that the route stage's fixed trunk wires left, then the clock
 # round on extracted wires, then the electrical round, then diodes, and last a buffer ahead of each gate
 # that the diodes left over the antenna ratio. The diodes that the global route stage
 # places leave nets over the ratio once routed (run 26: 127, mostly long met3 and met4 runs into SRAM
@@ -32,20 +33,35 @@ proc session {args} {
   exec openroad -no_init -exit flow/lib/eco_round.tcl >@ stdout 2>@ stderr
 }
 
-# A round in sessions until the router finishes: a session that stops at pins without an access point
+# Sessions of one round until the router finishes: a session that stops at pins without an access point
 # leaves them in the reroute list and the block in pending.odb, and the next one routes from there.
-proc round {name mode input} {
+proc sessions {name mode input edit trunks} {
   global eco reports
   file delete $eco/$name.odb $eco/pending.odb
-  set edit 1
   for {set attempt 1} {![file exists $eco/$name.odb]} {incr attempt} {
     if {$attempt > 4} {
       error "$name: the router stopped at pins without access point in four attempts"
     }
     session ECO_MODE $mode ECO_IN $input ECO_OUT $eco/$name.odb ECO_PENDING $eco/pending.odb ECO_EDIT $edit \
-      ECO_REROUTE $eco/reroute_pins.txt ECO_REPORT $reports/5_2_eco_$name ECO_SPEF $eco/$name.spef
+      ECO_TRUNKS $trunks ECO_REROUTE $eco/reroute_pins.txt ECO_REPORT $reports/5_2_eco_$name ECO_SPEF $eco/$name.spef
     set input $eco/pending.odb
     set edit 0
+  }
+}
+
+# A round routes with the trunk nets' wires fixed (flow/lib/trunk_route.tcl gives why). Where that leaves
+# router markers, a fixed trunk wire may block a signal pin's access, and the round routes again, in a
+# session of its own, with them routed; the round's figures are then those of the second route (its
+# sessions count again on the routed block), and the first route's report is kept as _fixed.
+proc round {name mode input} {
+  global eco reports
+  sessions $name $mode $input 1 FIXED
+  set fixed_markers [count_markers $reports/5_2_eco_${name}_drc.rpt]
+  if {$fixed_markers > 0} {
+    file rename -force $eco/$name.odb $eco/${name}_fixed.odb
+    file rename -force $reports/5_2_eco_${name}_drc.rpt $reports/5_2_eco_${name}_fixed_drc.rpt
+    puts "eco: $name left $fixed_markers router markers with the trunk wires fixed; routed again with them routed"
+    sessions $name $mode $eco/${name}_fixed.odb 0 ROUTED
   }
 }
 
@@ -58,6 +74,22 @@ set result [open $reports/5_2_eco.txt w]
 puts $result "routed block: $markers router markers, $antennas nets over the antenna ratio"
 
 file delete $eco/reroute_pins.txt
+
+# The route stage's detailed route holds the trunk wires fixed, which leaves markers where one blocks a
+# signal pin's access (run 41's trial: 9, each a delay-chain net against a signal net). The first round
+# makes no change and routes those again with the trunk wires routed (run 41: 0 markers, 25 trunk shapes
+# beyond pin access). It is kept only if it leaves fewer markers.
+if {$markers > 0} {
+  sessions trunks trunks $current 0 ROUTED
+  set trunk_markers [count_markers $reports/5_2_eco_trunks_drc.rpt]
+  set kept [expr {$trunk_markers < $markers}]
+  puts $result "trunk round: $markers to $trunk_markers router markers, [expr {$kept ? "kept" : "refused"}]"
+  if {$kept} {
+    set current $eco/trunks.odb
+    set markers $trunk_markers
+    set antennas [read_count $reports/5_2_eco_trunks_counts.txt antenna_nets]
+  }
+}
 
 # The clock round is kept only if it lowers the latest arrival or the skew at ss, raises neither, and
 # adds no router markers. Its extraction runs in a session of its own (flow/lib/eco_round.tcl gives the
