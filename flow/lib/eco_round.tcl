@@ -520,12 +520,26 @@ foreach pin $reroute {
 }
 
 # The trunk nets' wires are fixed while the router works when ECO_TRUNKS is FIXED, so that it cannot
-# rip them up and route them again over met1 and met2 (flow/lib/trunk_route.tcl gives the runs); they
-# are saved as routed wires either way. A net whose wires were destroyed above is routed as any other.
+# rip them up and route them again over met1 and met2 (flow/lib/trunk_route.tcl gives the runs), except
+# those of the nets named in the marker report ECO_RELEASE (if not empty), which the router may move off
+# a signal pin's access; they are saved as routed wires either way. A net whose wires were destroyed
+# above is routed as any other.
 if {$::env(ECO_TRUNKS) ni {FIXED ROUTED}} {
   error "ECO_TRUNKS is $::env(ECO_TRUNKS), not FIXED or ROUTED"
 }
-puts "eco: [trunk_route::retype_all $::env(ECO_TRUNKS)] trunk nets' wires $::env(ECO_TRUNKS) for the detailed route"
+set released {}
+if {$::env(ECO_RELEASE) ne ""} {
+  set file [open $::env(ECO_RELEASE)]
+  set text [read $file]
+  close $file
+  set released [lsort -unique [regexp -all -inline -line {net:\S+} $text]]
+  set released [lmap name $released {string range $name 4 end}]
+  if {![llength $released]} {
+    error "no net named in $::env(ECO_RELEASE)"
+  }
+}
+puts "eco: [trunk_route::retype_all $::env(ECO_TRUNKS) $released] trunk nets' wires $::env(ECO_TRUNKS) for the detailed route,\
+  those of any of [llength $released] nets named in the markers of $::env(ECO_RELEASE) routed"
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $::env(ECO_REPORT)_drc.rpt -droute_end_iter 8 -drc_report_iter_step 4 -verbose 1} message]
 set text [utl::teeStringEnd]

@@ -49,15 +49,19 @@ namespace eval trunk_route {
   if {[info exists ::env(TRUNK_HOLD)]} { set hold $::env(TRUNK_HOLD) }
 }
 
-# Writes the wires of every trunk net that has wires again with wire type type; returns their number.
-# The detailed route of the route stage and each engineering-change round run with the trunk wires
-# fixed, so that the router cannot move them onto met1 or met2 (run 41's trial: 0 trunk shapes beyond
-# pin access after a full detailed route with them fixed, 286 in run 40 with them routed).
-proc trunk_route::retype_all {type} {
+# Writes the wires of every trunk net that has wires again with wire type type, those of the nets named
+# in released as routed; returns the number written as type. The detailed route of the route stage and
+# each engineering-change round run with the trunk wires fixed, so that the router cannot move them
+# onto met1 or met2 (run 41's trial: 0 trunk shapes beyond pin access after a full detailed route with
+# them fixed, 286 in run 40 with them routed).
+proc trunk_route::retype_all {type {released {}}} {
   set count 0
   foreach item [lindex [trunk_nets::find] 1] {
     set net [lindex $item 0]
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getWire] eq "NULL"} continue
+    if {[$net getName] in $released} {
+      retype $net ROUTED
+    } else {
       retype $net $type
       incr count
     }

@@ -33,9 +33,9 @@ proc session {args} {
   exec openroad -no_init -exit flow/lib/eco_round.tcl >@ stdout 2>@ stderr
 }
 
-# Sessions of one round until the router finishes: a session that stops at pins without an access point
+# Sessions of one route until the router finishes: a session that stops at pins without an access point
 # leaves them in the reroute list and the block in pending.odb, and the next one routes from there.
-proc sessions {name mode input edit trunks} {
+proc sessions {name mode input edit trunks release} {
   global eco reports
   file delete $eco/$name.odb $eco/pending.odb
   for {set attempt 1} {![file exists $eco/$name.odb]} {incr attempt} {
@@ -43,25 +43,34 @@ proc sessions {name mode input edit trunks} {
       error "$name: the router stopped at pins without access point in four attempts"
     }
     session ECO_MODE $mode ECO_IN $input ECO_OUT $eco/$name.odb ECO_PENDING $eco/pending.odb ECO_EDIT $edit \
-      ECO_TRUNKS $trunks ECO_REROUTE $eco/reroute_pins.txt ECO_REPORT $reports/5_2_eco_$name ECO_SPEF $eco/$name.spef
+      ECO_TRUNKS $trunks ECO_RELEASE $release ECO_REROUTE $eco/reroute_pins.txt ECO_REPORT $reports/5_2_eco_$name \
+      ECO_SPEF $eco/$name.spef
     set input $eco/pending.odb
     set edit 0
   }
 }
 
 # A round routes with the trunk nets' wires fixed (flow/lib/trunk_route.tcl gives why). Where that leaves
-# router markers, a fixed trunk wire may block a signal pin's access, and the round routes again, in a
-# session of its own, with them routed; the round's figures are then those of the second route (its
-# sessions count again on the routed block), and the first route's report is kept as _fixed.
-proc round {name mode input} {
-  global eco reports
-  sessions $name $mode $input 1 FIXED
-  set fixed_markers [count_markers $reports/5_2_eco_${name}_drc.rpt]
-  if {$fixed_markers > 0} {
-    file rename -force $eco/$name.odb $eco/${name}_fixed.odb
-    file rename -force $reports/5_2_eco_${name}_drc.rpt $reports/5_2_eco_${name}_fixed_drc.rpt
-    puts "eco: $name left $fixed_markers router markers with the trunk wires fixed; routed again with them routed"
-    sessions $name $mode $eco/${name}_fixed.odb 0 ROUTED
+# router markers, a fixed trunk wire may block a signal pin's access, and the round routes again, each
+# time in a session of its own, until no marker is left: first with the wires of the nets named in the
+# markers routed and the rest fixed, then with all of them routed (steps, from step first; release is
+# the marker report that the first step's release reads). The round's figures are those of its last
+# route; each earlier route's marker report is kept as _step<n>_drc.rpt.
+proc round {name mode input {first 0} {release ""}} {
+  global eco reports result
+  set steps {{FIXED all} {FIXED release} {ROUTED all}}
+  set edit 1
+  for {set step $first} {$step < [llength $steps]} {incr step} {
+    lassign [lindex $steps $step] trunks which
+    sessions $name $mode $input $edit $trunks [expr {$which eq "release" ? $release : ""}]
+    set edit 0
+    set count [count_markers $reports/5_2_eco_${name}_drc.rpt]
+    puts $result "$name, trunk wires $trunks ([expr {$which eq "release" ? "those in the markers routed" : "all"}]): $count router markers"
+    if {$count == 0 || $step == [llength $steps] - 1} break
+    set release $reports/5_2_eco_${name}_step${step}_drc.rpt
+    file rename -force $reports/5_2_eco_${name}_drc.rpt $release
+    file rename -force $eco/$name.odb $eco/${name}_step${step}.odb
+    set input $eco/${name}_step${step}.odb
   }
 }
 
@@ -77,10 +86,12 @@ file delete $eco/reroute_pins.txt
 
 # The route stage's detailed route holds the trunk wires fixed, which leaves markers where one blocks a
 # signal pin's access (run 41's trial: 9, each a delay-chain net against a signal net). The first round
-# makes no change and routes those again with the trunk wires routed (run 41: 0 markers, 25 trunk shapes
-# beyond pin access). It is kept only if it leaves fewer markers.
+# makes no change and routes those again with the wires of the trunk nets in the markers routed, then,
+# if markers are left, with all trunk wires routed (run 41, all routed at once: 0 markers, 25 trunk
+# shapes beyond pin access, 7 on seven of the nine trunk nets in its markers and 18 on two others). It is
+# kept only if it leaves fewer markers.
 if {$markers > 0} {
-  sessions trunks trunks $current 0 ROUTED
+  round trunks trunks $current 1 $reports/5_route_drc.rpt
   set trunk_markers [count_markers $reports/5_2_eco_trunks_drc.rpt]
   set kept [expr {$trunk_markers < $markers}]
   puts $result "trunk round: $markers to $trunk_markers router markers, [expr {$kept ? "kept" : "refused"}]"
