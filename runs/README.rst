@@ -49,7 +49,8 @@ run  netlist                          stage reached                   WNS (ns)  
 38   47,359 cells, trunk pass trials  global route, trunk nets only   --        --        --         0         2     7,110,663
 39   47,359 cells, trunk passes       detailed route, trials          --        --        --         0         0     7,110,663
 40   47,359 cells, trunk passes       routed, GDS, sign-off run       +0.829    0.000     +0.050     0         0     7,110,663
-41   run 40's trunk passes, trial   detailed route, trunks fixed    --        --        --         --        0     7,110,663
+41   run 40's trunk passes, trial     detailed route, trunks fixed    --        --        --         --        0     7,110,663
+42   run 41's fixed route, trials     engineering-change rounds       --        --        --         --        0     7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -119,4 +120,8 @@ Run 40 is a ``make signoff`` in a fresh clone, stopped in its route stage and co
 a later commit with the same inputs before it (its record gives how); its WNS and hold are
 sign-off's. Run 41 routed run 40's trunk-pass database by hand with the trunk wires fixed
 and then again with them routed; its DRC count is the second route's.
+
+Run 42 tried the engineering-change rounds with the trunk wires fixed on run 41's first
+database, by hand in copies of the flow; its DRC count is the router's after the last
+round.
 
