@@ -45,7 +45,10 @@ core_tap_1146_clk 11, ...) and of the new nets (clock_trim_net32683 7, ...); the
 router routes them from their guides with the met1 and met2 of the pins' routing cells, as
 it did every trunk net before the passes. Diode round 1 put diodes on three trunk nets over
 the antenna ratio (``clock_hub_25_clk``, ``clock_hub_22_clk``, ``core_tap_33_clk``), whose
-wires the router then laid again: clock_hub_25_clk alone has 100 shapes afterwards.
+wires the router then laid again: clock_hub_25_clk alone has 100 shapes afterwards. Its
+antenna fault is the met3 side-area ratio of the passes' long met3 run into the first
+clkbuf_2 of a balance chain (``clock_delay_141/A``: 836.23 against 400, the antenna check
+of that round's input).
 
 Trial B: the trunk round of commit fc181a1
 ------------------------------------------
@@ -80,8 +83,8 @@ trunk shapes beyond pin access         102         76
 The 25 new nets from each leaf to its buffer are trunk nets routed from nothing, with 4 to 7
 shapes each (clock_trim_net32661 7); the parent nets keep their wires.
 
-What this supports (not run in a full build): delay buffers after the leaves, and diodes on
-trunk nets placed so that the trunk net's wire is not laid again (for example the diode
-joined by a short route of its own while the net's wire stays fixed), or the trunk nets'
-antenna ratio repaired in the global route stage ahead of the trunk passes. Both are the
+What this supports (not run in a full build): delay buffers after the leaves, and the trunk
+nets' antenna ratio repaired before the detailed route, on the passes' own wires (diodes
+placed after the passes and those nets routed again in a cleaning pass), so that no
+engineering-change round has to lay a trunk net again. Both are the
 next step for the trunk class; run 43 is the full run of commit fc181a1 without them.
