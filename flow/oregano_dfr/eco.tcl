@@ -85,21 +85,21 @@ puts $result "routed block: $markers router markers, $antennas nets over the ant
 file delete $eco/reroute_pins.txt
 
 # The route stage's detailed route holds the trunk wires fixed, which leaves markers where one blocks a
-# signal pin's access (run 41's trial: 9, each a delay-chain net against a signal net). The first round
-# makes no change and routes those again with the wires of the trunk nets in the markers routed, then,
-# if markers are left, with all trunk wires routed (run 41, all routed at once: 0 markers, 25 trunk
-# shapes beyond pin access, 7 on seven of the nine trunk nets in its markers and 18 on two others). It is
-# kept only if it leaves fewer markers.
-if {$markers > 0} {
-  round trunks trunks $current 1 $reports/5_route_drc.rpt
-  set trunk_markers [count_markers $reports/5_2_eco_trunks_drc.rpt]
-  set kept [expr {$trunk_markers < $markers}]
-  puts $result "trunk round: $markers to $trunk_markers router markers, [expr {$kept ? "kept" : "refused"}]"
-  if {$kept} {
-    set current $eco/trunks.odb
-    set markers $trunk_markers
-    set antennas [read_count $reports/5_2_eco_trunks_counts.txt antenna_nets]
-  }
+# signal pin's access (runs 41 and 43: 9, each a delay-chain net against a signal net), and it does not
+# see faults between two fixed wires: the trunk passes left a met3 short between clock_trunk_clk and
+# clock_branch_38_clk, which the router did not report and sign-off's routing check found (run 43).
+# The first round therefore makes no change and routes the block once with every trunk wire routed, so
+# that the router sees and repairs both (run 41: 0 markers, 25 trunk shapes beyond pin access, 18 of them
+# on those two nets; with only the nets in the markers routed, run 42's trial left 7, and run 43 the
+# short). It is kept unless it leaves more markers.
+round trunks trunks $current 2
+set trunk_markers [count_markers $reports/5_2_eco_trunks_drc.rpt]
+set kept [expr {$trunk_markers <= $markers}]
+puts $result "trunk round: $markers to $trunk_markers router markers, [expr {$kept ? "kept" : "refused"}]"
+if {$kept} {
+  set current $eco/trunks.odb
+  set markers $trunk_markers
+  set antennas [read_count $reports/5_2_eco_trunks_counts.txt antenna_nets]
 }
 
 # The clock round is kept only if it lowers the latest arrival or the skew at ss, raises neither, and
