@@ -1209,20 +1209,20 @@ pin access fall. The detailed route then holds the trunk nets' wires fixed, so t
 cannot rip them up and route them again from the guides (run 40, with them routed: 286
 shapes beyond pin access after it). Fixed, they block a signal pin's access in a few places
 (run 41: 9 markers, each a delay-chain net against a signal net), and the router does not
-see a fault between two fixed wires: the passes left a met3 short between two trunk nets that
-only sign-off's routing check found (run 43). The engineering-change stage's first round
-therefore routes the block once with every trunk wire routed (run 41: 0 markers and 25
-shapes; with only the nets in the markers routed, 7 shapes in run 42's trial and the short
-left in run 43); every later round routes with the trunk wires fixed, and where that leaves
-markers, again with the trunk nets in them routed, then with all routed. Cleaning passes on
-the routed block were tried (run 39) and are not in the flow: with the other nets held fixed the router stopped at a flop's
-RESET_B pin without an access point (DRT-1231), and with them left routed it read 1.6
-million violations against the obstructions. The same stop came in a plain second detailed
-route of that block (run 41), so it belongs to that pin on the routed block, not to the
-passes. The shapes left come from trunk nets that a round routes from nothing: the nets
-that the clock round rewires and adds, and the trunk nets that take diodes (run 42's
-trial: 25 after the first round, 102 after the clock round, 223 after the diode rounds;
-run 43, with the short: 205 on the final block).
+see a fault between two fixed wires: the passes left a met3 short between two trunk nets
+that only sign-off's routing check found (run 43). The engineering-change stage's first
+round therefore routes the block once with every trunk wire routed (run 41: 0 markers and
+25 shapes; with only the nets in the markers routed, 7 shapes in run 42's trial and the
+short left in run 43); every later round routes with the trunk wires fixed, and where that
+leaves markers, again with the trunk nets in them routed, then with all routed. Cleaning
+passes on the routed block were tried (run 39) and are not in the flow: with the other nets
+held fixed the router stopped at a flop's RESET_B pin without an access point (DRT-1231),
+and with them left routed it read 1.6 million violations against the obstructions. The same
+stop came in a plain second detailed route of that block (run 41), so it belongs to that
+pin on the routed block, not to the passes. The shapes left come from trunk nets that a
+round routes from nothing: the nets that the clock round rewires and adds, and the trunk
+nets that take diodes (run 42's trial: 25 after the first round, 102 after the clock round,
+223 after the diode rounds; run 43, with the short: 205 on the final block).
 
 The global route stage routes the placed block, repairs slew, capacitance, setup and hold
 on its parasitics, places diodes on the nets over the antenna ratio and repairs again after
