@@ -51,6 +51,7 @@ run  netlist                          stage reached                   WNS (ns)  
 40   47,359 cells, trunk passes       routed, GDS, sign-off run       +0.829    0.000     +0.050     0         0     7,110,663
 41   run 40's trunk passes, trial     detailed route, trunks fixed    --        --        --         --        0     7,110,663
 42   run 41's fixed route, trials     engineering-change rounds       --        --        --         --        0     7,110,663
+43   47,359 cells, trunks fixed       routed, GDS, sign-off failed    --        --        --         0         1     7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -124,4 +125,8 @@ and then again with them routed; its DRC count is the second route's.
 Run 42 tried the engineering-change rounds with the trunk wires fixed on run 41's first
 database, by hand in copies of the flow; its DRC count is the router's after the last
 round.
+
+Run 43 is a ``make signoff`` in a fresh clone of commit fc181a1 whose sign-off failed on
+one met3 short between two trunk nets (its DRC count); it was stopped in sign-off and
+continued on a later commit from the engineering-change stage (its record gives how).
 
