@@ -1159,10 +1159,15 @@ ends the balance on the routed block with the clock round. It extracts the block
 platform's rules, as the clock report does, and measures every sink at ss. It then takes
 out the balance's clkbuf_2 wherever a subtree holds a register later than 3.45 ns, deepest
 first, if the subtree's earliest register stays within 0.55 ns of that aim. The stage
-delay of each buffer is measured on the extracted wires. After that it puts a clkbuf_2
-ahead of each leaf or clock gate whose earliest register lies more than 0.55 ns before
-the latest sink, unless its latest register would pass the latest sink. The nets whose
-pins changed are routed again incrementally. The round is kept only if it lowers the
+delay of each buffer is measured on the extracted wires. After that it puts a delay buffer
+after each leaf or clock gate whose earliest register lies more than 0.55 ns before the
+latest sink, unless its latest register would pass the latest sink: a buffer of the leaf's
+own master (clkbuf_8 after a clock gate) that drives the leaf's registers, so that the
+leaf's input net, a clock net above the leaves, keeps its wire (until run 43 a clkbuf_2
+stood ahead of the leaf's input, and that net was routed again from its guides over met1
+and met2: run 42's trial, 102 trunk shapes beyond pin access after the round against 76
+with the buffer after the leaf, skew at ss 0.565 against 0.547 ns). The nets whose pins
+changed are routed again incrementally. The round is kept only if it lowers the
 latest arrival or the skew, raises neither, and adds no router marker. On run 31's routed
 block it took out 59 buffers, moving the latest arrival from 3.636 to 3.456 ns and the
 skew from 0.627 to 0.450 ns. With the trunk on met4 (run 32) it took out one and added 43:

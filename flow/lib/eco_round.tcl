@@ -1,6 +1,6 @@
 # One round of the engineering-change stage on the routed block, in a session of its own: with ECO_MODE
 # diodes, diodes on the nets over the antenna ratio; with ECO_MODE gates, a buffer ahead of each gate
-# that is still over the ratio; with ECO_MODE clock, delay buffers ahead of the
+# that is still over the ratio; with ECO_MODE clock, delay buffers after the
 # clock leaves whose registers arrive early on extracted wires; with ECO_MODE trunks, no change. Then an
 # incremental detailed route, with the trunk nets' wires fixed (ECO_TRUNKS FIXED) or routed (ROUTED).
 source flow/lib/common.tcl
@@ -263,8 +263,13 @@ proc leaves_below {inst leaves} {
 #   the insertion aim is taken out, deepest first, if the subtree's earliest register then stays within
 #   the skew aim of the insertion aim;
 # - early: a leaf (clock buffer or clock gate) whose earliest register then lies more than the skew aim
-#   before the latest sink gets a clkbuf_2 ahead of its input (about 0.2 ns at ss, run 30's
-#   clock_delay_159: 0.206 ns), unless its latest register would pass the latest sink.
+#   before the latest sink gets a delay buffer after it, unless its latest register would pass the
+#   latest sink. The buffer is of the leaf's own master (clkbuf_8 for a clock gate) and drives the
+#   leaf's registers; the leaf then drives only the buffer. With a clkbuf_2 ahead of the leaf's input
+#   (about 0.2 ns at ss, run 30's clock_delay_159: 0.206 ns) the leaf's input net, a trunk net, lost its
+#   wire and was routed again from the guides over met1 and met2 (run 42's trial: 25 to 102 trunk shapes
+#   beyond pin access in the round, skew 0.676 to 0.565 ns at ss); with the buffer after the leaf, 25 to
+#   76, skew to 0.547 ns. The gain is still estimated at trim_gain.
 # The nets whose pins changed lose their wires and are routed again.
 set insertion_aim 3.45
 set trim_aim 0.55
@@ -325,6 +330,7 @@ if {$::env(ECO_MODE) eq "clock" && $::env(ECO_EDIT)} {
   # early move, against the latest sink after the late move
   set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
   set added 0
+  set trim_masters {}
   dict for {name leaf_times} $leaves {
     set earliest [tcl::mathfunc::min {*}$leaf_times]
     set last [tcl::mathfunc::max {*}$leaf_times]
@@ -338,18 +344,43 @@ if {$::env(ECO_MODE) eq "clock" && $::env(ECO_EDIT)} {
       puts $log [format "left: %s, registers %.3f to %.3f ns" $name $earliest $last]
       continue
     }
-    lappend rewired [$input getNet]
+    set output NULL
+    foreach term {X GCLK Y} {
+      if {$output eq "NULL"} { set output [$inst findITerm $term] }
+    }
+    if {$output eq "NULL"} {
+      error "clock leaf $name ([[$inst getMaster] getName]) has no output pin X, GCLK or Y"
+    }
+    set master [[$inst getMaster] getName]
+    if {![string match *clkbuf* $master]} {
+      set master sky130_fd_sc_hd__clkbuf_8
+    }
+    lappend trim_masters $master
+    lappend rewired [$output getNet]
     lassign [$inst getOrigin] x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $name/[[$input getMTerm] getName]] \
+    insert_buffer -buffer_cell $master -net [[$output getNet] getName] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clock_trim -net_name clock_trim_net
-    [$input getNet] setSigType CLOCK
+    # the leaf's output net now holds the leaf and the new buffer, whose output net drives the registers
+    set out_net [$output getNet]
+    lappend rewired $out_net
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        set trim_out [[[$iterm getInst] findITerm X] getNet]
+        if {$trim_out eq "NULL"} {
+          error "the output of delay buffer [[$iterm getInst] getName] is not connected"
+        }
+        $trim_out setSigType CLOCK
+        lappend rewired $trim_out
+        puts $log "trim [[$iterm getInst] getName] $master after $name, nets [$out_net getName] and [$trim_out getName]"
+      }
+    }
     incr added
     puts $log [format "added: %s, registers %.3f to %.3f ns" $name $earliest $last]
   }
   puts $log [format "estimate after: latest %.3f ns; %d chain buffers removed, %d added" $latest $removed $added]
   close $log
-  legalize_new $statuses sky130_fd_sc_hd__clkbuf_2
+  legalize_new $statuses [lsort -unique [concat sky130_fd_sc_hd__clkbuf_2 $trim_masters]]
   foreach net [lsort -unique $rewired] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -37,7 +37,15 @@ own ahead of the detailed route (commit ef845e3). Run 40 (runs/40_trunk_passes_f
 a `make signoff` of that commit in a fresh clone that was stopped in its route stage and
 continued, ended with "SIGNOFF PASS oregano_dfr: 29 passed" (setup +0.829 ns, hold +0.050
 ns, every check as in run 37) and cut the rules report's trunk class from 3,354 to 493
-shapes; it is not a release, and the table below keeps run 37's figures.
+shapes. From commit 9e28d77 the trunk wires are also held fixed through the detailed route
+and the engineering-change rounds. Run 43 (runs/43_fixed_trunks_full_run.rst), a
+`make signoff` of commit fc181a1 in a fresh clone with an empty build folder, cut the class
+to 205 shapes on 24 nets with every other project check passing, but its sign-off failed
+on routing: one met3 short between two trunk nets that a trunk pass left and the detailed
+router, with both wires fixed, did not see. Commit ec4ab83 routes the block once with every
+trunk wire routed at the start of the engineering-change stage; run 43 was continued with
+it from that stage (RUN43_CONTINUATION). Neither run 40 nor run 43 is a release, and the
+table below keeps run 37's figures.
 
 Met on run 37: every sign-off check (function, equivalence, crossings, placement, grid,
 routing, antennas, power, static IR drop, DRC, LVS, corners, parasitics, setup, hold,
@@ -82,21 +90,23 @@ Figures that rest on the SRAMs' typical-only timing view are estimates.
 In order of the work they need:
 
 - Rules report: trunk class, met1 or met2 shapes on clock nets above the leaves beyond the
-  report's pin-access reach of 1.5 um (run 37: 3,354; run 40: 493 on the final database,
-  286 after the detailed route). The detailed router has no layer range of its own for a
-  net and follows the met1 and met2 guides in the routing cells of the pins. Five attempts
-  missed: the wide-spacing rule on met1 and met2 through the global route (runs 32 to 37,
-  which keeps the trunk on met4), the same rule kept through the detailed route (run 33:
-  3,519), the guides cut to 1 um round the pins (run 33: refused by the detailed router,
+  report's pin-access reach of 1.5 um (run 37: 3,354; run 40: 493; run 43: 205 on 24 nets
+  of the final database). The detailed router has no layer range of its own for a net and
+  follows the met1 and met2 guides in the routing cells of the pins. Attempts that missed:
+  the wide-spacing rule on met1 and met2 through the global route (runs 32 to 37, which
+  keeps the trunk on met4), the same rule kept through the detailed route (run 33: 3,519),
+  the guides cut to 1 um round the pins (run 33: refused by the detailed router,
   DRT-0218), the trunk nets routed alone with met1 and met2 closed outside windows round
-  their pins (run 38, trials: 353), and those passes with cleaning passes for the nets
-  left, now in the flow ahead of the detailed route (runs 39 and 40: no shape left ahead
-  of it; the detailed route rips up trunk wires and routes them again from the guides, and
-  the engineering-change rounds do the same). A sixth, run 41 by hand and not in the
-  flow, held the trunk wires fixed through the detailed route and routed them again
-  after it: 25 shapes, 0 router markers, before the engineering-change stage. The class
-  stays open in the pending list. This is the project's own report; sign-off does not
-  judge it.
+  their pins (run 38, trials: 353), those passes with cleaning passes ahead of the
+  detailed route (runs 39 and 40: none left ahead of it, 493 after the rounds), and the
+  trunk wires held fixed through the detailed route and the engineering-change rounds
+  (runs 41 to 43: 205). What is left comes from nets that a round routes from nothing: the
+  trunk nets that take diodes (clock_hub_25_clk alone 100 shapes, its met3 run from the
+  passes over the antenna ratio) and the nets that the clock round rewires and adds. Run
+  42's trials show the next steps: delay buffers after the leaves (76 shapes after the
+  clock round against 102, skew 0.547 ns against 0.565) and the trunk nets' antenna
+  ratio repaired before the detailed route. The class stays open in the pending list.
+  This is the project's own report; sign-off does not judge it.
 - Two mutants (11 and 25 of the 'all' class) can be caught only by a reset shorter than the
   specification allows, and three control mutants (91, 96 and 107) show at no output
   after a reset (specification, section Coverage and mutants). They stay listed.
@@ -139,8 +149,9 @@ The project's own rules report fails on its trunk class (section Open items), so
 `make signoff` exits with an error after sign-off's pass, and that rule of the
 requirements is not met in this release. The commits after cbf8943 up to 5f3140d add the
 release records, documents and the layout picture and change no stage's inputs; from
-bfe04b8 on, the route stage has the trunk nets' passes (run 40, not released); the commits
-after ef845e3 change only comments, the rules report's listing and the records.
+bfe04b8 on, the route stage has the trunk nets' passes (run 40, not released); from 9e28d77
+on, the trunk wires are held fixed through the detailed route and the engineering-change
+rounds (run 43, not released).
 
 Release 1.2 was commit ea93b05, built by run 32 (runs/32_release_1_2.rst), in a build
 stopped and continued across two commits; sign-off failed there on routing, antennas and
