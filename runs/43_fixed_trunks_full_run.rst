@@ -72,6 +72,19 @@ between trunk nets too (run 41's route of the same database: 0 markers, 25 trunk
 A finer fix, not made: route-mode passes that refuse a group whose markers are shorts
 between trunk nets.
 
+Trunk nets over the antenna ratio
+---------------------------------
+
+Of the 205 trunk shapes, 121 lie on the three trunk nets that diode round 1 gave diodes
+(``clock_hub_25_clk`` 100, ``clock_hub_22_clk`` 17, ``core_tap_33_clk`` 4), whose wires the
+round's router then laid again from the guides. ``check_antennas -net`` on run 43's
+database after the trunk passes (``5_1_grt_trunks.odb``, before the detailed route) finds
+the same three nets over the ratio already, each on met3 side area against 400:
+``clock_delay_91/A`` on clock_hub_25_clk at 836.23, ``clock_repeater_22/A`` on
+clock_hub_22_clk at 439.59, ``core_leaf_12/A`` on core_tap_33_clk at 596.11. The faults are
+the passes' long met3 runs, so they can be repaired ahead of the detailed route, on the
+passes' own wires, and the nets routed again in a trunk pass; that is not in the flow.
+
 Continuation
 ------------
 
