@@ -1210,7 +1210,12 @@ closer than 0.7 um, as in the balance chains' rows, their windows join and a net
 another's, so cleaning passes follow: a group of the nets still beyond pin access is routed
 again with only its own windows open (1.4 um round each pin), no window of one net in the
 group touching a guide or a window of another. A group is kept only if its shapes beyond
-pin access fall. The detailed route then holds the trunk nets' wires fixed, so that it
+pin access fall. The trunk nets that the passes' wires leave over the antenna ratio, mostly
+long met3 runs into clock buffer inputs, then get a diode beside each gate pin over the
+ratio, and a shared pass and cleaning passes route them again (run 44's trial: 4 diodes on
+3 nets, 2 of them within the ratio afterwards, no shape beyond pin access); in run 43 the
+engineering-change stage's diode rounds routed those nets again from the guides and left
+121 shapes on them. The detailed route then holds the trunk nets' wires fixed, so that it
 cannot rip them up and route them again from the guides (run 40, with them routed: 286
 shapes beyond pin access after it). Fixed, they block a signal pin's access in a few places
 (run 41: 9 markers, each a delay-chain net against a signal net), and the router does not

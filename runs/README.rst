@@ -52,6 +52,7 @@ run  netlist                          stage reached                   WNS (ns)  
 41   run 40's trunk passes, trial     detailed route, trunks fixed    --        --        --         --        0     7,110,663
 42   run 41's fixed route, trials     engineering-change rounds       --        --        --         --        0     7,110,663
 43   47,359 cells, trunks fixed       routed, GDS, sign-off failed    --        --        --         0         1     7,110,663
+44   run 43's trunk passes, trial     trunk passes, diodes            --        --        --         --        0     7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -129,4 +130,7 @@ round.
 Run 43 is a ``make signoff`` in a fresh clone of commit fc181a1 whose sign-off failed on
 one met3 short between two trunk nets (its DRC count); it was stopped in sign-off and
 continued on a later commit from the engineering-change stage (its record gives how).
+
+Run 44 put diodes on the trunk nets over the antenna ratio on run 43's trunk-pass database and
+routed them again in trunk passes, by hand; its DRC count is the passes' router markers.
 

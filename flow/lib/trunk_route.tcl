@@ -596,3 +596,94 @@ proc trunk_route::clean {label tried} {
   puts "trunk route: the group's shapes beyond pin access after the pass: $left"
   return [list [llength $faulty] [llength $group] $markers $before $left]
 }
+
+# Diodes on the trunk nets over the antenna ratio on their wires: one sky130_fd_sc_hd__diode_2 beside each
+# gate pin over the ratio (check_antennas on each trunk net; its reports go to <label>_<net>.rpt), the
+# diodes legalized with every other cell locked and a site of padding each side, and the wires of those
+# nets taken off. Returns {diodes nets}.
+proc trunk_route::diodes {label} {
+  global reports
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  if {$master eq "NULL"} {
+    error "trunk route: no master sky130_fd_sc_hd__diode_2"
+  }
+  set added {}
+  set nets {}
+  foreach item [lindex [trunk_nets::find] 1] {
+    set net [lindex $item 0]
+    if {[$net getWire] eq "NULL"} continue
+    set report $reports/${label}_[$net getName].rpt
+    utl::teeStringBegin
+    check_antennas -net [$net getName] -report_file $report
+    set text [utl::teeStringEnd]
+    if {![regexp {Found (\d+) net violations} $text -> count]} {
+      error "trunk route: no net count in the antenna check of [$net getName]"
+    }
+    if {$count == 0} {
+      file delete $report
+      continue
+    }
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    set pin ""
+    set pins {}
+    foreach line $lines {
+      if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+      if {[string match *VIOLATED* $line]} {
+        if {$pin eq ""} {
+          error "trunk route: a violation in $report names no pin: $line"
+        }
+        if {$pin ni $pins} {
+          lappend pins $pin
+        }
+      }
+    }
+    if {![llength $pins]} {
+      error "trunk route: [$net getName] is over the antenna ratio, but $report names no pin"
+    }
+    foreach pin $pins {
+      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+        error "trunk route: cannot read pin $pin in $report"
+      }
+      set gate [$block findInst $inst_name]
+      if {$gate eq "NULL"} {
+        error "trunk route: no instance $inst_name"
+      }
+      lassign [$gate getOrigin] x y
+      set diode [odb::dbInst_create $block $master trunk_diode_[llength $added]]
+      $diode setOrient [$gate getOrient]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      lappend added [$diode getName]
+      puts "trunk route: diode [$diode getName] beside $pin on [$net getName]"
+    }
+    lappend nets $net
+  }
+  if {![llength $added]} {
+    return {0 0}
+  }
+  global_connect
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    if {![$inst isFixed] && [$inst getName] ni $added} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
+  detailed_placement
+  set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 0 -right 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+  }
+  check_placement -verbose
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [list [llength $added] [llength $nets]]
+}
