@@ -92,3 +92,9 @@ The clone moved to commit 4f49716 (eco.tcl changed; no input of an earlier stage
 and ``make signoff`` ran again in the same build from 04:51, so that only the
 engineering-change stage and the stages after it ran again. This makes run 43 a stopped and
 continued run, not a clean one, and it is no release.
+
+The engineering-change stage of the continuation (``43_reports/eco_continued.txt``) ran 04:51
+to about 05:40: the first round, with every trunk wire routed, took the 9 markers to 0; the
+later rounds are the first run's, round for round (clock round: skew 0.676 to 0.565 ns at
+ss; electrical 21 to 0 pins; diode rounds to 8 and 4, the third refused; gate round to 0).
+

@@ -44,8 +44,17 @@ to 205 shapes on 24 nets with every other project check passing, but its sign-of
 on routing: one met3 short between two trunk nets that a trunk pass left and the detailed
 router, with both wires fixed, did not see. Commit ec4ab83 routes the block once with every
 trunk wire routed at the start of the engineering-change stage; run 43 was continued with
-it from that stage (RUN43_CONTINUATION). Neither run 40 nor run 43 is a release, and the
-table below keeps run 37's figures.
+it from that stage, commit 4f49716 (its sign-off had not ended when this was written; the
+run record gives what it showed). Neither run 40 nor run 43 is a
+release, and the table below keeps run 37's figures.
+
+Two later changes are in the flow but in no full run yet: the clock round puts its delay
+buffers after the early leaves instead of ahead of them (commit 168eea2; run 42's trial: 76
+trunk shapes after the round against 102, skew at ss 0.547 ns against 0.565), and the route
+stage puts diodes on the trunk nets that the passes' wires leave over the antenna ratio and
+routes them again in trunk passes (commit 256bb6d; run 44's trial: 2 of 3 such nets within
+the ratio, no shape beyond pin access; in run 43 those nets carried 121 of the 205 shapes).
+The next full run of the current commit is the one that can show both.
 
 Met on run 37: every sign-off check (function, equivalence, crossings, placement, grid,
 routing, antennas, power, static IR drop, DRC, LVS, corners, parasitics, setup, hold,
