@@ -98,3 +98,8 @@ to about 05:40: the first round, with every trunk wire routed, took the 9 marker
 later rounds are the first run's, round for round (clock round: skew 0.676 to 0.565 ns at
 ss; electrical 21 to 0 pins; diode rounds to 8 and 4, the third refused; gate round to 0).
 
+After it, the project's checks of the continued build: clock report pass with the first
+run's figures (ss 3.416 ns insertion, 0.564 ns skew); rules report FAIL on its trunk class,
+223 shapes beyond pin access (the first run: 205; the 18 more lie on the two nets of the
+short, clock_branch_38_clk and clock_trunk_clk, which the trunk round routed again, as in
+run 41). Its sign-off began at about 06:15.
