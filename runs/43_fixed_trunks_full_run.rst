@@ -103,3 +103,9 @@ run's figures (ss 3.416 ns insertion, 0.564 ns skew); rules report FAIL on its t
 223 shapes beyond pin access (the first run: 205; the 18 more lie on the two nets of the
 short, clock_branch_38_clk and clock_trunk_clk, which the trunk round routed again, as in
 run 41). Its sign-off began at about 06:15.
+
+The continued build's sign-off ended at 07:14 with "SIGNOFF PASS oregano_dfr: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record" (``43_reports/signoff_continued.txt``;
+figures in ``43_reports/signoff_continued.csv``): routing 6 of 6, lvs 11 of 11, drc 3 of 3;
+setup slack +0.826 ns, hold +0.050 ns; 118.13 mW. ``make signoff`` exited with an error for
+the rules report's trunk class (223). Being stopped and continued, this build is no release.

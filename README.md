@@ -44,9 +44,10 @@ to 205 shapes on 24 nets with every other project check passing, but its sign-of
 on routing: one met3 short between two trunk nets that a trunk pass left and the detailed
 router, with both wires fixed, did not see. Commit ec4ab83 routes the block once with every
 trunk wire routed at the start of the engineering-change stage; run 43 was continued with
-it from that stage, commit 4f49716 (its sign-off had not ended when this was written; the
-run record gives what it showed). Neither run 40 nor run 43 is a
-release, and the table below keeps run 37's figures.
+it from that stage, commit 4f49716: sign-off then ended with "SIGNOFF PASS oregano_dfr: 29
+passed" (setup +0.826 ns, hold +0.050 ns) and the trunk class read 223. Neither run 40 nor
+run 43 is a release (both were stopped and continued), and the table below keeps run 37's
+figures.
 
 Two later changes are in the flow but in no full run yet: the clock round puts its delay
 buffers after the early leaves instead of ahead of them (commit 168eea2; run 42's trial: 76
