@@ -79,7 +79,8 @@ $(STAMPS)/route: $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl $(TRUNK_FILES) FORC
 	$(content_stamp)
 
 $(STAMPS)/eco: $(BUILD_DIR)/5_route.odb flow/$(DESIGN)/eco.tcl flow/lib/eco_round.tcl \
-  flow/lib/net_shapes.tcl flow/lib/trunk_nets.tcl flow/lib/trunk_route.tcl FORCE
+  flow/lib/net_shapes.tcl flow/lib/trunk_nets.tcl flow/lib/trunk_route.tcl flow/lib/trunk_session.tcl \
+  flow/lib/trunk_passes.tcl flow/lib/eco_trunks.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/finish: $(BUILD_DIR)/5_2_eco.odb flow/lib/finish.tcl flow/lib/gds_fill.py $(KIT_FILL) FORCE

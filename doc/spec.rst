@@ -1167,7 +1167,8 @@ leaf's input net, a clock net above the leaves, keeps its wire (until run 43 a c
 stood ahead of the leaf's input, and that net was routed again from its guides over met1
 and met2: run 42's trial, 102 trunk shapes beyond pin access after the round against 76
 with the buffer after the leaf, skew at ss 0.565 against 0.547 ns). The nets whose pins
-changed are routed again incrementally. The round is kept only if it lowers the
+changed are routed again incrementally, the trunk nets among them first in a trunk pass of
+their own (section Routing). The round is kept only if it lowers the
 latest arrival or the skew, raises neither, and adds no router marker. On run 31's routed
 block it took out 59 buffers, moving the latest arrival from 3.636 to 3.456 ns and the
 skew from 0.627 to 0.450 ns. With the trunk on met4 (run 32) it took out one and added 43:
@@ -1223,16 +1224,25 @@ see a fault between two fixed wires: the passes left a met3 short between two tr
 that only sign-off's routing check found (run 43). The engineering-change stage's first
 round therefore routes the block once with every trunk wire routed (run 41: 0 markers and
 25 shapes; with only the nets in the markers routed, 7 shapes in run 42's trial and the
-short left in run 43); every later round routes with the trunk wires fixed, and where that
-leaves markers, again with the trunk nets in them routed, then with all routed. Cleaning
-passes on the routed block were tried (run 39) and are not in the flow: with the other nets
-held fixed the router stopped at a flop's RESET_B pin without an access point (DRT-1231),
-and with them left routed it read 1.6 million violations against the obstructions. The same
-stop came in a plain second detailed route of that block (run 41), so it belongs to that
-pin on the routed block, not to the passes. The shapes left come from trunk nets that a
-round routes from nothing: the nets that the clock round rewires and adds, and the trunk
-nets that take diodes (run 42's trial: 25 after the first round, 102 after the clock round,
-223 after the diode rounds; run 43, with the short: 205 on the final block).
+short left in run 43). Trunk cleaning passes on the routed block then route the trunk nets
+that this leaves on met1 or met2 again, a group at a time with only the group's windows open
+and every other wire held fixed. A pass is kept only if the group's shapes fall and it
+leaves no router marker other than those against its own obstructions, which are gone after
+it, so that no fault between two trunk wires stays unseen. Where a pass is refused for
+markers against another trunk net's fixed wire, the group is routed again together with that
+net (run 46: clock_trunk_clk alone was refused against clock_branch_38_clk's met3 at
+clock_delay_10/A). Every later round routes with the trunk wires fixed, and where that
+leaves markers, again with the trunk nets in them routed, then with all routed. A round
+whose change leaves trunk nets without wires (the nets that the clock round rewires and
+adds), or changes a trunk net's pins (a diode, a buffer ahead of a gate), first routes those
+nets in a trunk pass of their own on the routed block, with every trunk pin's window open,
+and then runs its detailed route (run 46's trial on run 43's block: the clock round's 25
+rewired nets took no shape beyond pin access, against 51 when the detailed router laid them
+from the guides). The stage ends with cleaning passes again. Until run 46, passes on the
+routed block were not used: in run 39 a cleaning pass stopped at a flop's RESET_B pin without
+an access point (DRT-1231), and the same stop came in a plain second detailed route of that
+block (run 41), so it belongs to that pin, not to the passes. The stage's first round meets
+it and routes that pin's net again in a new session before any pass (runs 43 and 47).
 
 The global route stage routes the placed block, repairs slew, capacitance, setup and hold
 on its parasitics, places diodes on the nets over the antenna ratio and repairs again after
@@ -1253,8 +1263,10 @@ The detailed router runs eight iterations on 14 threads. Its nets over the anten
 are mostly long met3 and met4 runs into SRAM inputs and repair buffers that the global
 route's guides did not show (run 28: 147 nets; run 36: 68). The engineering-change stage
 works on the routed block in rounds, each in a session of its own and routed again
-incrementally: the clock round (section Clock tree), the electrical round, up to three
-diode rounds and a gate round. Every other cell is locked while a round's new cells are
+incrementally: a first round without change and trunk cleaning passes (above), the clock
+round (section Clock tree), the electrical round, up to three diode rounds, a gate round and
+trunk cleaning passes again, each cleaning round kept only if it adds no net over the
+antenna ratio. Every other cell is locked while a round's new cells are
 legalized, and they take one site of padding each side for that step, so the padding of
 their neighbours holds. A second detailed route on the routed block stops at pins that it
 finds without an access point (DRT-1231), the dout1[27] pins of table banks 0 and 2 in run

@@ -3,6 +3,8 @@
 # that is still over the ratio; with ECO_MODE clock, delay buffers after the
 # clock leaves whose registers arrive early on extracted wires; with ECO_MODE trunks, no change. Then an
 # incremental detailed route, with the trunk nets' wires fixed (ECO_TRUNKS FIXED) or routed (ROUTED).
+# Where the change leaves trunk nets without wires, the session saves the block for their trunk pass
+# instead (ECO_TRUNK_PASS, below). ECO_MODE extract, extract_max and antennas only measure.
 source flow/lib/common.tcl
 source flow/lib/trunk_nets.tcl
 source flow/lib/trunk_route.tcl
@@ -17,6 +19,19 @@ set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # ECO_THREADS pins the thread count of a trial beside another run (default 14).
 set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 14}]
+
+# The trunk nets with the names of their pins, a dict: the round's change is read against it.
+proc trunk_pin_sets {} {
+  set sets [dict create]
+  foreach item [lindex [trunk_nets::find] 1] {
+    set net [lindex $item 0]
+    dict set sets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  return $sets
+}
+if {$::env(ECO_MODE) ni {extract extract_max antennas} && $::env(ECO_EDIT)} {
+  set trunk_pins_before [trunk_pin_sets]
+}
 
 proc antenna_nets {report} {
   utl::teeStringBegin
@@ -138,6 +153,15 @@ if {$::env(ECO_MODE) eq "electrical"} {
 
 if {$::env(ECO_MODE) in {extract extract_max}} {
   extract $::env(ECO_SPEF) [expr {$::env(ECO_MODE) eq "extract_max" ? $max_rules : ""}]
+  exit
+}
+
+# ECO_MODE antennas: the antenna count of the block alone, for a change made outside these rounds (the
+# trunk cleaning passes of flow/oregano_dfr/eco.tcl).
+if {$::env(ECO_MODE) eq "antennas"} {
+  set counts [open $::env(ECO_REPORT)_counts.txt w]
+  puts $counts "antenna_nets [antenna_nets $::env(ECO_REPORT).rpt]"
+  close $counts
   exit
 }
 
@@ -548,6 +572,37 @@ foreach pin $reroute {
     odb::dbWire_destroy [$net getWire]
     puts "eco: wires of [$net getName] destroyed"
   }
+}
+
+# A trunk net that the round's change leaves without a wire (the clock round's rewired nets), or whose
+# pins it changes (a diode, a buffer ahead of a gate), is routed by a trunk pass before the detailed
+# route, as in the route stage (flow/lib/trunk_route.tcl): the detailed router laid such nets from their
+# guides over the met1 and met2 of the pins' routing cells (run 43: 205 trunk shapes beyond pin access
+# on the final block, the clock round's rewired nets and the diode rounds' trunk nets carrying 180 of
+# them). The pass needs a session of its own (flow/lib/trunk_session.tcl gives why): the wires of the
+# changed trunk nets are taken off, the block is saved to ECO_TRUNK_PASS and the session ends;
+# flow/oregano_dfr/eco.tcl runs the pass and then this round again on its result, without the change.
+if {$::env(ECO_EDIT) && [info exists trunk_pins_before]} {
+  foreach item [lindex [trunk_nets::find] 1] {
+    set net [lindex $item 0]
+    if {[$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {[dict exists $trunk_pins_before $name] && \
+        [dict get $trunk_pins_before $name] eq [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} continue
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: wire of trunk net $name taken off, its pins changed"
+  }
+}
+set bare {}
+foreach item [lindex [trunk_nets::find] 1] {
+  if {[[lindex $item 0] getWire] eq "NULL"} {
+    lappend bare [[lindex $item 0] getName]
+  }
+}
+if {[llength $bare] && [info exists ::env(ECO_TRUNK_PASS)] && $::env(ECO_TRUNK_PASS) ne ""} {
+  write_db $::env(ECO_TRUNK_PASS)
+  puts "eco: [llength $bare] trunk nets without wires saved for a trunk pass in $::env(ECO_TRUNK_PASS): $bare"
+  exit
 }
 
 # The trunk nets' wires are fixed while the router works when ECO_TRUNKS is FIXED, so that it cannot

@@ -3,9 +3,11 @@ set eco $out/eco
 file mkdir $eco
 
 # Rounds of changes on the routed block, each a session of flow/lib/eco_round.tcl: first a round without
-# change that clears the markers that the route stage's fixed trunk wires left, then the clock
-# round on extracted wires, then the electrical round, then diodes, and last a buffer ahead of each gate
-# that the diodes left over the antenna ratio. The diodes that the global route stage
+# change that clears the markers that the route stage's fixed trunk wires left, and trunk cleaning
+# passes for the trunk nets that it moves onto met1 or met2, then the clock round on extracted wires,
+# then the electrical round, then diodes, then a buffer ahead of each gate that the diodes left over
+# the antenna ratio, and last trunk cleaning passes again. A round whose change leaves trunk nets
+# without wires routes them in a trunk pass before its detailed route. The diodes that the global route stage
 # places leave nets over the ratio once routed (run 26: 127, mostly long met3 and met4 runs into SRAM
 # inputs and repair buffers), and a second detailed route in the routing session stops at pins without
 # an access point (DRT-1231).
@@ -34,19 +36,50 @@ proc session {args} {
 }
 
 # Sessions of one route until the router finishes: a session that stops at pins without an access point
-# leaves them in the reroute list and the block in pending.odb, and the next one routes from there.
+# leaves them in the reroute list and the block in pending.odb, and the next one routes from there. A
+# session whose change leaves trunk nets without wires saves the block in trunk_pending.odb and ends
+# (flow/lib/eco_round.tcl gives why); a trunk pass (flow/lib/trunk_session.tcl, mode shared) routes
+# those nets with met1 and met2 closed outside the trunk pins' windows and every other wire held, and
+# the round goes on from its result. The detailed route holds the trunk wires fixed and does not see a
+# fault between two of them (run 43), so where the pass leaves router markers, the nets named in them
+# are routed in the session that follows (its release), whatever the round's step.
 proc sessions {name mode input edit trunks release} {
-  global eco reports
-  file delete $eco/$name.odb $eco/pending.odb
+  global eco reports result
+  file delete $eco/$name.odb $eco/pending.odb $eco/trunk_pending.odb
+  set passes 0
   for {set attempt 1} {![file exists $eco/$name.odb]} {incr attempt} {
     if {$attempt > 4} {
       error "$name: the router stopped at pins without access point in four attempts"
     }
     session ECO_MODE $mode ECO_IN $input ECO_OUT $eco/$name.odb ECO_PENDING $eco/pending.odb ECO_EDIT $edit \
       ECO_TRUNKS $trunks ECO_RELEASE $release ECO_REROUTE $eco/reroute_pins.txt ECO_REPORT $reports/5_2_eco_$name \
-      ECO_SPEF $eco/$name.spef
-    set input $eco/pending.odb
+      ECO_SPEF $eco/$name.spef ECO_TRUNK_PASS $eco/trunk_pending.odb
     set edit 0
+    if {[file exists $eco/trunk_pending.odb]} {
+      incr passes
+      if {$passes > 2} {
+        error "$name: trunk nets left without wires after two trunk passes"
+      }
+      set label 5_2_eco_${name}_trunk$passes
+      foreach {var value} [list TRUNK_MODE shared TRUNK_IN $eco/trunk_pending.odb TRUNK_OUT $eco/${name}_trunk.odb \
+          TRUNK_LABEL $label TRUNK_THREADS [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 14}]] {
+        set ::env($var) $value
+      }
+      exec openroad -no_init -exit flow/lib/trunk_session.tcl >@ stdout 2>@ stderr
+      file delete $eco/trunk_pending.odb
+      set count [count_markers $reports/${label}_drc.rpt]
+      set file [open $reports/${label}_drc.rpt]
+      set named [regexp {net:\S+} [read $file]]
+      close $file
+      puts $result "$name: a trunk pass for the trunk nets that the change left without wires, $count router markers"
+      if {$count > 0 && $named} {
+        set release $reports/${label}_drc.rpt
+      }
+      set input $eco/${name}_trunk.odb
+      incr attempt -1
+      continue
+    }
+    set input $eco/pending.odb
   }
 }
 
@@ -74,6 +107,78 @@ proc round {name mode input {first 0} {release ""}} {
   }
 }
 
+# Trunk cleaning passes on the routed block (flow/lib/trunk_passes.tcl, mode clean): each routes a group of
+# the trunk nets with met1 or met2 shapes beyond pin access again, with only the group's pin windows open
+# on met1 and met2 and every other wire held, and is kept only if the group's shapes go down and the
+# pass leaves no more router markers than drc, the marker report of input, holds. A pass that leaves a
+# marker is refused, so no fault between two trunk wires can stay unseen (run 43). The result's antenna
+# count comes from a session of its own. Returns the database, or "" if the passes stopped.
+proc trunk_cleaning {name input drc} {
+  global eco reports result
+  set output $eco/$name.odb
+  file delete $output
+  set ::env(TRUNK_THREADS) [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 14}]
+  if {[catch {exec tclsh flow/lib/trunk_passes.tcl clean $input $output 5_2_eco_$name $drc >@ stdout 2>@ stderr} message]} {
+    puts $result "$name: trunk cleaning passes stopped: $message"
+    return ""
+  }
+  set file [open $reports/5_2_eco_${name}_trunk_passes.txt]
+  puts -nonewline $result [read $file]
+  close $file
+  return $output
+}
+
+# Trunk passes of flow/lib/eco_trunks.tcl for the trunk nets that the cleaning passes left with shapes
+# beyond pin access: first those nets together, then, where a pass is refused with markers against other
+# trunk nets' fixed wires, those nets routed again with them, at most three passes. limit is the router
+# markers that a pass may leave. Returns the database kept last.
+proc partner_passes {name input limit} {
+  global eco reports result
+  set nets {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set label 5_2_eco_${name}_joint$pass
+    set file $eco/joint_result.txt
+    file delete $file
+    foreach {var value} [list ECO_IN $input ECO_OUT $eco/${name}_joint$pass.odb ECO_TRUNK_NETS $nets \
+        ECO_TRUNK_LIMIT $limit ECO_TRUNK_RESULT $file ECO_TRUNK_LABEL $label] {
+      set ::env($var) $value
+    }
+    exec openroad -no_init -exit flow/lib/eco_trunks.tcl >@ stdout 2>@ stderr
+    set in [open $file]
+    set lines [split [string trim [read $in]] \n]
+    close $in
+    if {![regexp {^before (\d+) left (\d+) markers (\d+) (kept|refused)$} [lindex $lines 0] -> before left markers verdict]} {
+      error "$name: cannot read the result of trunk pass $label: [lindex $lines 0]"
+    }
+    set group {}
+    set partners {}
+    foreach line [lrange $lines 1 end] {
+      if {[regexp {^group (\S+)$} $line -> net]} {
+        lappend group $net
+      } elseif {[regexp {^partner (\S+)$} $line -> net]} {
+        lappend partners $net
+      } else {
+        error "$name: cannot read the result of trunk pass $label: $line"
+      }
+    }
+    if {![llength $group]} {
+      puts $result "$name: no trunk net with shapes beyond pin access left"
+      break
+    }
+    puts $result "$name: trunk pass $label for [join $group {, }]: shapes beyond pin access $before to $left,\
+      $markers router markers besides the obstructions, partners: [expr {[llength $partners] ? [join $partners {, }] : "none"}], $verdict"
+    if {$verdict eq "kept"} {
+      set input $eco/${name}_joint$pass.odb
+      if {$left == 0} break
+      set nets {}
+      continue
+    }
+    if {![llength $partners]} break
+    set nets [join [concat $group $partners] \n]
+  }
+  return $input
+}
+
 set markers [count_markers $reports/5_route_drc.rpt]
 set file [open $reports/5_route_antennas.rpt]
 set antennas [regexp -all {\nNet: [^\n]*\n(?:(?!\nNet: ).)*VIOLATED} "\n[read $file]"]
@@ -96,11 +201,35 @@ round trunks trunks $current 2
 set trunk_markers [count_markers $reports/5_2_eco_trunks_drc.rpt]
 set kept [expr {$trunk_markers <= $markers}]
 puts $result "trunk round: $markers to $trunk_markers router markers, [expr {$kept ? "kept" : "refused"}]"
+set current_drc $reports/5_route_drc.rpt
 if {$kept} {
   set current $eco/trunks.odb
+  set current_drc $reports/5_2_eco_trunks_drc.rpt
   set markers $trunk_markers
   set antennas [read_count $reports/5_2_eco_trunks_counts.txt antenna_nets]
 }
+
+# The trunk nets that this route moved onto met1 or met2 (run 43's continuation: 25 shapes beyond pin
+# access after it, 18 of them on clock_branch_38_clk and clock_trunk_clk) are routed again by trunk
+# cleaning passes, kept if they add no net over the antenna ratio.
+proc cleaning_round {name} {
+  global current current_drc antennas result reports
+  set cleaned [trunk_cleaning $name $current $current_drc]
+  if {$cleaned eq ""} {
+    puts $result "$name round: refused"
+    return
+  }
+  set cleaned [partner_passes $name $cleaned [count_markers $current_drc]]
+  session ECO_MODE antennas ECO_IN $cleaned ECO_REPORT $reports/5_2_eco_$name
+  set cleaned_antennas [read_count $reports/5_2_eco_${name}_counts.txt antenna_nets]
+  set kept [expr {$cleaned_antennas <= $antennas}]
+  puts $result "$name round: $antennas to $cleaned_antennas nets over the antenna ratio, [expr {$kept ? "kept" : "refused"}]"
+  if {$kept} {
+    set current $cleaned
+    set antennas $cleaned_antennas
+  }
+}
+cleaning_round faults
 
 # The clock round is kept only if it lowers the latest arrival or the skew at ss, raises neither, and
 # adds no router markers. Its extraction runs in a session of its own (flow/lib/eco_round.tcl gives the
@@ -125,6 +254,7 @@ puts $result [format "clock round: latest at ss %.3f to %.3f ns, skew %.3f to %.
   [expr {$clock_skew / 1000.0}] $clock_markers [expr {$kept ? "kept" : "refused"}]]
 if {$kept} {
   set current $eco/clock.odb
+  set current_drc $reports/5_2_eco_clock_drc.rpt
   set markers $clock_markers
   set antennas [read_count $reports/5_2_eco_clock_counts.txt antenna_nets]
 }
@@ -149,6 +279,7 @@ puts $result "electrical round: $slew_before to $slew_after pins over 90% of the
   $electrical_antennas nets over the antenna ratio, [expr {$kept ? "kept" : "refused"}]"
 if {$kept} {
   set current $eco/electrical.odb
+  set current_drc $reports/5_2_eco_electrical_drc.rpt
   set markers $electrical_markers
   set antennas $electrical_antennas
 }
@@ -165,6 +296,7 @@ for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
     break
   }
   set current $eco/round$round.odb
+  set current_drc $reports/5_2_eco_round${round}_drc.rpt
   set antennas $round_antennas
 }
 
@@ -177,9 +309,12 @@ if {$antennas > 0} {
   puts $result "gate round: $gate_markers router markers, $gate_antennas nets over the antenna ratio, [expr {$kept ? "kept" : "refused"}]"
   if {$kept} {
     set current $eco/gates.odb
+    set current_drc $reports/5_2_eco_gates_drc.rpt
     set antennas $gate_antennas
   }
 }
+# Last, the trunk shapes that the rounds' routes left are routed again the same way.
+cleaning_round final
 close $result
 puts [exec cat $reports/5_2_eco.txt]
 
