@@ -53,7 +53,9 @@ run  netlist                          stage reached                   WNS (ns)  
 42   run 41's fixed route, trials     engineering-change rounds       --        --        --         --        0     7,110,663
 43   47,359 cells, trunks fixed       routed, GDS, sign-off failed    --        --        --         0         1     7,110,663
 44   run 43's trunk passes, trial     trunk passes, diodes            --        --        --         --        0     7,110,663
+45   47,359 cells, release 1.4        routed, GDS, sign-off run       +0.857    0.000     +0.051     0         0     7,110,663
 46   run 43's first round, trials     engineering-change rounds       --        --        --         --        0     7,110,663
+47   run 43's route, trial            engineering-change stage        --        --        --         --        0     7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -135,7 +137,13 @@ continued on a later commit from the engineering-change stage (its record gives 
 Run 44 put diodes on the trunk nets over the antenna ratio on run 43's trunk-pass database and
 routed them again in trunk passes, by hand; its DRC count is the passes' router markers.
 
+Run 45 is the run of release 1.4, a ``make signoff`` from a clean checkout of commit
+9ac7bdb, nothing stopped or continued; its WNS, TNS and hold are sign-off's and its DRC
+count is the router's after the engineering-change stage.
+
 Run 46 tried trunk passes on the routed block in the engineering-change stage, on run 43's
 first-round database, by hand in copies of the flow; its DRC count is the router's after the
 clock round and the markers left by the kept passes.
 
+Run 47 ran the engineering-change stage with trunk passes on run 43's route, by hand in a
+copy of the flow; its DRC count is the router's after the last round.

@@ -10,54 +10,40 @@ and reads status. The block is one flat level in sky130hd with ten SRAM macros, 
 
 ![routed block](runs/layout.png)
 
-The picture shows the routed block of run 37, the run of release 1.3
-(runs/37_release_1_3.rst): every SRAM in the R90 family, the eight table banks in four
+The picture shows the routed block of run 45, the run of release 1.4
+(runs/45_release_1_4.rst): every SRAM in the R90 family, the eight table banks in four
 columns and two rows in the west with the band of logic between the rows, the two slot
 memories in one column in the east part, and the standard cells and their wiring (the
 metal fill and the supply grid are left out of the picture).
 
 ## Status
 
-Sign-off passes. Release 1.3 (section Release) is the block of run 37: one
-`make signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone of commit 0e96c0f with an
+Sign-off passes. Release 1.4 (section Release) is the block of run 45: one
+`make signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone of commit 9ac7bdb with an
 empty build folder, nothing stopped or continued, whose sign-off step ended with
 "SIGNOFF PASS oregano_dfr: 29 passed", followed by `signoff run signoff/oregano_dfr.toml
 --release` on the commit that carries its record. Every figure below names its run; those
-of run 37 come from the scripts of commit 0e96c0f. runs/signoff.csv holds the figures that
-sign-off recorded on run 37's block.
+of run 45 come from the scripts of commit 9ac7bdb. runs/signoff.csv holds the figures that
+sign-off recorded on run 45's block.
 
 One of the project's own checks still fails: the manufacturability rules report, on its
 trunk class (met1 and met2 shapes on clock nets above the leaves beyond pin access; section
-Open items). `make signoff` therefore ends with an error although sign-off passes, and the
-class stays in signoff/pending. Sign-off does not judge that report, so its pass does not
-cover that rule of the requirements.
+Open items): 88 shapes on 31 nets in run 45, against 3,354 in run 37 (release 1.3), 493 in
+run 40 and 205 in run 43. `make signoff` therefore ends with an error although sign-off
+passes, and the class stays in signoff/pending. Sign-off does not judge that report, so its
+pass does not cover that rule of the requirements.
 
-Since release 1.3 the route stage routes the clock nets above the leaves in passes of their
-own ahead of the detailed route (commit ef845e3). Run 40 (runs/40_trunk_passes_full_run.rst),
-a `make signoff` of that commit in a fresh clone that was stopped in its route stage and
-continued, ended with "SIGNOFF PASS oregano_dfr: 29 passed" (setup +0.829 ns, hold +0.050
-ns, every check as in run 37) and cut the rules report's trunk class from 3,354 to 493
-shapes. From commit 9e28d77 the trunk wires are also held fixed through the detailed route
-and the engineering-change rounds. Run 43 (runs/43_fixed_trunks_full_run.rst), a
-`make signoff` of commit fc181a1 in a fresh clone with an empty build folder, cut the class
-to 205 shapes on 24 nets with every other project check passing, but its sign-off failed
-on routing: one met3 short between two trunk nets that a trunk pass left and the detailed
-router, with both wires fixed, did not see. Commit ec4ab83 routes the block once with every
-trunk wire routed at the start of the engineering-change stage; run 43 was continued with
-it from that stage, commit 4f49716: sign-off then ended with "SIGNOFF PASS oregano_dfr: 29
-passed" (setup +0.826 ns, hold +0.050 ns) and the trunk class read 223. Neither run 40 nor
-run 43 is a release (both were stopped and continued), and the table below keeps run 37's
-figures.
+Since commit 922997a, after release 1.4, the engineering-change stage routes the trunk nets
+that its rounds rewire or change in trunk passes on the routed block, and ends its first and
+last rounds with trunk cleaning passes and partner passes. It is in no full run yet. Run 46's
+trials on run 43's block took the block to 0 trunk shapes after the clock round (76 with the
+stage of commit 9ac7bdb); run 47 ran the whole stage of that commit (before the partner
+passes were added) on run 43's route: the rounds' changed trunk nets routed in passes with
+0 router markers, every round at 0 markers, and 2 trunk shapes left on one net, which the
+partner passes clear in run 46's trial. The next full run of the current commit is the one
+that can show the class at 0.
 
-Two later changes are in the flow but in no full run yet: the clock round puts its delay
-buffers after the early leaves instead of ahead of them (commit 168eea2; run 42's trial: 76
-trunk shapes after the round against 102, skew at ss 0.547 ns against 0.565), and the route
-stage puts diodes on the trunk nets that the passes' wires leave over the antenna ratio and
-routes them again in trunk passes (commit 256bb6d; run 44's trial: 2 of 3 such nets within
-the ratio, no shape beyond pin access; in run 43 those nets carried 121 of the 205 shapes).
-The next full run of the current commit is the one that can show both.
-
-Met on run 37: every sign-off check (function, equivalence, crossings, placement, grid,
+Met on run 45: every sign-off check (function, equivalence, crossings, placement, grid,
 routing, antennas, power, static IR drop, DRC, LVS, corners, parasitics, setup, hold,
 recovery and removal in both modes at every corner, clocks, slew, capacitance and fanout,
 SDC, macros, goals), the clock report's insertion delay and skew at every corner, the
@@ -66,32 +52,32 @@ its fault, the scan shift simulation, the four-state reset check and every hand-
 
 | target | limit | measured | from |
 |---|---|---|---|
-| bench, all nine runs (RTL) | pass | pass | sign-off run 37 |
-| throughput (workload, with a bit-swap on every line and an SRA) | at least 300 bytes per 1,000 cycles | 319.9 on the RTL; the workload run passes on the synthesized and final netlists | sign-off run 37 (bench and gatesim) |
-| line and branch coverage | 90% | 99.3% lines, 98.8% branches | sign-off run 37 |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 17 of 20 | sign-off run 37 |
-| lookup latency at the pins | 4 cycles | 4 cycles, asserted in every bench run | sign-off run 37 (bench) |
-| cells | about 34,000 (estimate) | 47,349 synthesized, as sign-off counts them (RS_LANES = 1) | sign-off run 37 |
-| utilization at start of placement | 46% | 45.98% | run 37, floorplan check |
-| core / die | 1.6 to 1, die at most 7,227,200 um2 | core 3,373.18 x 2,108.00 um, die 3,393.42 x 2,129.76 um (7,227,200 um2) | sign-off run 37 |
-| global route overflow | 0 | 0, first and final route | run 37 |
-| detailed route | no violation | 0 after the detailed route and after the engineering-change stage | run 37 |
-| setup, ss 1.60 V 100 C, 5% OCV, 375 ps | 0 | +0.864 ns | sign-off run 37 |
-| hold, recovery and removal, every mode and corner | 0 | +0.050 ns (removal in shift at ff); hold +0.077 ns | sign-off run 37 |
+| bench, all nine runs (RTL) | pass | pass | sign-off run 45 |
+| throughput (workload, with a bit-swap on every line and an SRA) | at least 300 bytes per 1,000 cycles | 319.9 on the RTL; the workload run passes on the synthesized and final netlists | sign-off run 45 (bench and gatesim) |
+| line and branch coverage | 90% | 99.3% lines, 98.8% branches | sign-off run 45 |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 17 of 20 | sign-off run 45 |
+| lookup latency at the pins | 4 cycles | 4 cycles, asserted in every bench run | sign-off run 45 (bench) |
+| cells | about 34,000 (estimate) | 47,349 synthesized, as sign-off counts them (RS_LANES = 1) | sign-off run 45 |
+| utilization at start of placement | 46% | 45.98% | run 45, floorplan check |
+| core / die | 1.6 to 1, die at most 7,227,200 um2 | core 3,373.18 x 2,108.00 um, die 3,393.42 x 2,129.76 um (7,227,200 um2) | sign-off run 45 |
+| global route overflow | 0 | 0, final route | run 45 |
+| detailed route | no violation | 10 markers after the detailed route (trunk wires fixed), 0 after the engineering-change stage; routing check of sign-off passes | run 45 |
+| setup, ss 1.60 V 100 C, 5% OCV, 375 ps | 0 | +0.857 ns | sign-off run 45 |
+| hold, recovery and removal, every mode and corner | 0 | +0.051 ns | sign-off run 45 |
 | lookup address and return, farthest bank | met | +0.87 ns and +5.04 ns at ss (global route estimate) | run 37 |
-| clock insertion / skew, ss | 3.5 ns / 0.6 ns | 3.366 ns / 0.561 ns (extracted) | run 37, clock report |
-| clock skew, tt and ff | 0.6 ns | 0.302 ns and 0.214 ns | run 37, clock report |
-| clock slew at the registers, tt; port skew, ss | 150 ps; 0.5 ns | 98.8 ps; 0.187 ns (core_clk) | sign-off run 37 |
-| static IR drop | 2% per rail | 0.63% on VPWR, 0.83% on VGND, at 118.1 mW from the workload's activity | sign-off run 37 |
-| DRC | clean | clean (236 KLayout rules); density not checked | sign-off run 37 |
-| LVS | clean | clean | sign-off run 37 |
-| gate-level simulation | pass | pass, synthesized and final netlists | sign-off run 37 |
-| antennas | none | none; 68 nets after the detailed route, 0 after the engineering-change stage | sign-off run 37 |
-| electrical (slew, capacitance) | SDC and Liberty limits | met at every corner in both modes; worst slew at ss 0.508 ns (an SRAM address pin) | sign-off run 37 |
-| manufacturability rules report | clean | trunk class: 3,354 met1 or met2 shapes on 925 clock nets above the leaves; no shape on an open reserved track; padding intact | run 37, rules report |
-| scan shift, eight chains | pass | pass on the routed netlist | run 37 |
-| four-state reset | pass | pass | run 37 |
-| hand-off views and their checks | pass | pass: every view, and the models agree with the block in 210 port and 4 clock figures at ss, tt and ff; GDS with metal fill on met1 to met3 | run 37 |
+| clock insertion / skew, ss | 3.5 ns / 0.6 ns | 3.426 ns / 0.547 ns (extracted) | run 45, clock report |
+| clock skew, tt and ff | 0.6 ns | 0.301 ns and 0.212 ns | run 45, clock report |
+| clock slew at the registers, tt; port skew, ss | 150 ps; 0.5 ns | 100.0 ps; 0.351 ns | sign-off run 45 |
+| static IR drop | 2% per rail | 0.84% on the worse rail (15.0 mV), at 118.3 mW from the workload's activity | sign-off run 45 |
+| DRC | clean | clean; density not checked | sign-off run 45 |
+| LVS | clean | clean | sign-off run 45 |
+| gate-level simulation | pass | pass, synthesized and final netlists | sign-off run 45 |
+| antennas | none | none; 58 nets after the detailed route, 0 after the engineering-change stage | sign-off run 45 |
+| electrical (slew, capacitance) | SDC and Liberty limits | met at every corner in both modes | sign-off run 45 |
+| manufacturability rules report | clean | trunk class: 88 met1 or met2 shapes on 31 of 925 clock nets above the leaves; no shape on an open reserved track; padding intact | run 45, rules report |
+| scan shift, eight chains | pass | pass on the routed netlist | run 45 |
+| four-state reset | pass | pass | run 45 |
+| hand-off views and their checks | pass | pass: every view, and the models agree with the block in 210 port and 4 clock figures at ss, tt and ff; GDS with metal fill on met1 to met3 | run 45 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 
@@ -110,12 +96,15 @@ In order of the work they need:
   their pins (run 38, trials: 353), those passes with cleaning passes ahead of the
   detailed route (runs 39 and 40: none left ahead of it, 493 after the rounds), and the
   trunk wires held fixed through the detailed route and the engineering-change rounds
-  (runs 41 to 43: 205). What is left comes from nets that a round routes from nothing: the
-  trunk nets that take diodes (clock_hub_25_clk alone 100 shapes, its met3 run from the
-  passes over the antenna ratio) and the nets that the clock round rewires and adds. Run
-  42's trials show the next steps: delay buffers after the leaves (76 shapes after the
-  clock round against 102, skew 0.547 ns against 0.565) and the trunk nets' antenna
-  ratio repaired before the detailed route. The class stays open in the pending list.
+  (runs 41 to 43: 205), with delay buffers after the leaves and diodes on the trunk nets
+  over the antenna ratio ahead of the detailed route (run 45: 88 on 31 nets). What is left
+  comes from nets that an engineering-change round routes or moves: the nets that the
+  first round moves (clock_branch_38_clk 12, clock_trunk_clk 7), the clock round's rewired
+  nets, and one trunk net that a diode round took up (core_tap_33_clk 8). Commit 922997a
+  routes those nets in trunk passes on the routed block and ends the first and last rounds
+  with cleaning and partner passes; runs 46 and 47, trials on run 43's block, left 2 shapes
+  without the partner passes and 0 with them after the clock round. It is in no full run
+  yet, and the class stays open in the pending list until one shows it at 0.
   This is the project's own report; sign-off does not judge it.
 - Two mutants (11 and 25 of the 'all' class) can be caught only by a reset shorter than the
   specification allows, and three control mutants (91, 96 and 107) show at no output
@@ -141,28 +130,26 @@ Closed since release 1.2 (runs 33 to 37):
 
 ## Release
 
-Release 1.3 is commit cbf8943, built by run 37 (runs/37_release_1_3.rst). In a fresh clone
-of commit 0e96c0f with an empty build folder and an empty home folder, `make signoff
+Release 1.4 is tag 1.4, built by run 45 (runs/45_release_1_4.rst). In a fresh clone of
+commit 9ac7bdb with an empty build folder and an empty home folder, `make signoff
 SIGNOFF_FLAGS="--record -j 8"` ran every stage from synthesis to the hand-off views, the
-project's own checks and the whole sign-off run, with nothing stopped or continued (1 h 27
-min). Its sign-off step ended with "SIGNOFF PASS oregano_dfr: 29 passed; not applicable:
-frozen, rebuilt, levels, faults, record". The clone then moved to commit cbf8943, which
-adds the sign-off record (runs/signoff.csv), the run records, the pending row's figure and
-documents, and changes no stage's inputs, and `signoff run signoff/oregano_dfr.toml
---release -j 8 --out build/signoff/release` ran on the same build and ended with "SIGNOFF PASS oregano_dfr: 30 passed; not applicable:
-frozen, rebuilt, levels, faults", its record check passing on all 19 figures. Every
-hand-off view (`make handoff`: GDS, abstract, reserved-track blockages, timing models at
-ss, tt and ff, netlists, SPEF, SDC, pin order and rules report) comes from that build's
-final database, and doc/integration.rst gives their figures.
+project's own checks and the whole sign-off run, with nothing stopped or continued. Its
+sign-off step ended with "SIGNOFF PASS oregano_dfr: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record". The clone then moved to the commit of tag 1.4, which adds
+the sign-off record (runs/signoff.csv) and changes no stage's inputs, and `signoff run
+signoff/oregano_dfr.toml --release -j 8 --out build/signoff/release` ran on the same build
+(its result is in runs/45_release_1_4.rst). Every hand-off view (`make handoff`: GDS,
+abstract, reserved-track blockages, timing models at ss, tt and ff, netlists, SPEF, SDC, pin
+order and rules report) comes from that build's final database; doc/integration.rst gives
+the figures of release 1.3's views, which run 45 has not replaced there.
 
-The project's own rules report fails on its trunk class (section Open items), so
-`make signoff` exits with an error after sign-off's pass, and that rule of the
-requirements is not met in this release. The commits after cbf8943 up to 5f3140d add the
-release records, documents and the layout picture and change no stage's inputs; from
-bfe04b8 on, the route stage has the trunk nets' passes (run 40, not released); from 9e28d77
-on, the trunk wires are held fixed through the detailed route and the engineering-change
-rounds (run 43, not released).
+The project's own rules report fails on its trunk class (88 shapes; section Open items), so
+`make signoff` exits with an error after sign-off's pass, and that rule of the requirements
+is not met in this release. From commit 922997a on, the engineering-change stage has the
+trunk passes on the routed block (runs 46 and 47, trials; not released).
 
+Release 1.3 was commit cbf8943, built by run 37 (runs/37_release_1_3.rst), a clean build
+whose rules report read 3,354 trunk shapes.
 Release 1.2 was commit ea93b05, built by run 32 (runs/32_release_1_2.rst), in a build
 stopped and continued across two commits; sign-off failed there on routing, antennas and
 DRC at the SRAM pin edges. Release 1.1 was commit f11e414, built by run 29 (runs/29_release_1_1.rst), with 22 nets
