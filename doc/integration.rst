@@ -9,8 +9,9 @@ the control ring, clocks, resets and scan are on the south edge. Ports and regis
 specified in *oregano_dfr interface*, and the function in *oregano_dfr specification*.
 
 Figures that depend on the layout are quoted from a named run, and each table that holds
-them names it. Release 1.3 is the block of run 37, which sign-off passes; tables that still
-name run 32 (release 1.2) were not made again for run 37. The project's own rules report
+them names it. Release 1.4 is the block of run 45, which sign-off passes; the tables here
+were made for release 1.3 (run 37) or earlier and name their run, and were not made again
+for run 45, whose own figures are in the README's table. The project's own rules report
 fails on its trunk class, which is listed in the README's Status section and in
 ``signoff/pending``. The outline, the budgets, the latency and the
 behaviour of resets, scan and ring do not depend on the layout.
