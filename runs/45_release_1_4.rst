@@ -40,3 +40,8 @@ moved (clock_branch_38_clk 12, clock_trunk_clk 7), on the clock round's rewired 
 the one trunk net that the route stage's diode left over the ratio and a diode round took
 up. Commit 922997a, after this run, routes those nets in trunk passes on the routed block
 (runs 46 and 47); it is in no full run yet.
+
+Release run, on the commit of tag 1.4 (the record commit, no stage input changed)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS oregano_dfr: 30 passed; not applicable: frozen, rebuilt, levels, faults
