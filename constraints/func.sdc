@@ -88,9 +88,10 @@ set_input_delay {*}$ctl 0.0 [get_ports ctl_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n}]
 
-# The ring request enters the core through a two-flop synchronizer, and its address, data and write flag
-# are held stable from before the request until after the acknowledge. One core period bounds them.
-set ring_to_core [get_cells {hs_req* hs_write* hs_addr* hs_wdata*}]
+# The ring request and the node's view of a core reset enter the core through two-flop synchronizers, and
+# the request's address, data and write flag are held stable from before the request until after the
+# acknowledge. One core period bounds them.
+set ring_to_core [get_cells {hs_req* hs_write* hs_addr* hs_wdata* hs_core_reset*}]
 set_max_delay $core_period -ignore_clock_latency -from $ring_to_core -to [get_clocks core_clk]
 set_false_path -hold -from $ring_to_core -to [get_clocks core_clk]
 

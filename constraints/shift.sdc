@@ -66,9 +66,10 @@ set_output_delay {*}$ctl -min 0.0 $ctl_outputs
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ctl_clk]
 set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks ctl_clk]
 
-# The ring request enters the core through a two-flop synchronizer, and its address, data and write flag
-# are held stable from before the request until after the acknowledge. One shift period bounds them.
-set ring_to_core [get_cells {hs_req* hs_write* hs_addr* hs_wdata*}]
+# The ring request and the node's view of a core reset enter the core through two-flop synchronizers, and
+# the request's address, data and write flag are held stable from before the request until after the
+# acknowledge. One shift period bounds them.
+set ring_to_core [get_cells {hs_req* hs_write* hs_addr* hs_wdata* hs_core_reset*}]
 set_max_delay $shift_period -ignore_clock_latency -from $ring_to_core -to [get_clocks core_clk]
 set_false_path -hold -from $ring_to_core -to [get_clocks core_clk]
 

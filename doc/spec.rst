@@ -214,11 +214,15 @@ the rise of the acknowledge until the node has taken them. Since the handshake w
 levels, a reset can withdraw a request but never make one.
 
 A core reset drops the acknowledge while the node's synchronizer may still hold it, so
-the core must not load its answer registers again for the request that met the reset.
-After a core reset the core trusts its request synchronizer two cycles after the release
-and ignores the request until it has seen it low. It answers nothing for a request that
-was already up, and the node ends that access with the error status when it sees the
-reset. The crossings are bounded in the constraints with
+the core must not load its answer registers again for the request that met the reset. The
+node sees a core reset through ``core_reset_flag`` and a ``sync_2ff``, up to three
+``ctl_clk`` cycles after the assertion, so it can raise a request after the core has left
+a short reset. The node therefore returns its view of the core reset to the core as
+``hs_core_reset``, from a flop, and the core sees it through a ``sync_2ff``. After a core
+reset the core takes no request until it has seen ``hs_core_reset`` high and then low
+again. While its view is high the node raises no request, ends the access in hand with
+the error status and drops its request, so a request that the core finds after the view
+has fallen was raised after the reset. The crossings are bounded in the constraints with
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, without clock
 groups.
 

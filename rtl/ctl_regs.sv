@@ -10,6 +10,7 @@ module ctl_regs (
   output logic              hs_ack,
   output logic [31:0]       hs_rdata,
   output logic              hs_err,
+  input  logic              hs_core_reset,
 
   output logic [3:0]        cfg_line_up,
   input  logic [3:0]        line_busy,
@@ -78,20 +79,30 @@ module ctl_regs (
     .q    (req_sync)
   );
 
-  // A request found already up after a core reset met that reset. It is left alone until it has
-  // been seen low, and the node ends that access with the error status when it sees the reset.
+  // After a core reset the node may still hold a request that it raised before it saw the reset.
+  // The core arms only once the node's view of the reset has risen and fallen again, since by then
+  // the node has ended that access with the error status. Any request found up after that is new.
   // The answer registers are not touched, because the node may still be taking the last answer.
-  // The synchronizer output is trusted two cycles after reset.
-  logic [1:0] settle;
-  logic       armed;
+  logic node_saw_reset;
+  logic reset_seen;
+  logic armed;
+
+  sync_2ff u_core_reset_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (hs_core_reset),
+    .q    (node_saw_reset)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= '0;
-      armed  <= 1'b0;
+      reset_seen <= 1'b0;
+      armed      <= 1'b0;
     end else begin
-      settle <= {settle[0], 1'b1};
-      if (settle[1] && !req_sync) begin
+      if (node_saw_reset) begin
+        reset_seen <= 1'b1;
+      end
+      if (reset_seen && !node_saw_reset) begin
         armed <= 1'b1;
       end
     end

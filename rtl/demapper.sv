@@ -32,7 +32,7 @@ module demapper (
   output logic [7:0][7:0]  db_data
 );
 
-  localparam int FIFO_DEPTH = 8;
+  localparam int FIFO_DEPTH = 16;
   localparam int LEVEL_W    = $clog2(FIFO_DEPTH + 2);
 
   // a tone pushes at most two bytes into each path of its line; the next
@@ -187,6 +187,7 @@ module demapper (
   logic [14:0] s3_start;
   logic [14:0] s3_end;
   logic [14:0] position [4];
+  logic [3:0]  aligned;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,7 +210,8 @@ module demapper (
     s3_l1     <= bank_l1[s2_bank];
   end
 
-  assign s3_width = s3_beyond ? 4'd0 : bits_read[s3_bank];
+  // a line that comes up in mid-symbol takes no bits before its next tone 0
+  assign s3_width = (s3_beyond || !(s3_first || |(s3_line_sel & aligned))) ? 4'd0 : bits_read[s3_bank];
   // one-hot line select, the position update is a loop within this stage
   always_comb begin
     s3_position = '0;
@@ -226,12 +228,15 @@ module demapper (
       for (int l = 0; l < 4; l++) begin
         position[l] <= '0;
       end
+      aligned <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
         if (!cfg_line_up[l]) begin
           position[l] <= '0;
+          aligned[l]  <= 1'b0;
         end else if (s3_valid && s3_line_sel[l]) begin
           position[l] <= s3_end;
+          aligned[l]  <= aligned[l] | s3_first;
         end
       end
     end

@@ -83,6 +83,7 @@ module oregano_dfr #(
   logic        hs_ack;
   logic [31:0] hs_rdata;
   logic        hs_err;
+  logic        hs_core_reset;
 
   // configuration
   logic [3:0]       cfg_line_up;
@@ -211,7 +212,8 @@ module oregano_dfr #(
     .hs_wdata      (hs_wdata),
     .hs_ack        (hs_ack),
     .hs_rdata      (hs_rdata),
-    .hs_err        (hs_err)
+    .hs_err        (hs_err),
+    .hs_core_reset (hs_core_reset)
   );
 
   // core domain
@@ -226,6 +228,7 @@ module oregano_dfr #(
     .hs_ack       (hs_ack),
     .hs_rdata     (hs_rdata),
     .hs_err       (hs_err),
+    .hs_core_reset(hs_core_reset),
     .cfg_line_up  (cfg_line_up),
     .line_busy    (line_busy),
     .cfg_num_tones(cfg_num_tones),

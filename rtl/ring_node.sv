@@ -17,7 +17,8 @@ module ring_node (
   output logic [31:0] hs_wdata,
   input  logic        hs_ack,
   input  logic [31:0] hs_rdata,
-  input  logic        hs_err
+  input  logic        hs_err,
+  output logic        hs_core_reset
 );
 
   localparam logic [31:0] NODE_ID = 32'h0DF2_0001;
@@ -83,6 +84,16 @@ module ring_node (
   );
 
   wire core_in_reset = !core_running;
+
+  // The core serves no request after its reset until it has seen this copy of the node's view
+  // rise and fall, so a request raised before the node saw the reset is never served after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hs_core_reset <= 1'b1;
+    end else begin
+      hs_core_reset <= core_in_reset;
+    end
+  end
 
   // packet framing
   node_state_t state;

@@ -48,8 +48,8 @@ reason = "scan flops and their chains are put in by the flow after synthesis"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hs_req", "hs_ack"]
-reason = "four-phase ring handshake, request into the core and acknowledge back, each through sync_2ff"
+from = ["hs_req", "hs_ack", "hs_core_reset"]
+reason = "four-phase ring handshake, request into the core and acknowledge back, and the node's view of a core reset into the core, each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"

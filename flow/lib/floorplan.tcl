@@ -38,6 +38,11 @@ set tap_share [expr {$tap_width / (2.0 * $tap_distance)}]
 set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# a frozen outline stays, and the utilization moves with the netlist instead
+if {[info exists core_outline]} {
+  lassign $core_outline core_width core_height
+}
 set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]

@@ -27,6 +27,8 @@ set threads 4
 # floorplan
 set utilization 0.46
 set aspect_ratio 1.6
+# outline fixed at RTL freeze from the two figures above
+set core_outline {3373.18 2108.00}
 set site unithd
 set die_margin 10
 set row_margin 40
