@@ -66,11 +66,14 @@
       "+test=rs_errors",
       "+test=stalls",
       "+test=core_reset",
+      "+test=short_core_reset",
       "+test=ctl_reset",
       "+test=flips",
       "+test=ring_errors",
       "+test=scrambler",
-      "+test=line_down"
+      "+test=line_down",
+      "+test=mid_symbol",
+      "+test=tone_rate"
     ]
   },
   "spec": "doc/spec.rst",

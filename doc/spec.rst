@@ -1543,6 +1543,13 @@ which the reference model generates. Every run asserts the lookup latency of exa
        committed two sync symbols before the far end's change, flips cancelled between
        the two flagged markers in either order and committed again, a change that passes
        with nothing armed, a line taken down while armed and one taken down during the
+   * - short_core_reset
+     - Core resets of two ``core_clk`` cycles, the shortest allowed, start in every
+       ``core_clk`` cycle from the edge that samples the last byte of a ring write to four
+       ``ctl_clk`` cycles after it, so that the node may see a reset only after the core
+       has left it. The writes go to ``NUM_TONES``, ``SHADOW_L`` and ``RS_N`` of a line
+       that is down, and the read after each one must return the reset value. Normal
+       writes and reads of the three registers end the run.
        copy with a ring write to the locked shadow, and reads of the shadow's high words
        (500 and 511) after the copy, on line 1 also after a copy that the next flip would
        overwrite.
@@ -1573,6 +1580,16 @@ takes effect with the flagged marker of its data symbol.
 .. list-table:: Table changes in the workload
    :header-rows: 1
    :widths: 10 14 12 64
+   * - mid_symbol
+     - Lines 0 to 2 come up in the middle of a symbol, five times each, with 16 tones,
+       L0 = L1 = 60 and N = 10, R = 0, D = 1 on both paths. The first tones of the symbol
+       arrive while the line is down, and the rest follow back to back after the line-up,
+       from tone index 1 in the first line-up to 15 in the last. These tones give no bits,
+       so every session's octets must start with the bits of its next tone 0.
+   * - tone_rate
+     - Line 1 alone sends 4,096 tones with b_i = 1 back to back, with ``ptm_ready`` always
+       high and no lookups. The bench counts the cycles from the first to the last transfer
+       of these tones and fails below 0.99 tones per cycle.
 
    * - Line
      - Change

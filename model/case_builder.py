@@ -14,13 +14,14 @@ COPY_MIN = 512
 MARKER_MARGIN = 750
 QUIET_MARGIN = 250
 IDLE_CYCLES = 4096
+RATE_TONES = 1000
 
 # op kinds
 ACCESS, FORWARD, SILENT, PARTIAL, CUT, STRAY = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
 CORE_RESET, CORE_RESET_IN_ACCESS, CORE_RELEASE, CORE_PULSE_IN_ACCESS = 0x10, 0x11, 0x12, 0x13
 CTL_RESET, CTL_RESET_IN_ACCESS = 0x14, 0x15
 WAIT_DRAIN, WAIT, WAIT_IDLE = 0x20, 0x21, 0x22
-PTM_HOLD, PTM_FREE = 0x23, 0x24
+PTM_HOLD, PTM_FREE, TONE_RATE = 0x23, 0x24, 0x25
 
 # op flags
 ERR_ANY, ALT, NOWAIT, FIRST, SEG, NOFREEZE, PRESENT, BYPASS = 0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x40, 0x80
@@ -257,6 +258,7 @@ class LineState:
         self.lk_switched = False
         self.dm_switched = False
         self.dropped = 0
+        self.aligned = False
 
     @property
     def shadow(self):
@@ -336,6 +338,17 @@ class Case:
 
     def ptm_free(self):
         operation = self.op(PTM_FREE, flags=NOFREEZE)
+        operation.explicit = True
+        return operation
+
+    def tone_rate(self, slot, per_kcycle):
+        count = sum(1 for tone in self.tones if tone.slot == slot)
+        if count < RATE_TONES:
+            raise GenerationError(f"{count} tones in slot {slot} are too few for a rate")
+        if self.cursor <= slot:
+            raise GenerationError("a tone rate checked before its tones")
+        send = [slot >> 16, (slot >> 8) & 0xFF, slot & 0xFF, 0, 0, 0, 0, 0]
+        operation = self.op(TONE_RATE, arg=per_kcycle, send=send)
         operation.explicit = True
         return operation
 
@@ -452,6 +465,20 @@ class Case:
                                                    number=number))
                 self.symbols.append(symbol)
         return start + count * nt * width
+
+    def burst(self, slot, line, nt, count, first=0, junk=False):
+        """Count tones of one line in symbol order from tone index first, all offered from one slot."""
+        symbol = None
+        for position in range(first, first + count):
+            index = position % nt
+            if symbol is None or index == 0:
+                symbol = Symbol(line, self.phase, False)
+                symbol.junk = junk
+                self.symbols.append(symbol)
+            tone = Tone(slot, self.phase, line, index, False, symbol, junk=junk)
+            symbol.tones.append(tone)
+            self.tones.append(tone)
+        return slot + 1
 
     def marker_slot(self, start, lines, nt, symbol, line, lead=0):
         return start + symbol * nt * len(lines) + lines.index(line) - lead
@@ -893,6 +920,7 @@ class Resolver:
         state.idle = False
         state.ups += 1
         state.dropped = 0
+        state.aligned = False
         configs = []
         for path in range(2):
             registers = self.paths[2 * line + path].registers
@@ -985,6 +1013,15 @@ class Resolver:
             if not tone.junk:
                 raise GenerationError(f"a data tone for line {tone.line} at slot {tone.slot} while it is down")
             state.dropped += 1
+            tone.bits = self.case.rng.randrange(1 << 15)
+            return
+
+        # a line taken up in mid-symbol gives no bits before its next tone 0
+        if tone.index == 0:
+            state.aligned = True
+        if not state.aligned:
+            if not tone.junk:
+                raise GenerationError(f"a data tone for line {tone.line} at slot {tone.slot} before its first tone 0")
             tone.bits = self.case.rng.randrange(1 << 15)
             return
         if tone.junk:

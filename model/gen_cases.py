@@ -9,7 +9,7 @@ import sys
 import dfr_model as m
 from case_builder import (ACCESS, ALT, CORE_PULSE_IN_ACCESS, CORE_RESET_IN_ACCESS, CTL_RESET, CTL_RESET_IN_ACCESS, CUT, ERR_ANY,
                           FIRST, FORWARD, FULL_MASK, NOFREEZE, NOWAIT, PARTIAL, PRESENT, SILENT, SLOT_CYCLES, STRAY,
-                          Case, GenerationError, bit_swap, build, make_table, miscorrection, random_errors,
+                          Case, GenerationError, Table, bit_swap, build, make_table, miscorrection, random_errors,
                           sra, write_case)
 
 COMMAND = "python3 model/gen_cases.py"
@@ -449,6 +449,51 @@ def core_reset(seed=4004):
     case.read(0x0001)
     case.read(m.path_base(1, 0) + m.RS_N)
     return case
+
+
+SHORT_RESET_VALUES = {("line", m.NUM_TONES): 1024, ("line", m.SHADOW_L): 0, ("path", m.RS_N): 255}
+
+
+def short_core_reset(seed=4404):
+    case = Case("short_core_reset", seed)
+    rng = case.rng
+    registers = (m.line_base(2) + m.NUM_TONES, m.line_base(2) + m.SHADOW_L, m.path_base(2, 0) + m.RS_N)
+
+    # Core resets of two core_clk cycles start in every core_clk cycle from the edge that samples
+    # a write's last byte to four ctl_clk cycles after it, so that the node may see a reset only
+    # after the core has left it. Each offset lies 3.5 to 4 ns after a core_clk edge, and neither
+    # end of the reset meets a ctl_clk edge. The core reset clears every register written here,
+    # so the read that follows must find the reset value.
+    for cycle in range(17):
+        offset = int(7 + 12.5 * cycle)
+        values = (rng.randrange(1, 1024), rng.randrange(1, 1 << 14) << 16 | rng.randrange(1, 1 << 14),
+                  rng.randrange(2, 255))
+        for address, value in zip(registers, values):
+            pulse_in_access(case, address, value, True, offset, 2)
+            case.read(address)
+
+    # normal accesses after the sweep
+    case.write(registers[0], 234)
+    case.read(registers[0])
+    case.set_l(2, 120, 114)
+    case.read(registers[1])
+    case.write(registers[2], 0x35)
+    case.read(registers[2])
+    case.verify = verify_short_reset_reads
+    return case
+
+
+def verify_short_reset_reads(case):
+    """The read after each short core reset expects the reset value of the register written."""
+    for pulse, read in zip(case.ops, case.ops[1:]):
+        if pulse.kind != CORE_PULSE_IN_ACCESS:
+            continue
+        kind, _, _, register = m.decode_address(read.address)
+        value = m.packet_value(read.expect[4:8])
+        exact = read.address == pulse.address and read.mask == FULL_MASK and not read.flags & ALT
+        if not exact or value != SHORT_RESET_VALUES[(kind, register)]:
+            raise GenerationError(f"the read at slot {read.slot} after a short core reset expects {value:#x}, "
+                                  f"not the reset value")
 
 
 def ctl_reset(seed=5005):
@@ -933,16 +978,77 @@ def verify_scrambled_overhead(case):
                     raise GenerationError(f"scrambler: overhead octet {octet} of path {key} is on the line unchanged")
 
 
+def mid_symbol(seed=9009):
+    case = Case("mid_symbol", seed)
+    rng = case.rng
+    nt = 16
+    lines = [0, 1, 2]
+    configs = [m.PathConfig(10, 0, 1, 0x00000, 2), m.PathConfig(10, 0, 1, 0x00000, 2)]
+    even = Table([8, 7] * (nt // 2), [rng.randrange(4096) for _ in range(nt)], 60, 60)
+    tables = [bit_swap(rng, even, 20) for _ in lines]
+    for line in lines:
+        case.initial_load(line, tables[line], configs, settle=False)
+    case.wait(700)
+    lead = 40
+
+    # Each line comes up after the first tones of a symbol have gone by, and the rest of that
+    # symbol follows back to back. Over five sessions of lines 0 to 2 the symbol resumes at every
+    # tone index from 1 to 15, and only the symbols that follow carry data.
+    for session in range(5):
+        if session:
+            for line in lines:
+                case.line_down(line)
+            for line in lines:
+                case.wait_idle(line)
+        resume = {line: 3 * session + line + 1 for line in lines}
+        down = case.cursor + 20
+        for line in lines:
+            case.burst(down, line, nt, resume[line], junk=True)
+        case.cursor = down + 60
+        for line in lines:
+            case.line_up(line)
+        up = case.cursor + 60
+        for line in lines:
+            case.burst(up, line, nt, nt - resume[line], first=resume[line], junk=True)
+        start = up + 10 + lead
+        end = case.traffic(start, lines, nt, 16, markers={0, 8}, leads={line: lead for line in lines})
+        case.cursor = end + 10
+        case.drain()
+    case.final_reads(range(6))
+    return case
+
+
+def tone_rate(seed=9090):
+    case = Case("tone_rate", seed)
+    rng = case.rng
+    nt = 64
+    table = Table([1] * nt, [rng.randrange(4096) for _ in range(nt)], 24, 40)
+    configs = [m.PathConfig(32, 4, 1, 0x00000, 2), m.PathConfig(45, 6, 1, 0x00000, 3)]
+    case.initial_load(1, table, configs)
+    case.line_up(1)
+
+    # line 1 alone sends 64 symbols back to back, and nothing holds the block back downstream
+    start = case.cursor + 60
+    case.cursor = case.burst(start, 1, nt, 64 * nt)
+    case.tone_rate(start, 990)
+    case.drain()
+    case.final_reads((2, 3))
+    return case
+
+
 CASES = {
     "workload": workload,
     "rs_errors": rs_errors,
     "stalls": stalls,
     "core_reset": core_reset,
+    "short_core_reset": short_core_reset,
     "ctl_reset": ctl_reset,
     "flips": flips,
     "ring_errors": ring_errors,
     "scrambler": scrambler,
     "line_down": line_down,
+    "mid_symbol": mid_symbol,
+    "tone_rate": tone_rate,
 }
 
 

@@ -26,6 +26,7 @@ module oregano_dfr_tb;
   localparam logic [7:0] K_WAIT_IDLE = 8'h22;
   localparam logic [7:0] K_PTM_HOLD = 8'h23;
   localparam logic [7:0] K_PTM_FREE = 8'h24;
+  localparam logic [7:0] K_TONE_RATE = 8'h25;
 
   // op flags
   localparam int F_ERR_ANY = 0;
@@ -220,6 +221,12 @@ module oregano_dfr_tb;
   int first_offer_ns = 0;
   int last_accept_ns = 0;
 
+  // tone rate of one slot
+  int rate_slot = NO_SLOT;
+  int rate_tones = 0;
+  int rate_first = 0;
+  int rate_last = 0;
+
   // interleave memory model
   logic [7:0] ilv_mem [0:262143];
   logic [7:0] rsp_data_q [0:63];
@@ -317,6 +324,8 @@ module oregano_dfr_tb;
     if (n_tones > 0) $readmemh({folder, "tones.hex"}, tone_mem);
     if (n_lookups > 0) $readmemh({folder, "lookups.hex"}, lookup_mem);
     $readmemh({folder, "ring.hex"}, ring_mem);
+    for (int i = 0; i < n_ops; i++)
+      if (ring_mem[i][271:264] == K_TONE_RATE) rate_slot = int'(ring_mem[i][223:200]);
     if (n_expected > 0) $readmemh({folder, "expected.hex"}, expected_mem);
     random_state = 32'h9e37_79b9 ^ seed_value;
     if (random_state == 0) random_state = 1;
@@ -492,6 +501,11 @@ module oregano_dfr_tb;
           bits_accepted += tone_mem[tone_ptr][39:36];
           last_accept = cycle;
           last_accept_ns = int'($realtime);
+          if (tone_slot(tone_ptr) == rate_slot) begin
+            if (rate_tones == 0) rate_first = cycle;
+            rate_last = cycle;
+            rate_tones++;
+          end
           tone_ptr++;
         end
       end
@@ -1015,6 +1029,15 @@ module oregano_dfr_tb;
       K_PTM_FREE: begin
         ptm_hold = 1'b0;
         ptm_pass = 0;
+      end
+      K_TONE_RATE: begin
+        real rate;
+        if (rate_tones == 0) fail("no tone of the measured slot was taken");
+        rate = real'(rate_tones) / real'(rate_last - rate_first + 1);
+        $display("tone rate: %0d tones in %0d cycles, %0.3f tones per cycle", rate_tones, rate_last - rate_first + 1,
+                 rate);
+        if (rate * 1000.0 < real'(op_arg))
+          fail($sformatf("tone rate %0.3f is below %0.3f tones per cycle", rate, real'(op_arg) / 1000.0));
       end
       default: fail($sformatf("unknown ring operation kind %02h", op_kind));
     endcase
