@@ -570,14 +570,11 @@ without the other. In function ``test_mode`` is 0, and the synchronizers are in 
        ``ilv_rsp_ready``, ``ptm_valid``
      - ``ring_out_valid``, ``ring_out_first``
 
-Counting the first rising edge at which a synchronizer samples its pin high as edge 1, the
-domain leaves reset after edge 2. The first lookup request or ring byte that the block
-takes is the one in the cycle that ends with edge 3, and the first tone can transfer at
-edge 4. ``ilv_enable`` rises at the 16th rising edge of ``core_clk`` after edge 2. The ring
-node sees every core reset, also one shorter than a ``ctl_clk`` period, within two
-``ctl_clk`` cycles, and an access whose last byte arrives four or more ``ctl_clk`` cycles
-after ``core_rst_n`` rises is served normally (*oregano_dfr specification*, section
-Resets).
+The ring node sees every core reset, also one shorter than a ``ctl_clk`` period. The
+edges at which the block takes its first lookup request, ring byte and tone after a
+release, and the ring accesses near a core reset that are refused or served, are given in
+*oregano_dfr specification*, section Resets, and the rise of ``ilv_enable`` in its section
+Interleave memory enable.
 
 
 Scan

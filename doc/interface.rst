@@ -413,11 +413,12 @@ Node behaviour
   time is discarded, not forwarded, and counted in ``RING_ERRORS``.
 - A packet that stops with ``ring_in_valid`` low before its 8th byte, or that is cut by a
   new ``ring_in_first`` before its 8th byte, is discarded and counted, and a new first
-  byte starts a new packet. A valid byte without ``ring_in_first`` while the node is idle
-  is discarded and counted once for each run of such bytes. Bytes of a forwarded packet
-  that have already left stay on ``ring_out`` as a cut packet, which the next node
-  discards and counts in turn. An addressed packet that is discarded is not performed
-  and not answered.
+  byte starts a new packet. A valid byte without ``ring_in_first`` that does not continue
+  a packet is discarded and counted once for each run of such bytes, also while the node
+  holds a packet. A forwarded packet that is cut leaves with every byte that arrived, and
+  the next node discards and counts it in turn. A packet cut before its command byte is
+  not forwarded. An addressed packet that is discarded is not performed and not
+  answered.
 - ``ring_out_first`` and ``ring_out_data`` are not specified while ``ring_out_valid`` is
   low.
 
@@ -503,7 +504,9 @@ Line L (0 to 3) has its registers at B = 0x0200 + 0x40 L, in the ``core_clk`` do
      - RW
      - 0
      - [13:0] L0 and [29:16] L1 of the shadow bank. Writes are refused while the shadow is
-       locked.
+       locked. During a flip a read returns the committed L0 and L1 until both sides have
+       switched, then those of the bank that was active before, until the copy replaces
+       them.
    * - B+0x03
      - ``COMMIT``
      - WO
@@ -534,7 +537,8 @@ Line L (0 to 3) has its registers at B = 0x0200 + 0x40 L, in the ``core_clk`` do
      - ``DROPPED_TONES``
      - RO
      - 0
-     - [15:0] tones taken while the line was down, saturating.
+     - [15:0] tones dropped because the line was down, saturating, including up to two
+       taken just before it went down.
 
 Path registers
 --------------
@@ -651,7 +655,8 @@ The block does not check three rules that link fields. R must be below N-1, so t
 every codeword has at least one data octet, gcd(D, N) must be 1, and the path regions
 must not overlap in the shared memory. With any of these broken the data of the line is
 not specified. The reset values satisfy all three. The sum rule of L0 and L1 is enforced
-by the check at the commit.
+by the check at the commit. After a ``NUM_TONES`` write the line's data is not specified
+until a commit has passed its check.
 
 Counters
 --------
@@ -664,7 +669,7 @@ Counters
      - Increments
      - Cleared by
    * - ``DROPPED_TONES``
-     - once per tone taken while the line is down
+     - once per tone dropped because the line is down
      - line up, core reset
    * - ``RS_CORRECTED``
      - once per codeword with at least one corrected byte

@@ -16,8 +16,9 @@ Signals use met1 to met4, and met5 carries power only. Setup is signed off at ss
 100 C, and hold also at ff.
 
 Line L (0 to 3) has two paths P (0 and 1), and the path index is p = 2L + P everywhere.
-The parameter ``RS_LANES`` (1 to 4, default 1) sets the decoder's bytes per cycle. Ports,
-registers and the ring protocol are specified in *oregano_dfr interface*.
+The parameter ``RS_LANES`` (1 to 4, default 1) sets the bytes per cycle of the decoder's
+syndrome pass and Chien search. Ports, registers and the ring protocol are specified in
+*oregano_dfr interface*.
 
 
 Data flow
@@ -127,8 +128,8 @@ released through ``reset_sync`` in its own domain, whose output resets every flo
 domain. Counting the first rising edge at which the synchronizer samples the pin high as
 edge 1, the domain leaves reset just after edge 2 and first samples its inputs at edge 3.
 A lookup request or ring byte in the cycle that ends with edge 3 is therefore the first
-one the block takes. ``tone_ready`` comes from a flop and can rise at edge 3 at the
-earliest, and the first tone can therefore transfer at edge 4.
+one the block takes. ``tone_ready`` comes from a flop and rises at edge 3, and a tone
+offered then transfers at edge 4.
 With ``test_mode`` high the synchronizer is bypassed and the pin drives the reset
 directly. Each reset must be held low for at least two cycles of its own clock with the
 clock running.
@@ -169,19 +170,21 @@ edge, and no port accepts a transfer while the logic behind it is in reset. An o
 is pending at the assertion is withdrawn. Data outputs are not specified while their valid
 is 0 and may be unknown after reset in a four-state simulation.
 
-A ring access that meets a core reset is answered with the error status, and it may or
-may not have been performed before the reset, but it is never performed after it. The
-exception is an access whose answer the node has already taken when it sees the reset,
-which keeps that answer. A ring access that meets a control reset is not answered, and it
-is performed completely or not at all.
+An access meets a core reset when the reset is asserted between the arrival of its last
+byte and the node's taking of the answer. Such an access is answered with the error
+status, and it may or may not have been performed before the reset, but it is never
+performed after it. The exception is an access whose answer the node has already taken
+when it sees the reset, which keeps that answer. A ring access that meets a control reset
+is not answered, and it is performed completely or not at all.
 
 ``core_rst_n`` sets a flag in the ``ctl_clk`` domain asynchronously, and the flag clears at
 the first ``ctl_clk`` edge after the pin rises. The node sees the core's reset through a
 ``sync_2ff`` of this flag, so it also sees a core reset shorter than a ``ctl_clk``
 period. Its view lags the pin by up to two ``ctl_clk`` cycles at the assertion and by
-three to four at the release, while the core itself leaves reset two ``core_clk`` cycles
-after the pin rises. An access whose last byte arrives four or more ``ctl_clk`` cycles
-after ``core_rst_n`` rises is therefore served normally.
+two to three at the release, while the core itself leaves reset two ``core_clk`` cycles
+after the pin rises. An access whose last byte arrives after the assertion and before the
+release is refused. One whose last byte arrives four or more ``ctl_clk`` cycles after the
+release is served normally, and in between either can happen.
 
 Because bank 0 is active with L0 = L1 = 0 after a core reset, software loads the tables,
 writes ``SHADOW_L`` and commits before it takes a line up.
@@ -215,9 +218,8 @@ levels, a reset can withdraw a request but never make one.
 
 A core reset drops the acknowledge while the node's synchronizer may still hold it, so
 the core must not load its answer registers again for the request that met the reset. The
-node sees a core reset through ``core_reset_flag`` and a ``sync_2ff``, up to three
-``ctl_clk`` cycles after the assertion, so it can raise a request after the core has left
-a short reset. The node therefore returns its view of the core reset to the core as
+node sees a core reset only through ``core_reset_flag`` and a ``sync_2ff`` (section
+Resets), so it can raise a request after the core has left a short reset. The node therefore returns its view of the core reset to the core as
 ``hs_core_reset``, from a flop, and the core sees it through a ``sync_2ff``. After a core
 reset the core takes no request until it has seen ``hs_core_reset`` high and then low
 again. While its view is high the node raises no request, ends the access in hand with
@@ -266,8 +268,9 @@ the same sequence.
    table window and writes of ``SHADOW_L`` and ``COMMIT`` are refused with the error
    status until the lock is released.
 3. The L scan reads the shadow on port 1 and sums b_i over entries 0 to NUM_TONES-1, one
-   word per cycle. The check ends 4 + ceil(NUM_TONES/2) cycles after table_mgr receives
-   the commit, and the sum goes to ``SCAN_SUM``. If it differs from L0 + L1 of the
+   word per cycle. The check uses NUM_TONES as it is at the commit. It ends
+   4 + ceil(NUM_TONES/2) cycles after table_mgr receives the commit, and the sum goes to
+   ``SCAN_SUM``. If it differs from L0 + L1 of the
    shadow, the check fails. Then check_failed is set, the lock is released and nothing
    else changes.
 4. The line state in the cycle in which the check ends decides what follows. If the line
@@ -279,8 +282,9 @@ the same sequence.
    the new bank's L0 and L1 with it.
 6. When both sides have switched, the copy writes the 512 words of the new active bank
    into the new shadow, and the active bank's L0 and L1 into the shadow's registers. The
-   copy reads port 0 of the active bank only in cycles without a demapper read of that
-   bank. The lock is released with the last copy write, and the flip count increments.
+   copy reads port 0 of the active bank in every cycle after the second switch without a
+   demapper read of that bank, and its last write follows its 512th read by two cycles.
+   The lock is released with the last copy write, and the flip count increments.
 
 After the copy the shadow equals the active table, and a following bit-swap only rewrites
 the entries that change.
@@ -359,7 +363,7 @@ Taking a line down (``LINE_CTRL`` from 1 to 0) affects a flip as follows.
    * - while armed
      - The flip is disarmed, both sides return to the bank that was active before the
        commit (one side may already have switched), and the lock is released. The shadow
-       keeps the entries software wrote.
+       keeps the entries software wrote. The cancel bit stays 0.
    * - during the copy
      - The flip stands and the copy finishes normally.
 
@@ -658,7 +662,10 @@ use that figure.
    * - syndrome and Chien passes
      - ``RS_LANES`` bytes (1 for slots 8 to 11)
      - 0.3125 byte
-   * - output pass, descrambler, deframer, ``ptm_``
+   * - slot memories, port 0 (fill writes and output pass)
+     - 1 access, 0.5 codeword byte
+     - 0.3125 write, at most 0.3125 read
+   * - descrambler, deframer, ``ptm_``
      - 1 byte
      - at most 0.3125 byte
 
@@ -680,10 +687,10 @@ about 10 cycles brings the port below the 0.625 requests per cycle that the load
 Decoder lanes
 -------------
 
-Because the four stages work on different codewords, the slowest stage sets the decoder's
-rate. For a full-length codeword (N = 255, R = 16, K = 239) with eight errors the stages
-take the cycles below. The figures marked about are derived from the stage rules in
-section Reed-Solomon code.
+Because the four stages work on different codewords, the slowest stage sets the rate that
+the decoder alone could reach. For a full-length codeword (N = 255, R = 16, K = 239) with
+eight errors the stages alone take the cycles below. The figures marked about are derived
+from the stage rules in section Reed-Solomon code.
 
 .. list-table:: Decoder cycles per full-length codeword
    :header-rows: 1
@@ -715,11 +722,13 @@ section Reed-Solomon code.
      - 242
 
 With two lanes the slowest stage is the syndrome pass from slots 8 to 11 at 260 cycles,
-and the decoder carries about 0.98 bytes per cycle, three times the load of 0.3125. With
-one lane the Chien search and error values are the slowest stage at about 305 cycles, and
-the decoder still carries 2.7 times the load. A codeword of N bytes may take 3.2N cycles
-per stage at the load. The fixed costs of 3R + 2 cycles and 6 cycles per root exceed that
-only for codewords of about 20 bytes or less with R = 16 and eight errors.
+and the stages alone could carry about 0.98 bytes per cycle. With one lane the Chien
+search and error values are the slowest stage at about 305 cycles, about 0.84 bytes per
+cycle. Whatever the lane count, the block carries at most about 0.5 codeword bytes per
+cycle, 1.6 times the load of 0.3125, because fill writes and output-pass reads share
+port 0 of the slot memories. A codeword of N bytes may take 3.2N cycles per stage at the
+load. The fixed costs of 3R + 2 cycles and 6 cycles per root exceed that only for
+codewords of about 20 bytes or less with R = 16 and eight errors.
 
 The lane count was set by trial synthesis of the whole block with Yosys, flattened and
 mapped to sky130_fd_sc_hd at the ss corner.
@@ -753,11 +762,10 @@ Slots and tables
 Eight filling slots (one per path) and four in decode make twelve slots of 256 bytes,
 3 KB, which is the 512x32 (eight slots) and the 1024x8 (four slots).
 
-The L scan reads NUM_TONES/2 words, 512 cycles for 1,024 tones. The copy moves 512 words
-and takes the cycles that the demapper leaves free on port 0, at least 80% of them at the
-load of 0.2 tones per cycle. It ends about 640 cycles after the second switch
-(estimate). In the workload a symbol lasts 5,120 cycles (256 tones on four lines at one
-tone every five cycles).
+The L scan reads NUM_TONES/2 words, 512 cycles for 1,024 tones. At the load of 0.2 tones
+per cycle the demapper leaves at least 80% of the port 0 cycles to the copy's 512 reads,
+and the copy ends about 640 cycles after the second switch (estimate). In the workload a
+symbol lasts 5,120 cycles (256 tones on four lines at one tone every five cycles).
 
 Throughput figure
 -----------------
@@ -1535,6 +1543,13 @@ which the reference model generates. Every run asserts the lookup latency of exa
        syndrome stage holds a codeword that the key equation has not taken, and
        ``RS_CORRECTED`` and ``RS_FAILED`` of the four paths must read 0 after the release. A last phase resets the core with
        ``test_mode`` at 1, where the pin drives the reset directly.
+   * - short_core_reset
+     - Core resets of two ``core_clk`` cycles, the shortest allowed, start in every
+       ``core_clk`` cycle from the edge that samples the last byte of a ring write to four
+       ``ctl_clk`` cycles after it, so that the node may see a reset only after the core
+       has left it. The writes go to ``NUM_TONES``, ``SHADOW_L`` and ``RS_N`` of a line
+       that is down, and the read after each one must return the reset value. Normal
+       writes and reads of the three registers end the run.
    * - ctl_reset
      - A control reset alone in mid-traffic, placed the same way, followed by an access in
        the first cycle after release.
@@ -1543,13 +1558,6 @@ which the reference model generates. Every run asserts the lookup latency of exa
        committed two sync symbols before the far end's change, flips cancelled between
        the two flagged markers in either order and committed again, a change that passes
        with nothing armed, a line taken down while armed and one taken down during the
-   * - short_core_reset
-     - Core resets of two ``core_clk`` cycles, the shortest allowed, start in every
-       ``core_clk`` cycle from the edge that samples the last byte of a ring write to four
-       ``ctl_clk`` cycles after it, so that the node may see a reset only after the core
-       has left it. The writes go to ``NUM_TONES``, ``SHADOW_L`` and ``RS_N`` of a line
-       that is down, and the read after each one must return the reset value. Normal
-       writes and reads of the three registers end the run.
        copy with a ring write to the locked shadow, and reads of the shadow's high words
        (500 and 511) after the copy, on line 1 also after a copy that the next flip would
        overwrite.
@@ -1572,14 +1580,6 @@ which the reference model generates. Every run asserts the lookup latency of exa
        refused. After polling the idle bit, N changes on both paths (240 to 144, 61 to 45)
        and D on one (3 to 2), the line goes up again and every octet of its new session
        must come out.
-
-The workload's data symbols of each line are numbered 0 to 7. The first tone and the first
-lookup of symbols 1, 2, 4 and 6 carry the sync markers, numbered 0 to 3, and a table change
-takes effect with the flagged marker of its data symbol.
-
-.. list-table:: Table changes in the workload
-   :header-rows: 1
-   :widths: 10 14 12 64
    * - mid_symbol
      - Lines 0 to 2 come up in the middle of a symbol, five times each, with 16 tones,
        L0 = L1 = 60 and N = 10, R = 0, D = 1 on both paths. The first tones of the symbol
@@ -1590,6 +1590,14 @@ takes effect with the flagged marker of its data symbol.
      - Line 1 alone sends 4,096 tones with b_i = 1 back to back, with ``ptm_ready`` always
        high and no lookups. The bench counts the cycles from the first to the last transfer
        of these tones and fails below 0.99 tones per cycle.
+
+The workload's data symbols of each line are numbered 0 to 7. The first tone and the first
+lookup of symbols 1, 2, 4 and 6 carry the sync markers, numbered 0 to 3, and a table change
+takes effect with the flagged marker of its data symbol.
+
+.. list-table:: Table changes in the workload
+   :header-rows: 1
+   :widths: 10 14 12 64
 
    * - Line
      - Change
