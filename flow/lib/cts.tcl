@@ -110,7 +110,7 @@ proc hold_back {input root gap limit} {
   return [expr {[stage $head $root] - $base}]
 }
 
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 # A hub whose area lies near the centre is held back at its input to the mean arrival of the latest
 # area, which takes out most of the 0.8 ns between the near and the far areas with a few cells.
 set hub_means {}
@@ -128,7 +128,7 @@ set hub_delays $delays
 global_route -end_incremental
 global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # A tap or gate whose registers still arrive early is slowed to the arrival of the late ones: first a
 # weaker tap buffer, then up to three clkbuf_2. The aim is the 95th percentile of the taps' mean

@@ -369,6 +369,17 @@ foreach inst [list $lower $upper] orient [list $lower_orient $upper_orient] pins
     [$inst getName] $x $y $orient $west $east $west_depth $east_depth]
   set y [expr {$y + $height + $slot_channel}]
 }
+# The channel between the slot memories carries their port 1 pins and the decoder's wires to both.
+# Run 48's placement filled it to 44% of its rows, and the global route overflowed at the lower
+# memory's top edge, so the placer is held back there.
+set lower_box [$lower getBBox]
+set upper_box [$upper getBBox]
+set slot_west [expr {min([$lower_box xMin], [$upper_box xMin]) / double($dbu)}]
+set slot_east [expr {max([$lower_box xMax], [$upper_box xMax]) / double($dbu)}]
+set slot_low_top [expr {[$lower_box yMax] / double($dbu)}]
+set slot_channel_height [expr {[$upper_box yMin] / double($dbu) - $slot_low_top}]
+create_blockage -soft -region [list $slot_west [expr {$slot_low_top}] $slot_east [expr {$slot_low_top + $slot_channel_height}]]
+
 lappend floorplan_report [format "macro y origins on %.3f um modulo %.2f um, at least %.2f um of each routing cell at a horizontal pin edge free" \
   [expr {fmod($y_base, $strap_pitch)}] $strap_pitch $least_free]
 
