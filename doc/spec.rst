@@ -1636,15 +1636,16 @@ its demapper keeps the old table, the run fails at octet 842 of path 6.
 An assertion in ring_node fails when the core's answer changes while the node waits with
 the acknowledge at the output of its synchronizer, where it may be taking the answer.
 
-At commit ce6feb1 all nine runs pass on the RTL under ``signoff run
-signoff/oregano_dfr.toml --only lock,design,bench,coverage -j 3``, and on the synthesized
-and final netlists of run 17 under ``signoff run signoff/oregano_dfr.toml --only gatesim
--j 3``, from three random starts and from all ones. In every one of these runs
-``workload`` prints ``FIGURE throughput_bytes_per_kcycle 319.9`` against the goal of 300.
-The nine runs take 42 s of simulation in all, over the 40 s that sign-off advises, and
-the CRC session of ``rs_errors`` adds about 4 s of it. From random start values in the
-RTL (Verilator's ``+verilator+rand+reset+2``) only ``flips``, ``core_reset``,
-``ring_errors``, ``stalls`` and ``workload`` were run, with two seeds each, and passed.
+At commit 6374f83 all twelve runs pass on the RTL under the function checks of ``make
+ci``, and ``workload`` prints ``FIGURE throughput_bytes_per_kcycle 319.9`` against the goal
+of 300. The twelve runs take 47 s of simulation in all, over the 40 s that sign-off
+advises. The netlists of this RTL have not been simulated yet. The nine earlier runs passed
+at commit ce6feb1 on the synthesized and final netlists of run 17 (``signoff run
+signoff/oregano_dfr.toml --only gatesim -j 3``), from three random starts and from all
+ones. From random start values in the RTL (Verilator's ``+verilator+rand+reset+2``) only
+``flips``, ``core_reset``, ``ring_errors``, ``stalls`` and ``workload`` were run at that
+commit, with two seeds each, and ``short_core_reset`` at commit 6374f83 with five seeds,
+and all passed.
 
 The four-state reset check simulates the block in Icarus (``make xstate``) and fails when
 a control output is unknown after reset or active during it. It passes on the RTL, and it
@@ -1653,11 +1654,11 @@ was seen to fail on a copy in which the reset of ``ptm_valid`` had been removed.
 Coverage and mutants
 --------------------
 
-``signoff run signoff/oregano_dfr.toml --only coverage`` at commit ce6feb1 measures 99.3%
-of lines and 98.8% of branches. The mutant check, ``signoff run signoff/oregano_dfr.toml
---only mutants -j 4`` at commit 121dc16, passes in 7 minutes.
+The function checks of ``make ci`` at commit 6374f83 (``signoff run --only
+lock,design,bench,coverage,mutants``) measure 99.3% of lines and 98.8% of branches, and the
+mutant check passes in 9 minutes.
 
-.. list-table:: Mutant check at commit 121dc16
+.. list-table:: Mutant check at commit 6374f83
    :header-rows: 1
    :widths: 16 14 14 14 14 28
 
@@ -1668,11 +1669,11 @@ of lines and 98.8% of branches. The mutant check, ``signoff run signoff/oregano_
      - Survived
      - Result
    * - ``all``
-     - 28 of 30
+     - 27 of 30
      - 1
      - 1
-     - 2
-     - 93.3% against at least 85%
+     - 3
+     - 90% against at least 85%
    * - ``control``
      - 17 of 20
      - 1
@@ -1684,13 +1685,14 @@ One of the 17 ``control`` mutants counts as caught because ``ctl_reset`` hangs o
 counter mutant that survived an earlier bench (bit 12 of ``CRC_ERRORS`` of path 1 stuck at 0
 in its increment) is caught by the second session of ``rs_errors``.
 
-The five mutants below survived every run, and sign-off's proof showed none of them
-equivalent. The two of the ``all`` class show only under a reset shorter than section Clocks
-and resets allows. The three of the ``control`` class were examined again against
-*oregano_dfr interface*, for the outputs while a reset is asserted, the ring commands and
-the hold registers, and the order of the decode queue. None of them changes an output for
-any inputs after a reset, including the time between the assertion of a reset and the next
-edge, so no bench run can catch them and none was added for them.
+The six mutants below survived every run, and sign-off's proof showed none of them
+equivalent. Two of the ``all`` class show only under a reset shorter than section Clocks
+and resets allows, and the third only in the cycle in which an access is served. The three
+of the ``control`` class were examined again against *oregano_dfr interface*, for the
+outputs while a reset is asserted, the ring commands and the hold registers, and the order
+of the decode queue. None of them changes an output for any inputs after a reset,
+including the time between the assertion of a reset and the next edge, so no bench run can
+catch them and none was added for them.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1705,6 +1707,17 @@ edge, so no bench run can catch them and none was added for them.
      - ``holding`` never reset
      - It needs a core reset with no ``core_clk`` edge while it is asserted. At the first
        edge in reset the key equation is ready, so the flop clears as if it were reset.
+   * - ring_node
+     - all
+     - ``hs_core_reset`` never reset
+     - A control reset holds the node's view of the core reset high, so the flop loads 1 at
+       the first ``ctl_clk`` edge in reset, as if it were reset, and keeps its old value
+       only until then. The core reads it only to arm after a core reset. If a control
+       reset is asserted within one ``core_clk`` cycle after the flop falls, the core can
+       therefore arm during the control reset instead of after it. The node raises no
+       request in a control reset, so only the cycle in which the next access is served
+       can change, and no run checks that cycle. This was reasoned from the RTL and not
+       proved.
    * - rs_correct
      - all
      - ``pending`` of the output pass never reset
@@ -1747,7 +1760,7 @@ edge, so no bench run can catch them and none was added for them.
        they do not load. They have no reset, so a reset changes nothing between the two.
 
 With ``test_mode`` at 0 the reset synchronizer keeps the core in reset over at least two
-edges for any pulse on ``core_rst_n``, so the two mutants of the ``all`` class also need
+edges for any pulse on ``core_rst_n``, so the rs_syndrome and rs_correct mutants also need
 ``test_mode`` at 1. The ``core_reset`` run's reset of a full decoder was seen to fail on a
 copy of the RTL in which ``holding`` keeps its value through the reset, but the mutant above
 clears it at the first edge in reset and survives it.

@@ -56,6 +56,9 @@ run  netlist                          stage reached                   WNS (ns)  
 45   47,359 cells, release 1.4        routed, GDS, sign-off run       +0.857    0.000     +0.051     0         0     7,110,663
 46   run 43's first round, trials     engineering-change rounds       --        --        --         --        0     7,110,663
 47   run 43's route, trial            engineering-change stage        --        --        --         --        0     7,110,663
+48   50,537 cells, mended RTL         clock tree, stopped (GRT-0232)  +1.246    0.000     +0.300     78        --    7,110,663
+49   run 48's placement, trials       clock tree's first global route --        --        --         78 / 0    --    7,110,663
+50   50,537 cells, slot channel kept  global route, repairs           +0.623    0.000     +0.100     0         --    7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -147,3 +150,10 @@ clock round and the markers left by the kept passes.
 
 Run 47 ran the engineering-change stage with trunk passes on run 43's route, by hand in a
 copy of the flow; its DRC count is the router's after the last round.
+
+Run 48 is the first full run of the mended RTL (commit 663a11b, then 6374f83); it stopped in
+the clock tree stage, and its WNS, TNS and hold are the placement's, its overflow that of
+the clock tree stage's global route as run 49 measured it. Run 49 compared that global route
+on run 48's placement (78) and on a placement of the frozen RTL (0). Run 50 took run 48's
+synthesis through the flow of commit 9e9d7d5; its WNS, TNS and hold are the global route
+stage's after its repairs.

@@ -18,30 +18,40 @@ metal fill and the supply grid are left out of the picture).
 
 ## Status
 
-Sign-off passes. Release 1.4 (section Release) is the block of run 45: one
-`make signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone of commit 9ac7bdb with an
-empty build folder, nothing stopped or continued, whose sign-off step ended with
+The RTL changed after release 1.4, at commit 663a11b, to mend three defects found at the
+block's ports against the specification: a line taken up in the middle of a symbol took
+bits from the tones before its next tone 0, a ring write that met a core reset of two
+`core_clk` cycles was answered with the error status and performed after the reset, and
+one line alone could send at most one tone every other cycle. Each has a bench run that
+fails on the frozen RTL and passes on the mended one (`mid_symbol`, `short_core_reset` and
+`tone_rate`; specification, section Verification). The outline is still the one fixed at
+RTL freeze, so the utilization at the start of placement rose from 45.98% to 46.38%.
+
+The mended block is not signed off yet. Its first full run (run 48) stopped in the clock
+tree stage on congestion in the channel between the slot memories (run 49). Commit 9e9d7d5
+keeps the global placer out of that channel. Run 50, the flow of that commit on run 48's
+synthesis, is recorded in runs/50_slot_channel_blockage.rst. A full run of the current
+commit, sign-off of its block, its hand-off views and a release are the next step
+(section Open items).
+
+Release 1.4 (section Release) is the block of the frozen RTL, with the three defects: run
+45, one `make signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone of commit 9ac7bdb
+with an empty build folder, nothing stopped or continued, whose sign-off step ended with
 "SIGNOFF PASS oregano_dfr: 29 passed", followed by `signoff run signoff/oregano_dfr.toml
---release` on the commit that carries its record. Every figure below names its run; those
-of run 45 come from the scripts of commit 9ac7bdb. runs/signoff.csv holds the figures that
-sign-off recorded on run 45's block.
+--release` on the commit that carries its record. runs/signoff.csv holds the figures that
+sign-off recorded on run 45's block. In the table below, the rows of the RTL come from the
+function checks of `make ci` at commit 6374f83 (fresh clone, empty home folder), whose RTL
+is the current one. The rows of the layout are release 1.4's block and come from the
+scripts of commit 9ac7bdb.
 
-One of the project's own checks still fails: the manufacturability rules report, on its
-trunk class (met1 and met2 shapes on clock nets above the leaves beyond pin access; section
-Open items): 88 shapes on 31 nets in run 45, against 3,354 in run 37 (release 1.3), 493 in
-run 40 and 205 in run 43. `make signoff` therefore ends with an error although sign-off
-passes, and the class stays in signoff/pending. Sign-off does not judge that report, so its
-pass does not cover that rule of the requirements.
-
-Since commit 922997a, after release 1.4, the engineering-change stage routes the trunk nets
-that its rounds rewire or change in trunk passes on the routed block, and ends its first and
-last rounds with trunk cleaning passes and partner passes. It is in no full run yet. Run 46's
-trials on run 43's block took the block to 0 trunk shapes after the clock round (76 with the
-stage of commit 9ac7bdb); run 47 ran the whole stage of that commit (before the partner
-passes were added) on run 43's route: the rounds' changed trunk nets routed in passes with
-0 router markers, every round at 0 markers, and 2 trunk shapes left on one net, which the
-partner passes clear in run 46's trial. The next full run of the current commit is the one
-that can show the class at 0.
+Release 1.4 fails one of the project's own checks: the manufacturability rules report, on
+its trunk class (met1 and met2 shapes on clock nets above the leaves beyond pin access;
+section Open items), with 88 shapes on 31 nets in run 45, against 3,354 in run 37 (release
+1.3). Sign-off does not judge that report. Since commit 922997a the engineering-change
+stage routes the trunk nets that its rounds rewire or change in trunk passes on the routed
+block, with cleaning and partner passes after its first and last rounds. Runs 46 and 47,
+trials on run 43's block, left 0 and 2 trunk shapes. No full run has reached that stage
+since.
 
 Met on run 45: every sign-off check (function, equivalence, crossings, placement, grid,
 routing, antennas, power, static IR drop, DRC, LVS, corners, parasitics, setup, hold,
@@ -52,13 +62,13 @@ its fault, the scan shift simulation, the four-state reset check and every hand-
 
 | target | limit | measured | from |
 |---|---|---|---|
-| bench, all nine runs (RTL) | pass | pass | sign-off run 45 |
-| throughput (workload, with a bit-swap on every line and an SRA) | at least 300 bytes per 1,000 cycles | 319.9 on the RTL; the workload run passes on the synthesized and final netlists | sign-off run 45 (bench and gatesim) |
-| line and branch coverage | 90% | 99.3% lines, 98.8% branches | sign-off run 45 |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 17 of 20 | sign-off run 45 |
-| lookup latency at the pins | 4 cycles | 4 cycles, asserted in every bench run | sign-off run 45 (bench) |
-| cells | about 34,000 (estimate) | 47,349 synthesized, as sign-off counts them (RS_LANES = 1) | sign-off run 45 |
-| utilization at start of placement | 46% | 45.98% | run 45, floorplan check |
+| bench, all twelve runs (RTL) | pass | pass | `make ci` at 6374f83 |
+| throughput (workload, with a bit-swap on every line and an SRA) | at least 300 bytes per 1,000 cycles | 319.9 on the RTL; on the frozen RTL's synthesized and final netlists the workload run passes | `make ci` at 6374f83; sign-off run 45 (gatesim) |
+| line and branch coverage | 90% | 99.3% lines, 98.8% branches | `make ci` at 6374f83 |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 17 of 20 | `make ci` at 6374f83 |
+| lookup latency at the pins | 4 cycles | 4 cycles, asserted in every bench run | `make ci` at 6374f83 |
+| cells | about 34,000 (estimate) | 50,537 in the flow's synthesis report (RS_LANES = 1); release 1.4: 47,349, as sign-off counts them | run 48; sign-off run 45 |
+| utilization at start of placement | 46% | 46.38%; release 1.4: 45.98% | run 48, floorplan report; run 45, floorplan check |
 | core / die | 1.6 to 1, die at most 7,227,200 um2 | core 3,373.18 x 2,108.00 um, die 3,393.42 x 2,129.76 um (7,227,200 um2) | sign-off run 45 |
 | global route overflow | 0 | 0, final route | run 45 |
 | detailed route | no violation | 10 markers after the detailed route (trunk wires fixed), 0 after the engineering-change stage; routing check of sign-off passes | run 45 |
@@ -85,6 +95,11 @@ Figures that rest on the SRAMs' typical-only timing view are estimates.
 
 In order of the work they need:
 
+- The mended RTL's block (commit 663a11b on): a full run of the current commit in a fresh
+  clone, sign-off, the project's own checks, the hand-off views and a release. Run 48
+  stopped at the clock tree stage (runs 48 and 49), and run 50 shows how far the fix of
+  commit 9e9d7d5 has been taken. Until then the README's layout figures and the hand-off
+  views are release 1.4's, whose RTL has the three defects.
 - Rules report: trunk class, met1 or met2 shapes on clock nets above the leaves beyond the
   report's pin-access reach of 1.5 um (run 37: 3,354; run 40: 493; run 43: 205 on 24 nets
   of the final database). The detailed router has no layer range of its own for a net and
@@ -107,9 +122,12 @@ In order of the work they need:
   yet, and the class stays open in the pending list until one shows it at 0.
   This is the project's own report; sign-off does not judge it.
 - Two mutants (11 and 25 of the 'all' class) can be caught only by a reset shorter than the
-  specification allows, and three control mutants (91, 96 and 107) show at no output
-  after a reset (specification, section Coverage and mutants). They stay listed.
-- The planned 34,000 cells is missed by about 40% (specification, section Decoder lanes).
+  specification allows, one (15 of the 'all' class, `hs_core_reset` never reset) only in
+  the cycle in which an access after a control reset is served, which no run checks, and
+  three control mutants (91, 96 and 107) show at no output after a reset (specification,
+  section Coverage and mutants). They stay listed.
+- The planned 34,000 cells is missed by about 40% in release 1.4 (specification, section
+  Decoder lanes), and the byte FIFOs of 16 entries add about 3,200 cells.
 
 Closed since release 1.2 (runs 33 to 37):
 
@@ -130,9 +148,9 @@ Closed since release 1.2 (runs 33 to 37):
 
 ## Release
 
-Release 1.4 is tag 1.4, built by run 45 (runs/45_release_1_4.rst). In a fresh clone of
-commit 9ac7bdb with an empty build folder and an empty home folder, `make signoff
-SIGNOFF_FLAGS="--record -j 8"` ran every stage from synthesis to the hand-off views, the
+Release 1.4 is tag 1.4, built by run 45 (runs/45_release_1_4.rst) from the frozen RTL,
+before the mends of commit 663a11b. In a fresh clone of commit 9ac7bdb with an empty build
+folder and an empty home folder, `make signoff SIGNOFF_FLAGS="--record -j 8"` ran every stage from synthesis to the hand-off views, the
 project's own checks and the whole sign-off run, with nothing stopped or continued. Its
 sign-off step ended with "SIGNOFF PASS oregano_dfr: 29 passed; not applicable: frozen,
 rebuilt, levels, faults, record". The clone then moved to the commit of tag 1.4, which adds
@@ -159,10 +177,13 @@ their limits at ss. Release 1.0 was commit 3de8b4a, built by run 26
 
 ## RTL freeze
 
-The RTL is frozen at commit 1dd73f0: rtl/ and design.json have not changed since. The
-outline is fixed with it: core 3,373.18 x 2,108.00 um and die 3,393.42 x 2,129.76 um, with
-a utilization of 46.01% at the start of placement (cells, taps and macros over the core,
-run 13; 45.98% in run 20, whose rows stop one routing cell short of the macros). A later change to the RTL needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 1dd73f0. It changed once since, at commit 663a11b, for the
+three failing tests named in section Status, and design.json gained their bench runs at
+commit 113ea81. The outline stays fixed (core 3,373.18 x 2,108.00 um, die 3,393.42 x
+2,129.76 um, flow/oregano_dfr/setup.tcl), so the utilization at the start of placement
+moves with the netlist: 46.01% in run 13, 45.98% in runs 20 to 45 (rows stop one routing
+cell short of the macros) and 46.38% with the mended RTL (run 48). A later change to the RTL
+needs a reason from a report, a review or a failing test.
 
 ## Tools
 
