@@ -58,7 +58,7 @@ run  netlist                          stage reached                   WNS (ns)  
 47   run 43's route, trial            engineering-change stage        --        --        --         --        0     7,110,663
 48   50,537 cells, mended RTL         clock tree, stopped (GRT-0232)  +1.246    0.000     +0.300     78        --    7,110,663
 49   run 48's placement, trials       clock tree's first global route --        --        --         78 / 0    --    7,110,663
-50   50,537 cells, slot channel kept  global route, repairs           +0.623    0.000     +0.100     0         --    7,110,663
+50   50,537 cells, slot channel kept  detailed route, stopped in ECO   +0.623    0.000     +0.100     0         7     7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -155,5 +155,5 @@ Run 48 is the first full run of the mended RTL (commit 663a11b, then 6374f83); i
 the clock tree stage, and its WNS, TNS and hold are the placement's, its overflow that of
 the clock tree stage's global route as run 49 measured it. Run 49 compared that global route
 on run 48's placement (78) and on a placement of the frozen RTL (0). Run 50 took run 48's
-synthesis through the flow of commit 9e9d7d5; its WNS, TNS and hold are the global route
-stage's after its repairs.
+synthesis through the flow of commit 9e9d7d5 to the detailed route; its WNS, TNS and hold
+are the global route stage's after its repairs, and its DRC count is the detailed route's.

@@ -30,9 +30,11 @@ RTL freeze, so the utilization at the start of placement rose from 45.98% to 46.
 The mended block is not signed off yet. Its first full run (run 48) stopped in the clock
 tree stage on congestion in the channel between the slot memories (run 49). Commit 9e9d7d5
 keeps the global placer out of that channel. Run 50, the flow of that commit on run 48's
-synthesis, is recorded in runs/50_slot_channel_blockage.rst. A full run of the current
-commit, sign-off of its block, its hand-off views and a release are the next step
-(section Open items).
+synthesis, routed with overflow 0 in the global route (setup +0.623 ns and hold +0.100 ns
+there, on global-route parasitics) and 7 violations after the detailed route, and was
+stopped in the engineering-change stage (runs/50_slot_channel_blockage.rst). A full run of
+the current commit, sign-off of its block, its hand-off views and a release are the next
+step (section Open items).
 
 Release 1.4 (section Release) is the block of the frozen RTL, with the three defects: run
 45, one `make signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone of commit 9ac7bdb
@@ -97,8 +99,8 @@ In order of the work they need:
 
 - The mended RTL's block (commit 663a11b on): a full run of the current commit in a fresh
   clone, sign-off, the project's own checks, the hand-off views and a release. Run 48
-  stopped at the clock tree stage (runs 48 and 49), and run 50 shows how far the fix of
-  commit 9e9d7d5 has been taken. Until then the README's layout figures and the hand-off
+  stopped at the clock tree stage (runs 48 and 49), and run 50 took the fix of commit
+  9e9d7d5 to the detailed route. Until then the README's layout figures and the hand-off
   views are release 1.4's, whose RTL has the three defects.
 - Rules report: trunk class, met1 or met2 shapes on clock nets above the leaves beyond the
   report's pin-access reach of 1.5 um (run 37: 3,354; run 40: 493; run 43: 205 on 24 nets
