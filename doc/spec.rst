@@ -1687,7 +1687,8 @@ in its increment) is caught by the second session of ``rs_errors``.
 
 The six mutants below survived every run, and sign-off's proof showed none of them
 equivalent. Two of the ``all`` class show only under a reset shorter than section Clocks
-and resets allows, and the third only in the cycle in which an access is served. The three
+and resets allows, and the third changes only when the core arms after a core reset,
+which is always before the node can raise its next request. The three
 of the ``control`` class were examined again against *oregano_dfr interface*, for the
 outputs while a reset is asserted, the ring commands and the hold registers, and the order
 of the decode queue. None of them changes an output for any inputs after a reset,
@@ -1714,9 +1715,14 @@ catch them and none was added for them.
        the first ``ctl_clk`` edge in reset, as if it were reset, and keeps its old value
        only until then. The core reads it only to arm after a core reset. If a control
        reset is asserted within one ``core_clk`` cycle after the flop falls, the core can
-       therefore arm during the control reset instead of after it. The node raises no
-       request in a control reset, so only the cycle in which the next access is served
-       can change, and no run checks that cycle. This was reasoned from the RTL and not
+       therefore arm during the control reset instead of after it. ``armed`` is cleared
+       only by a core reset. In both forms the flop falls again at the fifth ``ctl_clk``
+       edge after the control reset is released (two edges in ``reset_sync``, two in the
+       node's synchronizer of the core reset, one in the flop), and a core not yet armed
+       arms within three ``core_clk`` edges, less than one ``ctl_clk`` period, after that.
+       The node's first request after the release needs a packet of seven bytes, taken on
+       seven ``ctl_clk`` edges after the node leaves its reset at the second, so both forms
+       are armed before it and no output changes. This was reasoned from the RTL and not
        proved.
    * - rs_correct
      - all

@@ -124,8 +124,9 @@ In order of the work they need:
   yet, and the class stays open in the pending list until one shows it at 0.
   This is the project's own report; sign-off does not judge it.
 - Two mutants (11 and 25 of the 'all' class) can be caught only by a reset shorter than the
-  specification allows, one (15 of the 'all' class, `hs_core_reset` never reset) only in
-  the cycle in which an access after a control reset is served, which no run checks, and
+  specification allows, one (15 of the 'all' class, `hs_core_reset` never reset) changes only
+  when the core arms after a core reset, which is reasoned to be always before the node's
+  next request (not proved), and
   three control mutants (91, 96 and 107) show at no output after a reset (specification,
   section Coverage and mutants). They stay listed.
 - The planned 34,000 cells is missed by about 40% in release 1.4 (specification, section
