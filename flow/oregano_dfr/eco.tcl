@@ -45,7 +45,7 @@ proc session {args} {
 # are routed in the session that follows (its release), whatever the round's step.
 proc sessions {name mode input edit trunks release} {
   global eco reports result
-  file delete $eco/$name.odb $eco/pending.odb $eco/trunk_pending.odb
+  file delete $eco/$name.odb $eco/pending.odb $eco/trunk_pending.odb $eco/detached_pins.txt
   set passes 0
   for {set attempt 1} {![file exists $eco/$name.odb]} {incr attempt} {
     if {$attempt > 4} {
@@ -53,7 +53,7 @@ proc sessions {name mode input edit trunks release} {
     }
     session ECO_MODE $mode ECO_IN $input ECO_OUT $eco/$name.odb ECO_PENDING $eco/pending.odb ECO_EDIT $edit \
       ECO_TRUNKS $trunks ECO_RELEASE $release ECO_REROUTE $eco/reroute_pins.txt ECO_REPORT $reports/5_2_eco_$name \
-      ECO_SPEF $eco/$name.spef ECO_TRUNK_PASS $eco/trunk_pending.odb
+      ECO_SPEF $eco/$name.spef ECO_TRUNK_PASS $eco/trunk_pending.odb ECO_DETACHED $eco/detached_pins.txt
     set edit 0
     if {[file exists $eco/trunk_pending.odb]} {
       incr passes
