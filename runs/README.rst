@@ -59,6 +59,7 @@ run  netlist                          stage reached                   WNS (ns)  
 48   50,537 cells, mended RTL         clock tree, stopped (GRT-0232)  +1.246    0.000     +0.300     78        --    7,110,663
 49   run 48's placement, trials       clock tree's first global route --        --        --         78 / 0    --    7,110,663
 50   50,537 cells, slot channel kept  detailed route, stopped in ECO   +0.623    0.000     +0.100     0         7     7,110,663
+52   run 50's route, ECO 8 threads    engineering-change, crashed     --        --        --         --        0     7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -157,3 +158,6 @@ the clock tree stage's global route as run 49 measured it. Run 49 compared that 
 on run 48's placement (78) and on a placement of the frozen RTL (0). Run 50 took run 48's
 synthesis through the flow of commit 9e9d7d5 to the detailed route; its WNS, TNS and hold
 are the global route stage's after its repairs, and its DRC count is the detailed route's.
+Run 52 went on from run 50's route stage, with the engineering-change stage on eight
+threads, beside run 51; its DRC count is the engineering-change stage's first round's, and
+it crashed in the first diode round's trunk pass, which commit 2024429 mends.
