@@ -80,7 +80,7 @@ $(STAMPS)/route: $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl $(TRUNK_FILES) FORC
 
 $(STAMPS)/eco: $(BUILD_DIR)/5_route.odb flow/$(DESIGN)/eco.tcl flow/lib/eco_round.tcl \
   flow/lib/net_shapes.tcl flow/lib/trunk_nets.tcl flow/lib/trunk_route.tcl flow/lib/trunk_session.tcl \
-  flow/lib/trunk_passes.tcl flow/lib/eco_trunks.tcl FORCE
+  flow/lib/trunk_passes.tcl flow/lib/eco_trunks.tcl flow/lib/eco_trunk_pass.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/finish: $(BUILD_DIR)/5_2_eco.odb flow/lib/finish.tcl flow/lib/gds_fill.py $(KIT_FILL) FORCE

@@ -12,26 +12,6 @@ source flow/lib/trunk_route.tcl
 read_views
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
-# Pins that the session ahead of a trunk pass took off their nets (below) are connected again here.
-if {[info exists ::env(ECO_DETACHED)] && [file exists $::env(ECO_DETACHED)]} {
-  set file [open $::env(ECO_DETACHED)]
-  set lines [split [string trim [read $file]] \n]
-  close $file
-  foreach line $lines {
-    lassign $line inst_name pin_name net_name
-    set inst [$block findInst $inst_name]
-    set net [$block findNet $net_name]
-    if {$inst eq "NULL" || $net eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
-      error "eco: $inst_name/$pin_name or net $net_name of $::env(ECO_DETACHED) not found"
-    }
-    if {[$iterm getNet] ne "NULL"} {
-      error "eco: $inst_name/$pin_name of $::env(ECO_DETACHED) is already connected"
-    }
-    $iterm connect $net
-  }
-  file delete $::env(ECO_DETACHED)
-  puts "eco: [llength $lines] pins connected again after the trunk pass"
-}
 source flow/lib/rules.tcl
 set ::clock_tree_built 1
 read_constraints func
@@ -620,26 +600,6 @@ foreach item [lindex [trunk_nets::find] 1] {
   }
 }
 if {[llength $bare] && [info exists ::env(ECO_TRUNK_PASS)] && $::env(ECO_TRUNK_PASS) ne ""} {
-  # The pass leaves every other net without a wire out of its route, made special for it. On the routed
-  # block, with pins on such nets, the router stopped with a segmentation fault in
-  # dbITerm::setAccessPoint as it wrote the access points back after the pass (run 52: the diode round's
-  # 63 nets that had lost their wires; taking off only the new diodes' pins, which had no access point
-  # yet, did not help). So every pin of those nets is taken off for the pass and listed in
-  # ECO_DETACHED, and the session that routes the round after the pass connects them again (above).
-  set detached {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getName] in $bare} continue
-    foreach iterm [$net getITerms] {
-      lappend detached [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
-      $iterm disconnect
-    }
-  }
-  set file [open $::env(ECO_DETACHED) w]
-  foreach item $detached {
-    puts $file $item
-  }
-  close $file
-  puts "eco: [llength $detached] pins taken off the nets without wires that the trunk pass leaves out"
   write_db $::env(ECO_TRUNK_PASS)
   puts "eco: [llength $bare] trunk nets without wires saved for a trunk pass in $::env(ECO_TRUNK_PASS): $bare"
   exit

@@ -38,14 +38,14 @@ proc session {args} {
 # Sessions of one route until the router finishes: a session that stops at pins without an access point
 # leaves them in the reroute list and the block in pending.odb, and the next one routes from there. A
 # session whose change leaves trunk nets without wires saves the block in trunk_pending.odb and ends
-# (flow/lib/eco_round.tcl gives why); a trunk pass (flow/lib/trunk_session.tcl, mode shared) routes
+# (flow/lib/eco_round.tcl gives why); a trunk pass (flow/lib/eco_trunk_pass.tcl) routes
 # those nets with met1 and met2 closed outside the trunk pins' windows and every other wire held, and
 # the round goes on from its result. The detailed route holds the trunk wires fixed and does not see a
 # fault between two of them (run 43), so where the pass leaves router markers, the nets named in them
 # are routed in the session that follows (its release), whatever the round's step.
 proc sessions {name mode input edit trunks release} {
   global eco reports result
-  file delete $eco/$name.odb $eco/pending.odb $eco/trunk_pending.odb $eco/detached_pins.txt
+  file delete $eco/$name.odb $eco/pending.odb $eco/trunk_pending.odb
   set passes 0
   for {set attempt 1} {![file exists $eco/$name.odb]} {incr attempt} {
     if {$attempt > 4} {
@@ -53,7 +53,7 @@ proc sessions {name mode input edit trunks release} {
     }
     session ECO_MODE $mode ECO_IN $input ECO_OUT $eco/$name.odb ECO_PENDING $eco/pending.odb ECO_EDIT $edit \
       ECO_TRUNKS $trunks ECO_RELEASE $release ECO_REROUTE $eco/reroute_pins.txt ECO_REPORT $reports/5_2_eco_$name \
-      ECO_SPEF $eco/$name.spef ECO_TRUNK_PASS $eco/trunk_pending.odb ECO_DETACHED $eco/detached_pins.txt
+      ECO_SPEF $eco/$name.spef ECO_TRUNK_PASS $eco/trunk_pending.odb
     set edit 0
     if {[file exists $eco/trunk_pending.odb]} {
       incr passes
@@ -65,7 +65,7 @@ proc sessions {name mode input edit trunks release} {
           TRUNK_LABEL $label TRUNK_THREADS [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 14}]] {
         set ::env($var) $value
       }
-      exec openroad -no_init -exit flow/lib/trunk_session.tcl >@ stdout 2>@ stderr
+      exec openroad -no_init -exit flow/lib/eco_trunk_pass.tcl >@ stdout 2>@ stderr
       file delete $eco/trunk_pending.odb
       set count [count_markers $reports/${label}_drc.rpt]
       set file [open $reports/${label}_drc.rpt]
