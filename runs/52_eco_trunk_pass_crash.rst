@@ -26,10 +26,13 @@ Trial sessions of that pass on the saved block (four threads each): as saved, th
 crash; with only the 70 new diodes' pins (the only pins there without an access point) taken
 off their nets for the pass, the same crash; with every pin of the 63 nets taken off (321),
 the pass routed the two trunk nets with 0 router markers and saved the block. Commit
-2024429 does that in the engineering-change stage: the session that saves the block for a
-trunk pass takes those pins off and lists them, and the session that routes the round after
-the pass connects them again (a scripted test on the saved block: the 321 pins off and on
-again gave the same connections as before). The route stage's passes, which run before any
-detailed route, are unchanged.
+2024429 took those pins off in the round's session before it saved the block for the pass;
+in run 51 the pass's session then stopped at its constraint check (191 unconstrained
+endpoints, the pins taken off). Commit 1677597 runs the rounds' trunk pass in a session of
+its own (``flow/lib/eco_trunk_pass.tcl``), which takes the pins off after reading the
+constraints, routes, and connects them again before saving. Its trial on run 52's saved
+block (four threads, 10:45 to 11:01) took 321 pins off, routed the two trunk nets with 0
+router markers, connected the pins again and saved the block. The route stage's passes,
+which run before any detailed route, are unchanged.
 
 The cause inside the router was not found. Run 52 made no sign-off, check or view.

@@ -160,4 +160,4 @@ synthesis through the flow of commit 9e9d7d5 to the detailed route; its WNS, TNS
 are the global route stage's after its repairs, and its DRC count is the detailed route's.
 Run 52 went on from run 50's route stage, with the engineering-change stage on eight
 threads, beside run 51; its DRC count is the engineering-change stage's first round's, and
-it crashed in the first diode round's trunk pass, which commit 2024429 mends.
+it crashed in the first diode round's trunk pass, which commit 1677597 mends.
