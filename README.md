@@ -10,11 +10,12 @@ and reads status. The block is one flat level in sky130hd with ten SRAM macros, 
 
 ![routed block](runs/layout.png)
 
-The picture shows the routed block of run 45, the run of release 1.4
-(runs/45_release_1_4.rst): every SRAM in the R90 family, the eight table banks in four
-columns and two rows in the west with the band of logic between the rows, the two slot
-memories in one column in the east part, and the standard cells and their wiring (the
-metal fill and the supply grid are left out of the picture).
+The picture shows the routed block of run 51, the mended RTL's block
+(runs/51_mended_block_full_run.rst), drawn by `make picture` from its final database: every
+SRAM in the R90 family, the eight table banks in four columns and two rows in the west with
+the band of logic between the rows, the two slot memories in one column in the east part,
+and the standard cells and their wiring (the metal fill and the supply grid are left out of
+the picture).
 
 ## Status
 
@@ -27,14 +28,24 @@ fails on the frozen RTL and passes on the mended one (`mid_symbol`, `short_core_
 `tone_rate`; specification, section Verification). The outline is still the one fixed at
 RTL freeze, so the utilization at the start of placement rose from 45.98% to 46.38%.
 
-The mended block is not signed off yet. Its first full run (run 48) stopped in the clock
-tree stage on congestion in the channel between the slot memories (run 49). Commit 9e9d7d5
-keeps the global placer out of that channel. Run 50, the flow of that commit on run 48's
-synthesis, routed with overflow 0 in the global route (setup +0.623 ns and hold +0.100 ns
-there, on global-route parasitics) and 7 violations after the detailed route, and was
-stopped in the engineering-change stage (runs/50_slot_channel_blockage.rst). A full run of
-the current commit, sign-off of its block, its hand-off views and a release are the next
-step (section Open items).
+The mended block was laid out to the end of the flow by run 51
+(runs/51_mended_block_full_run.rst), in a fresh clone with an empty build folder, on the
+inputs of commit 1677597: overflow 0 in the global route, 7 violations after the detailed
+route and 0 after the engineering-change stage, no net over the antenna ratio, every
+hand-off view written and checked, and every project check passed but the rules report's
+trunk class (29 shapes on 5 nets, against 88 on 31 in release 1.4). The run was paused once
+and went on once across commits that change only the engineering-change stage (the record
+gives both): its diode round met a router crash in the trunk pass (run 52) that commits
+2024429 and 1677597 work round.
+
+The mended block is not signed off. Run 51's sign-off step was still running when this was
+written (13:06 UTC, runs/51_reports/signoff_partial.txt): 25 checks had passed, gatesim,
+equivalence, crossings, routing, antennas, setup and hold at every corner and static IR
+drop among them, and `electrical` had failed on one net at ss in both modes: the output of
+the ring node's hold-register clock gate (`u_ring_node.u_hold_gate.u_icg`) to six clock
+buffers and three diodes over about 450 um, with a slew of 0.915 ns against the limit of
+0.75 ns. DRC and LVS had not ended. That net needs a repair in the flow and a new run
+(section Open items).
 
 Release 1.4 (section Release) is the block of the frozen RTL, with the three defects: run
 45, one `make signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone of commit 9ac7bdb
@@ -97,11 +108,17 @@ Figures that rest on the SRAMs' typical-only timing view are estimates.
 
 In order of the work they need:
 
-- The mended RTL's block (commit 663a11b on): a full run of the current commit in a fresh
-  clone, sign-off, the project's own checks, the hand-off views and a release. Run 48
-  stopped at the clock tree stage (runs 48 and 49), and run 50 took the fix of commit
-  9e9d7d5 to the detailed route. Until then the README's layout figures and the hand-off
-  views are release 1.4's, whose RTL has the three defects.
+- The mended RTL's block (commit 663a11b on): sign-off and a release. Run 51's sign-off
+  failed on the slew of the ring node's hold-register clock-gate net at ss (0.915 ns
+  against 0.75 ns; section Status). The electrical round of the engineering-change stage
+  comes before the diode rounds and left 10 pins over 90% of the limit; the net needs a
+  repair (a buffer between the gate and its far leaves, or the gate nearer them) in the
+  clock tree or engineering-change stage, and a new run. A release then needs one run that
+  begins with an empty build folder and runs through uninterrupted, and `signoff run
+  signoff/oregano_dfr.toml --release` on its record commit (about 5 and 2 hours here). The
+  integration notes' tables still give the figures of release 1.3's views (runs 32 and 37).
+  The cause of the router crash in the engineering-change stage's trunk pass (run 52) was
+  not found; the flow works round it.
 - Rules report: trunk class, met1 or met2 shapes on clock nets above the leaves beyond the
   report's pin-access reach of 1.5 um (run 37: 3,354; run 40: 493; run 43: 205 on 24 nets
   of the final database). The detailed router has no layer range of its own for a net and
@@ -120,8 +137,11 @@ In order of the work they need:
   nets, and one trunk net that a diode round took up (core_tap_33_clk 8). Commit 922997a
   routes those nets in trunk passes on the routed block and ends the first and last rounds
   with cleaning and partner passes; runs 46 and 47, trials on run 43's block, left 2 shapes
-  without the partner passes and 0 with them after the clock round. It is in no full run
-  yet, and the class stays open in the pending list until one shows it at 0.
+  without the partner passes and 0 with them after the clock round. Run 51, the first full
+  run with them, left 29 shapes on 5 nets: 25 on clock_trunk_clk, which the first diode
+  round's trunk pass routed again after its diode, and one on each of four clock_delay nets
+  whose cleaning and partner passes were refused for 2 router markers. The class stays open
+  in the pending list until a run shows it at 0.
   This is the project's own report; sign-off does not judge it.
 - Two mutants (11 and 25 of the 'all' class) can be caught only by a reset shorter than the
   specification allows, one (15 of the 'all' class, `hs_core_reset` never reset) changes only
