@@ -40,8 +40,8 @@ detailed route, trunk wires fixed         08:39 to 09:36   7 violations, 46 nets
 engineering-change stage                  10:42 to 12:01   7 markers to 0, 46 antenna nets to 0
                                                            (``51_reports/eco.txt``)
 finish, hand-off views, own checks        12:01 to 12:40   see below
-sign-off                                  12:40 to ...     running when this was written; see
-                                                           below
+sign-off                                  12:40 to 13:28   SIGNOFF FAIL, 28 passed, failed:
+                                                           electrical
 ========================================  ===============  ===================================
 
 Engineering-change stage: the first round took the 7 markers to 0 with every trunk wire
@@ -67,14 +67,17 @@ clock_delay nets (one shape each) whose cleaning passes were refused for router 
 shape on a reserved track (43,307 met4 shapes); padding intact (14,264 cells). The class
 stays open.
 
-Sign-off (``51_reports/signoff_partial.txt``, taken at 13:06 while it ran; drc, lvs and
-the last checks had not ended): 25 checks passed, among them gatesim (24 items), equiv,
-crossings, structure, rtl, bench (16), coverage, mutants, routing, antenna, slack (48),
-corners, clocks, ir, power, placement, grid and macros. ``electrical`` failed, 17 of 19
-items: at ss, in both modes, the net from the ring node's hold-register clock gate
+Sign-off (``51_reports/signoff.txt``)::
+
+    SIGNOFF FAIL oregano_dfr (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+setup +0.932 ns, hold +0.042 ns (ff), 120.4 mW, static IR drop 0.83% (15.0 mV), DRC and LVS
+clean (drc 57 min), gatesim 24 items, mutants 90% and 85% (control). ``electrical`` failed,
+17 of 19 items: at ss, in both modes, the net from the ring node's hold-register clock gate
 (``u_ring_node.u_hold_gate.u_icg``, sdlclkp_4, at x = 2,136 um) to six clock buffers
 (control_leaf_1295 to 1300, as far west as x = 1,680 um) and three diodes has a slew of
 0.915 ns at its loads against the limit of 0.75 ns; at tt and ff it passes. The
 engineering-change stage's electrical round counted 18 pins over 90% of the limit before it
 and 10 after; which pins those 10 were was not read, and this net has 10 pins over the limit
-at sign-off. The block of run 51 is therefore not signed off.
+at sign-off. The block of run 51 is therefore not signed off, and its sign-off record
+(runs/signoff.csv in the run's clone) was not committed.

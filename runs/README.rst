@@ -59,7 +59,7 @@ run  netlist                          stage reached                   WNS (ns)  
 48   50,537 cells, mended RTL         clock tree, stopped (GRT-0232)  +1.246    0.000     +0.300     78        --    7,110,663
 49   run 48's placement, trials       clock tree's first global route --        --        --         78 / 0    --    7,110,663
 50   50,537 cells, slot channel kept  detailed route, stopped in ECO   +0.623    0.000     +0.100     0         7     7,110,663
-51   50,537 cells, mended RTL         routed, GDS, sign-off failed    --        --        --         0         0     7,110,663
+51   50,537 cells, mended RTL         routed, GDS, sign-off failed    +0.932    0.000     +0.042     0         0     7,110,663
 52   run 50's route, ECO 8 threads    engineering-change, crashed     --        --        --         --        0     7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
@@ -164,5 +164,4 @@ threads, beside run 51; its DRC count is the engineering-change stage's first ro
 it crashed in the first diode round's trunk pass, which commit 1677597 mends.
 Run 51 is the mended RTL's block from an empty build folder to sign-off, paused once and
 continued once across commits that change only the engineering-change stage; its sign-off
-failed on the slew of one clock-gate net at ss, and its WNS, TNS and hold are left out
-because the sign-off run had not ended when the record was written.
+failed on the slew of one clock-gate net at ss; its WNS, TNS and hold are sign-off's.

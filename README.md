@@ -38,14 +38,13 @@ and went on once across commits that change only the engineering-change stage (t
 gives both): its diode round met a router crash in the trunk pass (run 52) that commits
 2024429 and 1677597 work round.
 
-The mended block is not signed off. Run 51's sign-off step was still running when this was
-written (13:06 UTC, runs/51_reports/signoff_partial.txt): 25 checks had passed, gatesim,
-equivalence, crossings, routing, antennas, setup and hold at every corner and static IR
-drop among them, and `electrical` had failed on one net at ss in both modes: the output of
-the ring node's hold-register clock gate (`u_ring_node.u_hold_gate.u_icg`) to six clock
-buffers and three diodes over about 450 um, with a slew of 0.915 ns against the limit of
-0.75 ns. DRC and LVS had not ended. That net needs a repair in the flow and a new run
-(section Open items).
+The mended block is not signed off. Run 51's sign-off step ended with "SIGNOFF FAIL
+oregano_dfr (not signed off): 28 passed; failed: electrical" (runs/51_reports/signoff.txt):
+setup +0.932 ns, hold +0.042 ns, static IR drop 0.83%, DRC and LVS clean, gatesim,
+equivalence and crossings passed, but one net at ss in both modes breaks the slew limit:
+the output of the ring node's hold-register clock gate (`u_ring_node.u_hold_gate.u_icg`) to
+six clock buffers and three diodes over about 450 um, 0.915 ns against 0.75 ns. That net
+needs a repair in the flow and a new run (section Open items).
 
 Release 1.4 (section Release) is the block of the frozen RTL, with the three defects: run
 45, one `make signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone of commit 9ac7bdb
