@@ -1,7 +1,8 @@
 # One round of the engineering-change stage on the routed block, in a session of its own: with ECO_MODE
 # diodes, diodes on the nets over the antenna ratio; with ECO_MODE gates, a buffer ahead of each gate
 # that is still over the ratio; with ECO_MODE clock, delay buffers after the
-# clock leaves whose registers arrive early on extracted wires; with ECO_MODE trunks, no change. Then an
+# clock leaves whose registers arrive early on extracted wires; with ECO_MODE electrical, a repeater on each
+# signal net and a clock buffer after each clock gate over the slew limit; with ECO_MODE trunks, no change. Then an
 # incremental detailed route, with the trunk nets' wires fixed (ECO_TRUNKS FIXED) or routed (ROUTED).
 # Where the change leaves trunk nets without wires, the session saves the block for their trunk pass
 # instead (ECO_TRUNK_PASS, below). ECO_MODE extract, extract_max and antennas only measure.
@@ -414,23 +415,49 @@ if {$::env(ECO_MODE) eq "clock" && $::env(ECO_EDIT)} {
   puts "eco: $removed chain buffers removed, $added delay buffers added"
 }
 
-# Signal nets with a load over its slew limit at ss on the parasitics read, clock nets aside: a list of
-# {net pin slew}, one entry a net, with its worst pin.
-proc slew_nets {} {
+# Nets with a load over its slew limit at ss on the parasitics read: a dict of each net to its worst pin
+# and that pin's slew, {pin slew}.
+proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
   set worst [dict create]
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} continue
-    set db_pin [sta::sta_to_db_pin [get_pins $pin]]
-    set net [$db_pin getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    if {$net eq "NULL"} continue
     if {![dict exists $worst $net] || $slew > [lindex [dict get $worst $net] 1]} {
       dict set worst $net [list $pin $slew]
     }
   }
-  return [lmap {net item} $worst {list $net {*}$item}]
+  return $worst
+}
+
+# The signal nets among them, clock nets aside: a list of {net pin slew}, one entry a net, with its worst pin.
+proc slew_nets {} {
+  set found {}
+  dict for {net item} [slew_violators] {
+    if {[$net getSigType] ne "CLOCK"} {
+      lappend found [list $net {*}$item]
+    }
+  }
+  return $found
+}
+
+# The clock nets among them that a clock gate drives, a list. The kit's strongest clock gate is
+# sdlclkp_4, so such a net cannot be mended by resizing; the other clock nets are left to the clock
+# tree stage.
+proc clock_gate_slew_nets {} {
+  set found {}
+  foreach net [dict keys [slew_violators]] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found $net
+      }
+    }
+  }
+  return $found
 }
 
 # The point halfway along a net's routed wire between its driver and one load pin, in database units:
@@ -506,7 +533,7 @@ proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Electrical round, after the diode rounds: slew repaired on extracted wires. The global route stage
+# Electrical round, before the diode rounds: slew repaired on extracted wires. The global route stage
 # repairs with a margin of 30% on its own estimate, and repair_design on the routed block ignores read
 # parasitics (EST-0027, it falls back to wire load models). In run 31, two mux selects and three SRAM
 # input buffers' inputs came out at 0.757 to 0.820 ns of slew at ss in sign-off (limit 0.75), on
@@ -539,9 +566,42 @@ if {$::env(ECO_MODE) eq "electrical" && $::env(ECO_EDIT)} {
     puts $log [format "repeater: %s, worst %s at %.3f ns, at (%.1f %.1f)" [$net getName] $pin $slew \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
+  # A clock gate's output net over the limit gets a clkbuf_16 beside the gate, which then drives all its
+  # loads. In run 51 the ring node's hold-register gate (sdlclkp_4) drove six clock buffers and three
+  # diodes over 0.2 pF of wire, 450 um west of it: 0.915 ns of slew at ss in sign-off against 0.75.
+  set masters {}
+  set gated 0
+  if {[llength $nets]} {
+    lappend masters sky130_fd_sc_hd__buf_12
+  }
+  foreach net [clock_gate_slew_nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    set gate [$output getInst]
+    lassign [$gate getOrigin] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$net getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_clock_buffer -net_name slew_clock_net
+    # the gate's output net now holds the gate and the new buffer, whose output net drives the loads
+    set gate_net [$output getNet]
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm getInst] ne $gate} {
+        set buffer_out [[[$iterm getInst] findITerm X] getNet]
+        $buffer_out setSigType CLOCK
+        lappend split $buffer_out
+        puts $log "clock buffer: [[$iterm getInst] getName] (clkbuf_16) after [$gate getName], nets [$gate_net getName] and [$buffer_out getName]"
+      }
+    }
+    lappend split $gate_net
+    lappend masters sky130_fd_sc_hd__clkbuf_16
+    incr gated
+  }
   close $log
-  if {[llength $split]} {
-    legalize_new $statuses sky130_fd_sc_hd__buf_12
+  if {[llength $masters]} {
+    legalize_new $statuses [lsort -unique $masters]
   }
   foreach net $split {
     if {[$net getWire] ne "NULL"} {
@@ -549,7 +609,7 @@ if {$::env(ECO_MODE) eq "electrical" && $::env(ECO_EDIT)} {
     }
   }
   global_route -end_incremental
-  puts "eco: [llength $split] signal nets split by a repeater"
+  puts "eco: [llength $nets] signal nets split by a repeater, $gated clock gates' nets by a clock buffer"
 }
 
 # Nets whose pins the router found without an access point in an earlier attempt lose their wires and

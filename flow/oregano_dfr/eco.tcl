@@ -259,8 +259,9 @@ if {$kept} {
   set antennas [read_count $reports/5_2_eco_clock_counts.txt antenna_nets]
 }
 
-# The electrical round is kept only if it lowers the number of pins over 90% of their slew limit at ss without
-# adding router markers. It comes before the diode rounds, which take up any antenna net that its
+# The electrical round (a repeater on each signal net over the limit, a clock buffer after each clock gate
+# whose net is over it) is kept only if it lowers the number of pins over 90% of their slew limit at ss
+# without adding router markers. It comes before the diode rounds, which take up any antenna net that its
 # repeaters' new wires leave: in the trial of run 33, after them, it took the slew misses from 7 to 0
 # and added one antenna net, and its guard refused it.
 session ECO_MODE extract_max ECO_IN $current ECO_SPEF $eco/electrical.spef
