@@ -61,6 +61,7 @@ run  netlist                          stage reached                   WNS (ns)  
 50   50,537 cells, slot channel kept  detailed route, stopped in ECO   +0.623    0.000     +0.100     0         7     7,110,663
 51   50,537 cells, mended RTL         routed, GDS, sign-off failed    +0.932    0.000     +0.042     0         0     7,110,663
 52   run 50's route, ECO 8 threads    engineering-change, crashed     --        --        --         --        0     7,110,663
+53   run 51's block, clock buffer     engineering-change trial        --        --        --         --        0     7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -165,3 +166,6 @@ it crashed in the first diode round's trunk pass, which commit 1677597 mends.
 Run 51 is the mended RTL's block from an empty build folder to sign-off, paused once and
 continued once across commits that change only the engineering-change stage; its sign-off
 failed on the slew of one clock-gate net at ss; its WNS, TNS and hold are sign-off's.
+Run 53 tried the electrical round's clock buffer after a clock gate (commit 638b3f6) on run
+51's block, from the electrical round through the third diode round; its DRC count is the
+last of those rounds'.
