@@ -1,5 +1,5 @@
 Run 53: a clock buffer after the ring node's hold-register gate, a trial on run 51's block
-=========================================================================================
+==========================================================================================
 
 Run 51's sign-off failed on one net at ss: the output of ``u_ring_node.u_hold_gate.u_icg``
 (sky130_fd_sc_hd__sdlclkp_4, the kit's strongest clock gate, at x = 2,136 um) to six clock

@@ -41,7 +41,7 @@ run  netlist                          stage reached                   WNS (ns)  
 30   47,359 cells, taps clkbuf_8      routed, GDS, clock report       --        --        --         0         508   7,110,663
 31   47,359 cells, SRAM input bufs    routed, GDS, sign-off run       +0.788    0.000     +0.058     0         505   7,110,663
 32   47,359 cells, release 1.2        routed, GDS, sign-off run       +0.830    0.000     +0.034     0         505   7,110,663
-33   run 32's global route, trials   detailed route, trials          --        --        --         0         0     7,110,663
+33   run 32's global route, trials    detailed route, trials          --        --        --         0         0     7,110,663
 34   47,359 cells, clean checkout     clock tree, stopped             --        --        --         --        --    7,110,663
 35   47,359 cells, clean checkout     clock tree, stopped             --        --        --         7         --    7,110,663
 36   47,359 cells, clean checkout     routed, GDS, sign-off run       +0.864    0.000     +0.077     0         0     7,110,663
@@ -57,7 +57,7 @@ run  netlist                          stage reached                   WNS (ns)  
 46   run 43's first round, trials     engineering-change rounds       --        --        --         --        0     7,110,663
 47   run 43's route, trial            engineering-change stage        --        --        --         --        0     7,110,663
 48   50,537 cells, mended RTL         clock tree, stopped (GRT-0232)  +1.246    0.000     +0.300     78        --    7,110,663
-49   run 48's placement, trials       clock tree's first global route --        --        --         78 / 0    --    7,110,663
+49   run 48's placement, trials       clock tree, global route        --        --        --         78 / 0    --    7,110,663
 50   50,537 cells, slot channel kept  detailed route, stopped in ECO   +0.623    0.000     +0.100     0         7     7,110,663
 51   50,537 cells, mended RTL         routed, GDS, sign-off failed    +0.932    0.000     +0.042     0         0     7,110,663
 52   run 50's route, ECO 8 threads    engineering-change, crashed     --        --        --         --        0     7,110,663
