@@ -1,5 +1,5 @@
 Repairs after the final diodes, diodes on the routed block, metal fill
-=====================================================================
+======================================================================
 
 Run 28 took the build folder of run 27 (run 24's floorplan and placement and run 26's clock
 tree, made again by the scripts of commit 3de8b4a) through the global route, detailed

@@ -1,5 +1,5 @@
 Run 33: SRAM pin edges, detailed-route trials on run 32's global route
-=====================================================================
+======================================================================
 
 Run 33 is a set of detailed-route trials, not a build. Each trial read run 32's saved
 global route (``5_1_grt.odb`` of the release 1.2 build at commit c5e897a), moved the SRAMs
@@ -43,14 +43,14 @@ edges had few markers.
 Trials
 ------
 
-=====  ==================================  ==================  =================
-trial  512x32 in-pin tracks, west / east   1024x8, west / east  router markers
-=====  ==================================  ==================  =================
-32     0.15 / 0.55 um (run 32 as built)    0.49 / 0.69 um      507
-e1     0.08 / 0.62 um                      0.13 / 0.13 um      1,110
-e3     0.065 / 0.635 um, met5 tracks       0.13 / 0.13 um      0
+=====  ==================================  ===================  =================
+trial  512x32 in-pin tracks, west / east   1024x8, west / east   router markers
+=====  ==================================  ===================  =================
+32     0.15 / 0.55 um (run 32 as built)    0.49 / 0.69 um       507
+e1     0.08 / 0.62 um                      0.13 / 0.13 um       1,110
+e3     0.065 / 0.635 um, met5 tracks       0.13 / 0.13 um       0
        on the met3 grid
-=====  ==================================  ==================  =================
+=====  ==================================  ===================  =================
 
 - e1: 43,261, 23,340, 21,836, 3,967, 1,500, 1,257, 1,198, 1,117, 1,110 violations by
   iteration. By edge: banks' east 755, west 226; 512x32 slot memory's east 88, west 30;

@@ -30,15 +30,15 @@ Results
 
 The rules report was run on the database that the pass wrote (only the trunk nets routed).
 
-=====================================  ==========  ============  ==============  =======================
-trial                                  reach (um)  walls         router markers  trunk shapes beyond
-                                                                 after the pass  pin access (report)
-=====================================  ==========  ============  ==============  =======================
-earlier trial, run 37's global route   1.4         none          0               879
-earlier trial, run 37's global route   1.4         every overlap 1,544           64
-v1, run 38's global route              1.4         clear 0.3 um  6               381
-v2, run 38's global route              1.0         clear 0.3 um  2               353
-=====================================  ==========  ============  ==============  =======================
+=====================================  ==========  =============  ==============  =======================
+trial                                  reach (um)  walls          router markers  trunk shapes beyond
+                                                                  after the pass  pin access (report)
+=====================================  ==========  =============  ==============  =======================
+earlier trial, run 37's global route   1.4         none           0               879
+earlier trial, run 37's global route   1.4         every overlap  1,544           64
+v1, run 38's global route              1.4         clear 0.3 um   6               381
+v2, run 38's global route              1.0         clear 0.3 um   2               353
+=====================================  ==========  =============  ==============  =======================
 
 The two earlier trials ran in the session before this one on run 37's global route; their
 logs were on a machine that was replaced and are not kept here, so only their figures are

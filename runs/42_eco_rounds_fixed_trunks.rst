@@ -27,16 +27,16 @@ summary (``42_reports/eco_trial_rounds.txt``)::
 
 Every round routed clean with the trunk wires fixed; the stage took 52 minutes.
 
-=====================================  ==============================
-database                               trunk shapes beyond pin access
-=====================================  ==============================
-input (route with trunk wires fixed)   0
-after the trunk round                  25 (on 9 nets, as in run 41)
-after the clock round                  102
-after the electrical round             102
-after diode round 1                    223
-after diode round 2 and the gate round 223
-=====================================  ==============================
+======================================  ==============================
+database                                trunk shapes beyond pin access
+======================================  ==============================
+input (route with trunk wires fixed)    0
+after the trunk round                   25 (on 9 nets, as in run 41)
+after the clock round                   102
+after the electrical round              102
+after diode round 1                     223
+after diode round 2 and the gate round  223
+======================================  ==============================
 
 Diagnosis: fixed wires hold; the shapes come from nets that a round routes again from
 nothing. The clock round put 25 clkbuf_2 ahead of the inputs of early leaves and destroyed

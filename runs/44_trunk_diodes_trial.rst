@@ -1,5 +1,5 @@
 Run 44: diodes on the trunk nets ahead of the detailed route (trial)
-===================================================================
+====================================================================
 
 Run 44 is a trial on run 43's database after the trunk passes (``5_1_grt_trunks.odb``), in a
 copy of the flow in a folder of its own, on 2 threads beside run 43's continuation. No detailed

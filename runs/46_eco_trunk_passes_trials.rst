@@ -1,5 +1,5 @@
 Run 46: trunk passes on the routed block in the engineering-change stage (trials)
-==============================================================================
+=================================================================================
 
 Run 46 is trials on run 43's engineering-change stage: its first round's database
 (``eco/trunks.odb``, commit fc181a1's route with every trunk wire routed once, 25 trunk shapes
