@@ -9,9 +9,8 @@ the control ring, clocks, resets and scan are on the south edge. Ports and regis
 specified in *oregano_dfr interface*, and the function in *oregano_dfr specification*.
 
 Figures that depend on the layout are quoted from a named run, and each table that holds
-them names it. Release 1.4 is the block of run 45, which sign-off passes; the tables here
-were made for release 1.3 (run 37) or earlier and name their run, and were not made again
-for run 45, whose own figures are in the README's table. The project's own rules report
+them names it. The tables come from run 54, the block of the mended RTL and of release
+1.5, which sign-off passes. The project's own rules report
 fails on its trunk class, which is listed in the README's Status section and in
 ``signoff/pending``. The outline, the budgets, the latency and the
 behaviour of resets, scan and ring do not depend on the layout.
@@ -91,7 +90,7 @@ the north and south edges (0.485 um deep, ``core_clk`` 2.0 um). The pin order fi
 the pins of the north and south edges from west to east and those of the west and east
 edges from north to south.
 
-.. list-table:: Pins by edge (run 32)
+.. list-table:: Pins by edge (run 54)
    :header-rows: 1
    :widths: 10 30 9 29 22
 
@@ -166,7 +165,7 @@ the flow, and the hand-off stops if the rule and the blockages in the database d
 Where the block still has a met4 shape within the band, which the rules report lists as a
 fault, the abstract closes that shape as well.
 
-.. list-table:: Reserved tracks (run 32)
+.. list-table:: Reserved tracks (run 54)
    :header-rows: 1
    :widths: 60 40
 
@@ -179,9 +178,9 @@ fault, the abstract closes that shape as well.
    * - block shapes on a reserved track, closed in the abstract
      - 0
 
-In run 37, as in run 32, no block shape lies within a wire and its spacing of a reserved
-track where the track is open to the chip: the rules report finds none among 42,011 met4
-shapes (it fails on its trunk class only). Since commit 779eb80 a reserved track lies
+In run 54 the rules report finds no block shape within a wire and its spacing of a
+reserved track where the track is open to the chip, among 43,377 met4 shapes (the
+report fails on its trunk class only). Since commit 779eb80 a reserved track lies
 0.065 um inside the west edge of every bank (0.15 um in run 32);
 the footprint covers it there, and the pins' exits that cross it within the bank's y span
 are not on the chip's track. The chip can check its track plan against the blockage view,
@@ -197,7 +196,7 @@ wide and run across the SRAMs. Each rail repeats at a pitch of 54.4 um. ``VPWR``
 above the ground strap for the 512x32s' power rings and 12.24 um above it for the 1024x8's.
 The abstract gives every strap as a shape of its supply pin.
 
-.. list-table:: Feed points (run 32)
+.. list-table:: Feed points (run 54)
    :header-rows: 1
    :widths: 14 10 76
 
@@ -215,7 +214,7 @@ The static drop inside the block, from the feed points to the cells, is held to 
 supply on each rail (36 mV at 1.80 V, at tt), with 3 mW assumed for each SRAM. The chip's
 drop up to the feed points is the chip's share of its budget.
 
-.. list-table:: Static drop (sign-off run 32)
+.. list-table:: Static drop (sign-off run 54)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -223,11 +222,11 @@ drop up to the feed points is the chip's share of its budget.
      - Drop
      - Power of the block
    * - ``VPWR``
-     - 0.63% (11.3 mV worst)
-     - 117.8 mW
+     - 0.64% (11.5 mV worst)
+     - 120.4 mW
    * - ``VGND``
      - 0.83% (15.0 mV worst)
-     - 117.8 mW
+     - 120.4 mW
 
 The power comes from the workload's activity on the final netlist (sign-off's power check,
 without glitch power), and the drop from a static analysis with ideal supplies at the feed
@@ -247,7 +246,7 @@ to the block's pin against them, and adds the delay of its driver into the pin c
 that the model gives. The spread between the earliest and the latest register is the
 block's skew as the models see it.
 
-.. list-table:: Clock insertion from the pin (timing models, run 37)
+.. list-table:: Clock insertion from the pin (timing models, run 54)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -259,47 +258,47 @@ block's skew as the models see it.
      - Pin (pF)
    * - ``core_clk``
      - ss
-     - 2.729
-     - 3.282
-     - 0.553
-     - 0.0269
+     - 2.737
+     - 3.199
+     - 0.462
+     - 0.0219
    * - ``core_clk``
      - tt
-     - 1.524
-     - 1.805
-     - 0.281
-     - 0.0260
+     - 1.532
+     - 1.793
+     - 0.261
+     - 0.0219
    * - ``core_clk``
      - ff
-     - 1.004
-     - 1.178
-     - 0.174
-     - 0.0241
+     - 1.005
+     - 1.183
+     - 0.178
+     - 0.0210
    * - ``ctl_clk``
      - ss
-     - 1.020
-     - 1.584
-     - 0.564
-     - 0.0629
+     - 0.930
+     - 1.673
+     - 0.743
+     - 0.0540
    * - ``ctl_clk``
      - tt
-     - 0.582
-     - 0.868
-     - 0.286
-     - 0.0606
+     - 0.524
+     - 0.923
+     - 0.399
+     - 0.0504
    * - ``ctl_clk``
      - ff
-     - 0.386
-     - 0.562
-     - 0.176
-     - 0.0575
+     - 0.351
+     - 0.605
+     - 0.254
+     - 0.0480
 
-The figures cover the 8,244 registers and the twenty SRAM clock pins on ``core_clk`` and
-the 149 registers on ``ctl_clk``. The block's own clock report measures each sink midway
+The figures cover the 8,794 registers and the twenty SRAM clock pins on ``core_clk`` and
+the 150 registers on ``ctl_clk``. The block's own clock report measures each sink midway
 between its early and late arrival under the sign-off constraints, which drive the clock
 pin from a ``sky130_fd_sc_hd__buf_4``, on the flow's extraction. For ``core_clk`` it gives
-an insertion delay of 3.366, 1.908 and 1.307 ns and a skew of 0.561, 0.302 and 0.214 ns at
-ss, tt and ff (run 37), within the limits of 3.5 and 0.6 ns at every corner. The SRAM clock
+an insertion delay of 3.278, 1.878 and 1.289 ns and a skew of 0.510, 0.280 and 0.200 ns at
+ss, tt and ff (run 54), within the limits of 3.5 and 0.6 ns at every corner. The SRAM clock
 pins arrive within the registers' range. The models count no driver at the clock pin and
 are extracted with the kit's rules for each corner, so their figures are lower.
 
@@ -373,13 +372,15 @@ The models are written from the extracted block without the derates, the clock
 uncertainty and the assumed port drivers, so that the chip applies its own. Each input has
 a setup and a hold constraint against its clock pin, and each output a clock to output
 delay against the load. The model comparison times the same paths on the hand-off netlist
-and parasitics. In run 32 inputs agreed within 1 ps at every corner, and so did the clocks'
-earliest and latest arrivals; in run 37 the comparison passes at every corner on all 210
-port and 4 clock figures (its tolerances were not read again for this note). The arrivals count the SRAMs' clock pins as the model does (run 29's
-comparison left them out and read the earliest ``core_clk`` arrival 7 ps late at tt and
-5 ps at ff). In run 32 an output came out later in the model by up to 0.073 ns at ss (0.044 ns at
-tt, 0.032 ns at ff), because the model lumps the load at the port's driver. The table quotes a few ports of each interface, setup and clock to
-output at ss and hold at ff, with the block's figure under its own 5% derates beside them.
+and parasitics, and holds the model less the block within 5 ps either way on inputs and
+clocks and within -5 ps and +0.1 ns on outputs. In run 54 it passes at every corner on all
+210 port and 4 clock figures, and the inputs and the clocks' earliest and latest
+arrivals agree within 1 ps. The arrivals count the SRAMs' clock pins as the model does
+(run 29's comparison left them out and read the earliest ``core_clk`` arrival 7 ps late at
+tt and 5 ps at ff). An output comes out later in the model by up to 0.071 ns at ss
+(0.043 ns at tt, 0.032 ns at ff), because the model lumps the load at the port's
+driver. The table quotes a few ports of each interface, setup and clock to output at ss
+and hold at ff, with the block's figure under its own 5% derates beside them.
 
 A setup figure is the time before the clock edge at the block's clock pin by which the
 input must be stable, and a hold figure the time after that edge for which it must stay
@@ -388,7 +389,7 @@ figure means that the data may arrive after the edge at the pin, and the hold fi
 large because the clock reaches the registers later than the data does. A clock to output
 figure is the delay from the edge at the clock pin to the output pin with 20 fF on it.
 
-.. list-table:: Model against block (run 37)
+.. list-table:: Model against block (run 54)
    :header-rows: 1
    :widths: 17 16 8 11 11 12 25
 
@@ -402,93 +403,93 @@ figure is the delay from the edge at the clock pin to the output pin with 20 fF 
    * - ``tone_valid``
      - setup
      - ss
-     - -1.208
-     - -1.208
-     - -1.015
+     - -1.514
+     - -1.514
+     - -1.318
      - ``u_demapper.u_ingress.hold_valid``
    * - ``tone_valid``
      - hold
      - ff
-     - 0.718
-     - 0.718
-     - 0.789
+     - 0.778
+     - 0.778
+     - 0.850
      - ``u_demapper.u_ingress.hold_valid``
    * - ``tone_ready``
      - clock to output
      - ss
-     - 4.788
-     - 4.739
-     - 4.976
+     - 4.904
+     - 4.837
+     - 5.079
      - ``tone_ready``
    * - ``lkp_valid``
      - setup
      - ss
-     - -0.588
-     - -0.588
-     - -0.372
+     - -2.111
+     - -2.111
+     - -1.947
      - ``u_lookup.req_valid``
    * - ``lkp_valid``
      - hold
      - ff
-     - 0.455
-     - 0.455
-     - 0.535
+     - 0.975
+     - 0.975
+     - 1.035
      - ``u_lookup.req_valid``
    * - ``lkp_rsp_valid``
      - clock to output
      - ss
-     - 4.590
-     - 4.553
-     - 4.781
+     - 4.821
+     - 4.773
+     - 5.012
      - ``lkp_rsp_valid``
    * - ``ilv_req_ready``
      - setup
      - ss
-     - 1.494
-     - 1.494
-     - 1.823
+     - 1.398
+     - 1.398
+     - 1.724
      - ``u_deinterleaver.queue_committed[3]``
    * - ``ilv_req_valid``
      - clock to output
      - ss
-     - 4.673
-     - 4.621
-     - 4.852
+     - 4.533
+     - 4.480
+     - 4.704
      - ``ilv_req_valid``
    * - ``ptm_ready``
      - setup
      - ss
-     - 1.378
-     - 1.378
-     - 1.708
-     - ``u_ptm_out.octets[2]``
+     - 2.209
+     - 2.209
+     - 2.586
+     - ``u_ptm_out.octets[8]``
    * - ``ptm_valid``
      - clock to output
      - ss
-     - 4.749
-     - 4.679
-     - 4.912
+     - 4.952
+     - 4.896
+     - 5.140
      - ``ptm_valid``
    * - ``ring_in_valid``
      - setup
      - ss
-     - -0.063
-     - -0.063
-     - 0.012
+     - -0.066
+     - -0.066
+     - -0.005
      - ``u_ring_node.in_valid``
    * - ``ring_in_valid``
      - hold
      - ff
-     - 0.203
-     - 0.203
-     - 0.233
+     - 0.239
+     - 0.239
+     - 0.261
      - ``u_ring_node.in_valid``
    * - ``ring_out_valid``
      - clock to output
      - ss
-     - 2.670
-     - 2.617
-     - 2.748
+     - 2.671
+     - 2.619
+     - 2.750
      - ``ring_out_valid``
 
 ``handoff_model_<corner>.txt`` holds every port at each corner.
@@ -585,7 +586,7 @@ The block has eight scan chains. Chains 0 to 6 hold the ``core_clk`` registers a
 runs from ``scan_in[k]`` to ``scan_out[k]``. No chain needs a lockup latch, since each
 has one clock. The SRAMs are not in the chains, but the registers around them are.
 
-.. list-table:: Scan chains (run 32)
+.. list-table:: Scan chains (run 54)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -594,17 +595,17 @@ has one clock. The SRAMs are not in the chains, but the registers around them ar
      - Length
    * - 0 to 6
      - ``core_clk``
-     - 1,177 or 1,178 registers each, 8,244 in all
+     - 1,256 or 1,257 registers each, 8,794 in all
    * - 7
      - ``ctl_clk``
-     - 149 registers
+     - 150 registers
 
 In shift both clocks run at 20 MHz with ``scan_en`` and ``test_mode`` at 1. ``scan_en``
 selects the scan input of every register and opens the clock gates, and ``test_mode``
 connects the reset pins directly to the registers, past their synchronizers, so both resets
 are held high while the chains shift. Every scan port has 20 ns each way on the 50 ns
 shift clock. In function ``scan_en`` and ``test_mode`` must be tied to 0. A shift
-simulation through every chain passes on the routed netlist of run 32.
+simulation through every chain passes on the routed netlist of run 54.
 
 
 Estimates
@@ -617,9 +618,9 @@ the SRAMs' view and are estimates:
 
 - the timing of every path inside the block that starts or ends at an SRAM, at ss and ff,
   among them the lookup path between the request and response registers (section Lookup
-  latency), whose return from the banks had +5.04 ns of slack or more at the global route
-  stage of run 37 (bank 4), and whose address reached the banks with +0.87 ns or more
-  (bank 7),
+  latency), whose return from the banks had +4.803 ns of slack or more at the global route
+  stage of run 54 (bank 2), and whose address reached the banks with +1.325 ns or more
+  (bank 5),
 - the arrival of the twenty SRAM clock pins, which the clock tree balances against the
   registers,
 - the static drop, which assumes 3 mW for each SRAM.

@@ -62,6 +62,7 @@ run  netlist                          stage reached                   WNS (ns)  
 51   50,537 cells, mended RTL         routed, GDS, sign-off failed    +0.932    0.000     +0.042     0         0     7,110,663
 52   run 50's route, ECO 8 threads    engineering-change, crashed     --        --        --         --        0     7,110,663
 53   run 51's block, clock buffer     engineering-change trial        --        --        --         --        0     7,110,663
+54   50,537 cells, release 1.5        routed, GDS, sign-off run       +0.931    0.000     +0.042     0         0     7,110,663
 ===  ===============================  ==============================  ========  ========  =========  ========  ====  ===============
 
 Run 05 records how the floorplan check was seen to fail, and run 08 the scan shift
@@ -169,3 +170,5 @@ failed on the slew of one clock-gate net at ss; its WNS, TNS and hold are sign-o
 Run 53 tried the electrical round's clock buffer after a clock gate (commit 638b3f6) on run
 51's block, from the electrical round through the third diode round; its DRC count is the
 last of those rounds'.
+Run 54 is release 1.5, the mended RTL's block from an empty build folder to sign-off, with
+the electrical round's clock buffer; its WNS, TNS and hold are sign-off's.

@@ -10,12 +10,11 @@ and reads status. The block is one flat level in sky130hd with ten SRAM macros, 
 
 ![routed block](runs/layout.png)
 
-The picture shows the routed block of run 51, the mended RTL's block
-(runs/51_mended_block_full_run.rst), drawn by `make picture` from its final database: every
-SRAM in the R90 family, the eight table banks in four columns and two rows in the west with
-the band of logic between the rows, the two slot memories in one column in the east part,
-and the standard cells and their wiring (the metal fill and the supply grid are left out of
-the picture).
+The picture shows the routed block of run 54, release 1.5 (runs/54_release_1_5.rst),
+drawn by `make picture` from its final database: every SRAM in the R90 family, the eight
+table banks in four columns and two rows in the west with the band of logic between the
+rows, the two slot memories in one column in the east part, and the standard cells and
+their wiring (the metal fill and the supply grid are left out of the picture).
 
 ## Status
 
@@ -28,44 +27,33 @@ fails on the frozen RTL and passes on the mended one (`mid_symbol`, `short_core_
 `tone_rate`; specification, section Verification). The outline is still the one fixed at
 RTL freeze, so the utilization at the start of placement rose from 45.98% to 46.38%.
 
-The mended block was laid out to the end of the flow by run 51
-(runs/51_mended_block_full_run.rst), in a fresh clone with an empty build folder, on the
-inputs of commit 1677597: overflow 0 in the global route, 7 violations after the detailed
-route and 0 after the engineering-change stage, no net over the antenna ratio, every
-hand-off view written and checked, and every project check passed but the rules report's
-trunk class (29 shapes on 5 nets, against 88 on 31 in release 1.4). The run was paused once
-and went on once across commits that change only the engineering-change stage (the record
-gives both): its diode round met a router crash in the trunk pass (run 52) that commits
-2024429 and 1677597 work round.
+Release 1.5 (section Release) is the mended RTL's block, laid out by run 54: one `make
+signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone with an empty build folder, not
+stopped or continued, on the inputs of commit 638b3f6 (the clone moved to it from commit
+385eda8 while the clock tree stage ran, and the two differ only in files of the
+engineering-change stage). Its sign-off step ended with "SIGNOFF PASS oregano_dfr: 29
+passed; not applicable: frozen, rebuilt, levels, faults, record". `signoff run
+signoff/oregano_dfr.toml --release` on the commit that carries its record (branch
+release-1.5) was running when this was written, and its result is not recorded here yet.
+runs/signoff.csv on that branch holds the figures that sign-off recorded on run 54's
+block. In the table below, the rows of the RTL come from the function checks of
+`make ci` at commit 6374f83 (fresh clone, empty home folder), whose RTL is the current one;
+the rows of the layout come from run 54.
 
-The mended block is not signed off. Run 51's sign-off step ended with "SIGNOFF FAIL
-oregano_dfr (not signed off): 28 passed; failed: electrical" (runs/51_reports/signoff.txt):
-setup +0.932 ns, hold +0.042 ns, static IR drop 0.83%, DRC and LVS clean, gatesim,
-equivalence and crossings passed, but one net at ss in both modes breaks the slew limit:
-the output of the ring node's hold-register clock gate (`u_ring_node.u_hold_gate.u_icg`) to
-six clock buffers and three diodes over about 450 um, 0.915 ns against 0.75 ns. That net
-needs a repair in the flow and a new run (section Open items).
+Run 51, the mended RTL's first block, failed sign-off on one net at ss: the ring node's
+hold-register clock gate (`u_ring_node.u_hold_gate.u_icg`, sdlclkp_4, the kit's strongest
+clock gate) drove six clock buffers and three diodes over about 450 um, 0.915 ns of slew
+against 0.75 ns. Since commit 638b3f6 the engineering-change stage's electrical round puts
+a clkbuf_16 beside each clock gate whose output net is over the limit (run 53, a trial on
+run 51's block, then run 54: 18 pins over 90% of the limit at ss to 0).
 
-Release 1.4 (section Release) is the block of the frozen RTL, with the three defects: run
-45, one `make signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone of commit 9ac7bdb
-with an empty build folder, nothing stopped or continued, whose sign-off step ended with
-"SIGNOFF PASS oregano_dfr: 29 passed", followed by `signoff run signoff/oregano_dfr.toml
---release` on the commit that carries its record. runs/signoff.csv holds the figures that
-sign-off recorded on run 45's block. In the table below, the rows of the RTL come from the
-function checks of `make ci` at commit 6374f83 (fresh clone, empty home folder), whose RTL
-is the current one. The rows of the layout are release 1.4's block and come from the
-scripts of commit 9ac7bdb.
-
-Release 1.4 fails one of the project's own checks: the manufacturability rules report, on
+Release 1.5 fails one of the project's own checks: the manufacturability rules report, on
 its trunk class (met1 and met2 shapes on clock nets above the leaves beyond pin access;
-section Open items), with 88 shapes on 31 nets in run 45, against 3,354 in run 37 (release
-1.3). Sign-off does not judge that report. Since commit 922997a the engineering-change
-stage routes the trunk nets that its rounds rewire or change in trunk passes on the routed
-block, with cleaning and partner passes after its first and last rounds. Runs 46 and 47,
-trials on run 43's block, left 0 and 2 trunk shapes. No full run has reached that stage
-since.
+section Open items), with 29 shapes on 5 nets in run 54 (release 1.4: 88 on 31). Sign-off
+does not judge that report, and `make signoff` exits with an error after sign-off's
+verdict because of it.
 
-Met on run 45: every sign-off check (function, equivalence, crossings, placement, grid,
+Met on run 54: every sign-off check (function, equivalence, crossings, placement, grid,
 routing, antennas, power, static IR drop, DRC, LVS, corners, parasitics, setup, hold,
 recovery and removal in both modes at every corner, clocks, slew, capacitance and fanout,
 SDC, macros, goals), the clock report's insertion delay and skew at every corner, the
@@ -75,31 +63,31 @@ its fault, the scan shift simulation, the four-state reset check and every hand-
 | target | limit | measured | from |
 |---|---|---|---|
 | bench, all twelve runs (RTL) | pass | pass | `make ci` at 6374f83 |
-| throughput (workload, with a bit-swap on every line and an SRA) | at least 300 bytes per 1,000 cycles | 319.9 on the RTL; on the frozen RTL's synthesized and final netlists the workload run passes | `make ci` at 6374f83; sign-off run 45 (gatesim) |
+| throughput (workload, with a bit-swap on every line and an SRA) | at least 300 bytes per 1,000 cycles | 319.9 on the RTL; on the synthesized and final netlists the workload run passes | `make ci` at 6374f83; sign-off run 54 (gatesim) |
 | line and branch coverage | 90% | 99.3% lines, 98.8% branches | `make ci` at 6374f83 |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 17 of 20 | `make ci` at 6374f83 |
 | lookup latency at the pins | 4 cycles | 4 cycles, asserted in every bench run | `make ci` at 6374f83 |
-| cells | about 34,000 (estimate) | 50,537 in the flow's synthesis report (RS_LANES = 1); release 1.4: 47,349, as sign-off counts them | run 48; sign-off run 45 |
-| utilization at start of placement | 46% | 46.38%; release 1.4: 45.98% | run 48, floorplan report; run 45, floorplan check |
-| core / die | 1.6 to 1, die at most 7,227,200 um2 | core 3,373.18 x 2,108.00 um, die 3,393.42 x 2,129.76 um (7,227,200 um2) | sign-off run 45 |
-| global route overflow | 0 | 0, final route | run 45 |
-| detailed route | no violation | 10 markers after the detailed route (trunk wires fixed), 0 after the engineering-change stage; routing check of sign-off passes | run 45 |
-| setup, ss 1.60 V 100 C, 5% OCV, 375 ps | 0 | +0.857 ns | sign-off run 45 |
-| hold, recovery and removal, every mode and corner | 0 | +0.051 ns | sign-off run 45 |
-| lookup address and return, farthest bank | met | +0.87 ns and +5.04 ns at ss (global route estimate) | run 37 |
-| clock insertion / skew, ss | 3.5 ns / 0.6 ns | 3.426 ns / 0.547 ns (extracted) | run 45, clock report |
-| clock skew, tt and ff | 0.6 ns | 0.301 ns and 0.212 ns | run 45, clock report |
-| clock slew at the registers, tt; port skew, ss | 150 ps; 0.5 ns | 100.0 ps; 0.351 ns | sign-off run 45 |
-| static IR drop | 2% per rail | 0.84% on the worse rail (15.0 mV), at 118.3 mW from the workload's activity | sign-off run 45 |
-| DRC | clean | clean; density not checked | sign-off run 45 |
-| LVS | clean | clean | sign-off run 45 |
-| gate-level simulation | pass | pass, synthesized and final netlists | sign-off run 45 |
-| antennas | none | none; 58 nets after the detailed route, 0 after the engineering-change stage | sign-off run 45 |
-| electrical (slew, capacitance) | SDC and Liberty limits | met at every corner in both modes | sign-off run 45 |
-| manufacturability rules report | clean | trunk class: 88 met1 or met2 shapes on 31 of 925 clock nets above the leaves; no shape on an open reserved track; padding intact | run 45, rules report |
-| scan shift, eight chains | pass | pass on the routed netlist | run 45 |
-| four-state reset | pass | pass | run 45 |
-| hand-off views and their checks | pass | pass: every view, and the models agree with the block in 210 port and 4 clock figures at ss, tt and ff; GDS with metal fill on met1 to met3 | run 45 |
+| cells | about 34,000 (estimate) | 50,537 in the flow's synthesis report (RS_LANES = 1); 48,971 (buffers and ties aside) as sign-off counts them | run 54; sign-off run 54 |
+| utilization at start of placement | 46% | 46.38% | run 54, floorplan report |
+| core / die | 1.6 to 1, die at most 7,227,200 um2 | core 3,373.18 x 2,108.00 um, die 3,393.42 x 2,129.76 um (7,227,200 um2) | sign-off run 54 |
+| global route overflow | 0 | 0, final route | run 54 |
+| detailed route | no violation | 7 markers after the detailed route (trunk wires fixed), 0 after the engineering-change stage; routing check of sign-off passes | run 54 |
+| setup, ss 1.60 V 100 C, 5% OCV, 375 ps | 0 | +0.931 ns | sign-off run 54 |
+| hold, recovery and removal, every mode and corner | 0 | +0.042 ns | sign-off run 54 |
+| lookup address and return, farthest bank | met | +1.325 ns and +4.803 ns at ss (global route estimate) | run 54 |
+| clock insertion / skew, ss | 3.5 ns / 0.6 ns | 3.278 ns / 0.510 ns (extracted) | run 54, clock report |
+| clock skew, tt and ff | 0.6 ns | 0.280 ns and 0.200 ns | run 54, clock report |
+| clock slew at the registers, tt; port skew, ss | 150 ps; 0.5 ns | 100.6 ps; 0.228 ns | sign-off run 54 |
+| static IR drop | 2% per rail | 0.83% on the worse rail (15.0 mV), at 120.4 mW from the workload's activity | sign-off run 54 |
+| DRC | clean | clean; density not checked | sign-off run 54 |
+| LVS | clean | clean | sign-off run 54 |
+| gate-level simulation | pass | pass, synthesized and final netlists | sign-off run 54 |
+| antennas | none | none; 46 nets after the detailed route, 0 after the engineering-change stage | sign-off run 54 |
+| electrical (slew, capacitance) | SDC and Liberty limits | met at every corner in both modes (worst slew 0.390 ns at ss) | sign-off run 54 |
+| manufacturability rules report | clean | trunk class: 29 met1 or met2 shapes on 5 of 831 clock nets above the leaves; no shape on an open reserved track; padding intact | run 54, rules report |
+| scan shift, eight chains | pass | pass on the routed netlist | run 54 |
+| four-state reset | pass | pass | run 54 |
+| hand-off views and their checks | pass | pass: every view, and the models agree with the block in 210 port and 4 clock figures at ss, tt and ff; GDS with metal fill on met1 to met3 | run 54 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 
@@ -107,17 +95,6 @@ Figures that rest on the SRAMs' typical-only timing view are estimates.
 
 In order of the work they need:
 
-- The mended RTL's block (commit 663a11b on): sign-off and a release. Run 51's sign-off
-  failed on the slew of the ring node's hold-register clock-gate net at ss (0.915 ns
-  against 0.75 ns; section Status). The electrical round of the engineering-change stage
-  comes before the diode rounds and left 10 pins over 90% of the limit; the net needs a
-  repair (a buffer between the gate and its far leaves, or the gate nearer them) in the
-  clock tree or engineering-change stage, and a new run. A release then needs one run that
-  begins with an empty build folder and runs through uninterrupted, and `signoff run
-  signoff/oregano_dfr.toml --release` on its record commit (about 5 and 2 hours here). The
-  integration notes' tables still give the figures of release 1.3's views (runs 32 and 37).
-  The cause of the router crash in the engineering-change stage's trunk pass (run 52) was
-  not found; the flow works round it.
 - Rules report: trunk class, met1 or met2 shapes on clock nets above the leaves beyond the
   report's pin-access reach of 1.5 um (run 37: 3,354; run 40: 493; run 43: 205 on 24 nets
   of the final database). The detailed router has no layer range of its own for a net and
@@ -131,25 +108,33 @@ In order of the work they need:
   trunk wires held fixed through the detailed route and the engineering-change rounds
   (runs 41 to 43: 205), with delay buffers after the leaves and diodes on the trunk nets
   over the antenna ratio ahead of the detailed route (run 45: 88 on 31 nets). What is left
-  comes from nets that an engineering-change round routes or moves: the nets that the
-  first round moves (clock_branch_38_clk 12, clock_trunk_clk 7), the clock round's rewired
-  nets, and one trunk net that a diode round took up (core_tap_33_clk 8). Commit 922997a
-  routes those nets in trunk passes on the routed block and ends the first and last rounds
-  with cleaning and partner passes; runs 46 and 47, trials on run 43's block, left 2 shapes
-  without the partner passes and 0 with them after the clock round. Run 51, the first full
-  run with them, left 29 shapes on 5 nets: 25 on clock_trunk_clk, which the first diode
-  round's trunk pass routed again after its diode, and one on each of four clock_delay nets
-  whose cleaning and partner passes were refused for 2 router markers. The class stays open
-  in the pending list until a run shows it at 0.
-  This is the project's own report; sign-off does not judge it.
+  comes from nets that an engineering-change round routes or moves. Commit 922997a routes
+  those nets in trunk passes on the routed block and ends the first and last rounds with
+  cleaning and partner passes; runs 46 and 47, trials on run 43's block, left 2 shapes
+  without the partner passes and 0 with them after the clock round. Runs 51 and 54 left 29
+  shapes on 5 nets: 25 on clock_trunk_clk, which the first diode round's trunk pass routed
+  again after its diode, and one on each of four clock_delay nets whose cleaning and
+  partner passes were refused for 2 router markers. The class stays open in the pending
+  list until a run shows it at 0. This is the project's own report; sign-off does not
+  judge it.
+- The cause of the router crash in the engineering-change stage's trunk pass (run 52) was
+  not found; the flow works round it (commit 1677597).
 - Two mutants (11 and 25 of the 'all' class) can be caught only by a reset shorter than the
   specification allows, one (15 of the 'all' class, `hs_core_reset` never reset) changes only
   when the core arms after a core reset, which is reasoned to be always before the node's
   next request (not proved), and
   three control mutants (91, 96 and 107) show at no output after a reset (specification,
   section Coverage and mutants). They stay listed.
-- The planned 34,000 cells is missed by about 40% in release 1.4 (specification, section
-  Decoder lanes), and the byte FIFOs of 16 entries add about 3,200 cells.
+- The planned 34,000 cells is missed by about 49% (50,537 in the flow's synthesis report;
+  specification, section Decoder lanes), and the byte FIFOs of 16 entries add about 3,200
+  cells.
+
+Closed since release 1.4 (runs 48 to 54):
+
+- The three RTL defects named in section Status (commit 663a11b), each with its bench run.
+- Slew of a clock gate's output net (run 51: 0.915 ns against 0.75 ns at ss). The
+  electrical round puts a clkbuf_16 beside each clock gate whose net is over the limit
+  (commit 638b3f6; run 54: none over).
 
 Closed since release 1.2 (runs 33 to 37):
 
@@ -170,32 +155,32 @@ Closed since release 1.2 (runs 33 to 37):
 
 ## Release
 
-Release 1.4 is tag 1.4, built by run 45 (runs/45_release_1_4.rst) from the frozen RTL,
-before the mends of commit 663a11b. In a fresh clone of commit 9ac7bdb with an empty build
-folder and an empty home folder, `make signoff SIGNOFF_FLAGS="--record -j 8"` ran every stage from synthesis to the hand-off views, the
-project's own checks and the whole sign-off run, with nothing stopped or continued. Its
-sign-off step ended with "SIGNOFF PASS oregano_dfr: 29 passed; not applicable: frozen,
-rebuilt, levels, faults, record". The clone then moved to the commit of tag 1.4, which adds
-the sign-off record (runs/signoff.csv) and changes no stage's inputs, and `signoff run
-signoff/oregano_dfr.toml --release -j 8 --out build/signoff/release` ran on the same build
-(its result is in runs/45_release_1_4.rst). Every hand-off view (`make handoff`: GDS,
-abstract, reserved-track blockages, timing models at ss, tt and ff, netlists, SPEF, SDC, pin
-order and rules report) comes from that build's final database; doc/integration.rst gives
-the figures of release 1.3's views, which run 45 has not replaced there.
+Release 1.5 is built by run 54 (runs/54_release_1_5.rst) from the mended RTL. In a fresh
+clone with an empty build folder and an empty home folder, `make signoff
+SIGNOFF_FLAGS="--record -j 8"` ran every stage from synthesis to the hand-off views, the
+project's own checks and the whole sign-off run on the inputs of commit 638b3f6, with
+nothing stopped or continued. Its sign-off step ended with "SIGNOFF PASS oregano_dfr: 29
+passed; not applicable: frozen, rebuilt, levels, faults, record". The clone then moved to
+branch release-1.5, whose one commit adds the sign-off record (runs/signoff.csv) and
+changes no stage's inputs, and `signoff run signoff/oregano_dfr.toml --release -j 12 --out
+build/signoff/release` started on the same build; until its result is recorded, tag 1.5
+is not set and release 1.4 stays the last tagged release. Every hand-off view (`make
+handoff`: GDS, abstract, reserved-track blockages, timing models at ss, tt and ff,
+netlists, SPEF, SDC, pin order and rules report) comes from that build's final database.
+The project's own rules report fails on its trunk class (29 shapes; section Open items),
+so `make signoff` exits with an error after sign-off's verdict, and that rule of the
+requirements is not met in this release.
 
-The project's own rules report fails on its trunk class (88 shapes; section Open items), so
-`make signoff` exits with an error after sign-off's pass, and that rule of the requirements
-is not met in this release. From commit 922997a on, the engineering-change stage has the
-trunk passes on the routed block (runs 46 and 47, trials; not released).
-
+Release 1.4 was tag 1.4, built by run 45 (runs/45_release_1_4.rst) from the frozen RTL with
+the three defects of section Status, with 88 trunk shapes in the rules report.
 Release 1.3 was commit cbf8943, built by run 37 (runs/37_release_1_3.rst), a clean build
 whose rules report read 3,354 trunk shapes.
 Release 1.2 was commit ea93b05, built by run 32 (runs/32_release_1_2.rst), in a build
 stopped and continued across two commits; sign-off failed there on routing, antennas and
-DRC at the SRAM pin edges. Release 1.1 was commit f11e414, built by run 29 (runs/29_release_1_1.rst), with 22 nets
-over the antenna ratio, 10 slew misses at ss, and the clock's insertion and skew over
-their limits at ss. Release 1.0 was commit 3de8b4a, built by run 26
-(runs/26_release_1_0.rst).
+DRC at the SRAM pin edges. Release 1.1 was commit f11e414, built by run 29
+(runs/29_release_1_1.rst), with 22 nets over the antenna ratio, 10 slew misses at ss, and
+the clock's insertion and skew over their limits at ss. Release 1.0 was commit 3de8b4a,
+built by run 26 (runs/26_release_1_0.rst).
 
 ## RTL freeze
 
