@@ -1,5 +1,5 @@
-Run 54: the mended block with the clock buffer after the hold-register gate
-===========================================================================
+Run 54: release 1.5, the mended block with the clock buffer after the hold-register gate
+========================================================================================
 
 Run 54 is one ``make signoff SIGNOFF_FLAGS="--record -j 8"`` in a fresh clone with an empty
 build folder and an empty home folder, started at 15:21 UTC on 12-24 and not stopped or
@@ -63,7 +63,10 @@ at an SRAM address pin, and the hold-register gate's net is no longer among the 
 clock check's ctl_clk port skew at ss went from 0.565 ns (run 51) to 0.445 ns. `make
 signoff` then exits with an error, because the rules report failed on its trunk class.
 
-The clone moved to a branch with one commit, the sign-off record that ``--record`` wrote
-(runs/signoff.csv), which changes no stage's inputs, and ``signoff run
-signoff/oregano_dfr.toml --release -j 12 --out build/signoff/release`` started on the same
-build at 20:53.
+The clone then moved to the commit of tag 1.5, which adds only the sign-off record that
+``--record`` wrote (runs/signoff.csv) and changes no stage's inputs, and ``signoff run
+signoff/oregano_dfr.toml --release -j 12 --out build/signoff/release`` ran on the same
+build from 20:53 to 22:08::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS oregano_dfr: 30 passed; not applicable: frozen, rebuilt, levels, faults

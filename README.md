@@ -32,11 +32,10 @@ signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone with an empty build fold
 stopped or continued, on the inputs of commit 638b3f6 (the clone moved to it from commit
 385eda8 while the clock tree stage ran, and the two differ only in files of the
 engineering-change stage). Its sign-off step ended with "SIGNOFF PASS oregano_dfr: 29
-passed; not applicable: frozen, rebuilt, levels, faults, record". `signoff run
-signoff/oregano_dfr.toml --release` on the commit that carries its record (branch
-release-1.5) was running when this was written, and its result is not recorded here yet.
-runs/signoff.csv on that branch holds the figures that sign-off recorded on run 54's
-block. In the table below, the rows of the RTL come from the function checks of
+passed; not applicable: frozen, rebuilt, levels, faults, record", and `signoff run
+signoff/oregano_dfr.toml --release` on the commit that carries its record (tag 1.5) ended
+with "SIGNOFF PASS oregano_dfr: 30 passed; not applicable: frozen, rebuilt, levels,
+faults". runs/signoff.csv holds the figures that sign-off recorded on run 54's block. In the table below, the rows of the RTL come from the function checks of
 `make ci` at commit 6374f83 (fresh clone, empty home folder), whose RTL is the current one;
 the rows of the layout come from run 54.
 
@@ -155,21 +154,22 @@ Closed since release 1.2 (runs 33 to 37):
 
 ## Release
 
-Release 1.5 is built by run 54 (runs/54_release_1_5.rst) from the mended RTL. In a fresh
-clone with an empty build folder and an empty home folder, `make signoff
+Release 1.5 is tag 1.5, built by run 54 (runs/54_release_1_5.rst) from the mended RTL. In
+a fresh clone with an empty build folder and an empty home folder, `make signoff
 SIGNOFF_FLAGS="--record -j 8"` ran every stage from synthesis to the hand-off views, the
 project's own checks and the whole sign-off run on the inputs of commit 638b3f6, with
 nothing stopped or continued. Its sign-off step ended with "SIGNOFF PASS oregano_dfr: 29
 passed; not applicable: frozen, rebuilt, levels, faults, record". The clone then moved to
-branch release-1.5, whose one commit adds the sign-off record (runs/signoff.csv) and
-changes no stage's inputs, and `signoff run signoff/oregano_dfr.toml --release -j 12 --out
-build/signoff/release` started on the same build; until its result is recorded, tag 1.5
-is not set and release 1.4 stays the last tagged release. Every hand-off view (`make
-handoff`: GDS, abstract, reserved-track blockages, timing models at ss, tt and ff,
-netlists, SPEF, SDC, pin order and rules report) comes from that build's final database.
-The project's own rules report fails on its trunk class (29 shapes; section Open items),
-so `make signoff` exits with an error after sign-off's verdict, and that rule of the
-requirements is not met in this release.
+the commit of tag 1.5, which adds the sign-off record (runs/signoff.csv) and changes no
+stage's inputs, and `signoff run signoff/oregano_dfr.toml --release -j 12 --out
+build/signoff/release` ran on the same build and ended with "SIGNOFF PASS oregano_dfr: 30
+passed; not applicable: frozen, rebuilt, levels, faults" (the record check: 19 of 19
+figures within 2% of the record). Every hand-off view (`make handoff`: GDS, abstract,
+reserved-track blockages, timing models at ss, tt and ff, netlists, SPEF, SDC, pin order
+and rules report) comes from that build's final database, and the integration notes give
+its figures. The project's own rules report fails on its trunk class (29 shapes; section
+Open items), so `make signoff` exits with an error after sign-off's verdict, and that rule
+of the requirements is not met in this release.
 
 Release 1.4 was tag 1.4, built by run 45 (runs/45_release_1_4.rst) from the frozen RTL with
 the three defects of section Status, with 88 trunk shapes in the rules report.
